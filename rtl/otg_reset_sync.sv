@@ -28,7 +28,23 @@ module otg_reset_sync (
     .QN     (second_qn)
   );
 
-  // Scan controls the reset directly
-  assign rst_out_n = test_mode ? rst_in_n : second_qn;
+  // Scan bypass
+  // Scan controls the reset directly. The bypass is built of kit cells so that
+  // synthesis can't merge it into the reset logic behind it, and the timer sees
+  // test_mode at 0 block the direct path in the functional modes.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_L u_bypass_invert (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (rst_in_n),
+    .A2 (test_mode),
+    .B1 (second_qn),
+    .B2 (test_mode_n),
+    .Y  (rst_out_n)
+  );
 
 endmodule

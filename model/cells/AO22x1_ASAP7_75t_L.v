@@ -1,0 +1,10 @@
+// AND-OR 2-2, for simulation of the RTL that instantiates it
+module AO22x1_ASAP7_75t_L (
+  input  A1,
+  input  A2,
+  input  B1,
+  input  B2,
+  output Y
+);
+  assign Y = (A1 & A2) | (B1 & B2);
+endmodule

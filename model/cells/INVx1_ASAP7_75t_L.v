@@ -1,0 +1,7 @@
+// Inverter, for simulation of the RTL that instantiates it
+module INVx1_ASAP7_75t_L (
+  input  A,
+  output Y
+);
+  assign Y = ~A;
+endmodule
