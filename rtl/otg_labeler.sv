@@ -228,7 +228,13 @@ module otg_labeler
     end else begin
       pack_flush <= 1'b0;
       if (red_valid && (input_open || red_row_first)) begin
-        pack_word[{pack_pairs, 1'b0} +: 2] <= red_pixels;
+        // Write by compare at constant offsets, because the sign-off simulation
+        // of the flattened netlist gets a variable-position write wrong.
+        for (int k = 0; k < 32; k++) begin
+          if (pack_pairs == 5'(k)) begin
+            pack_word[2 * k +: 2] <= red_pixels;
+          end
+        end
         pack_pixels <= pack_pixels + 12'd2;
         if (pack_pairs == 5'd31 || red_row_last) begin
           pack_flush <= 1'b1;
@@ -1463,7 +1469,12 @@ module otg_labeler
         end
       end
       if (step && do_end) begin
-        list_word[10 * list_slot +: 10] <= run_group;
+        // Constant offsets, as for the pack word
+        for (int k = 0; k < 6; k++) begin
+          if (list_slot == 3'(k)) begin
+            list_word[10 * k +: 10] <= run_group;
+          end
+        end
         if (list_slot == 3'd5) begin
           list_slot      <= '0;
           list_out_valid <= 1'b1;
