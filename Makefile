@@ -11,12 +11,23 @@ SETTINGS := flow/settings.tcl
 SYNTH_NETLIST := build/synth/$(DESIGN).v
 FLOORPLAN_DB := build/floorplan/$(DESIGN).odb
 PLACE_DB := build/place/$(DESIGN).odb
+CTS_DB := build/cts/$(DESIGN).odb
+ROUTE_DB := build/route/$(DESIGN).odb
+ECO_DB := build/eco/$(DESIGN).odb
+FINAL_DEF := build/finish/$(DESIGN).def
+FINAL_GDS := build/finish/$(DESIGN).gds
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: synth unit_counts floorplan place picture check_floorplan FORCE
+.PHONY: synth unit_counts floorplan place cts route eco finish gds picture check_floorplan FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+eco: $(ECO_DB)
+finish: $(FINAL_DEF)
+gds: $(FINAL_GDS)
 picture: doc/layout.png
 
 # Content stamps
@@ -36,6 +47,18 @@ build/floorplan/inputs.md5: $(SYNTH_NETLIST) FORCE
 
 build/place/inputs.md5: $(FLOORPLAN_DB) FORCE
 	$(call stamp,build/floorplan/$(DESIGN).def $(SDC) $(SETTINGS) flow/place.tcl flow/scan_stitch.tcl,place)
+
+build/cts/inputs.md5: $(PLACE_DB) FORCE
+	$(call stamp,build/place/$(DESIGN).def $(SDC) $(SETTINGS) flow/scenes.tcl flow/cts.tcl,cts)
+
+build/route/inputs.md5: $(CTS_DB) FORCE
+	$(call stamp,build/cts/$(DESIGN).def $(SDC) $(SETTINGS) flow/scenes.tcl flow/route.tcl,route)
+
+build/eco/inputs.md5: $(ROUTE_DB) FORCE
+	$(call stamp,build/route/$(DESIGN).def $(SDC) $(SETTINGS) flow/scenes.tcl flow/eco.tcl,eco)
+
+build/finish/inputs.md5: $(ECO_DB) FORCE
+	$(call stamp,build/eco/$(DESIGN).def $(SDC) $(SETTINGS) flow/scenes.tcl flow/finish.tcl,finish)
 
 # Synthesis
 $(SYNTH_NETLIST): build/synth/inputs.md5
@@ -62,6 +85,66 @@ $(PLACE_DB): build/place/inputs.md5
 	  TIMING_STAGE=place TIMING_MODE=$$mode $(LAYOUT) $(LAYOUT_LOG) build/place/timing_$$mode.log flow/timing.tcl > /dev/null || exit 1; \
 	  grep '^timing' build/place/timing_$$mode.log; \
 	done
+
+# Clock trees
+$(CTS_DB): build/cts/inputs.md5
+	$(LAYOUT) $(LAYOUT_LOG) build/cts/cts.log flow/cts.tcl > /dev/null
+	grep '^timing' build/cts/cts.log
+
+# Routing
+$(ROUTE_DB): build/route/inputs.md5
+	$(LAYOUT) $(LAYOUT_LOG) build/route/route.log flow/route.tcl > /dev/null
+	grep '^timing' build/route/route.log
+
+# Repairs on the routed database
+$(ECO_DB): build/eco/inputs.md5
+	$(LAYOUT) $(LAYOUT_LOG) build/eco/eco.log flow/eco.tcl > /dev/null
+	grep '^timing' build/eco/eco.log
+
+# Parasitics, final timing and views
+$(FINAL_DEF): build/finish/inputs.md5
+	$(LAYOUT) $(LAYOUT_LOG) build/finish/finish.log flow/finish.tcl > /dev/null
+	grep '^timing' build/finish/finish.log
+
+build/finish/$(DESIGN).v build/finish/$(DESIGN).spef $(foreach mode,func mbist shift,build/finish/$(mode).sdc): $(FINAL_DEF)
+
+# GDS, merged with the kit's cell layouts
+$(FINAL_GDS): $(FINAL_DEF) scripts/stream_gds.py
+	$(KLAYOUT_PYTHON) scripts/stream_gds.py $(FINAL_DEF) $@.new > build/finish/gds.log 2>&1 || { tail -5 build/finish/gds.log; exit 1; }
+	mv $@.new $@
+	cat build/finish/gds.log
+
+# Hand-off views
+# The timing models and the abstract come from the routed database, one session
+# each, because a session with both corners loaded gives the fast model the slow
+# corner's clock-to-output. The rest are copies of the finish stage's files.
+VIEW_DIR := build/views
+FINISH_DIR := build/finish
+VIEW_COPIES := $(foreach ext,v spef def gds,$(VIEW_DIR)/$(DESIGN).$(ext)) \
+  $(foreach mode,func mbist shift,$(VIEW_DIR)/$(DESIGN)_$(mode).sdc)
+VIEW_MODELS := $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_slow.lib $(VIEW_DIR)/$(DESIGN)_fast.lib
+
+.PHONY: views
+views: $(VIEW_DIR)/MANIFEST.txt
+
+$(VIEW_DIR)/MANIFEST.txt: $(VIEW_MODELS) $(VIEW_COPIES) scripts/view_manifest.py
+	python3 scripts/view_manifest.py $(VIEW_DIR)
+
+$(VIEW_DIR)/$(DESIGN).lef: $(ECO_DB) flow/views.tcl $(SETTINGS)
+	@mkdir -p $(@D)
+	VIEW_CORNER=lef $(LAYOUT) $(LAYOUT_LOG) $(VIEW_DIR)/lef.log flow/views.tcl > /dev/null
+
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(ECO_DB) $(FINISH_DIR)/$(DESIGN).spef $(SDC) flow/views.tcl $(SETTINGS)
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* $(LAYOUT) $(LAYOUT_LOG) $(VIEW_DIR)/$*.log flow/views.tcl > /dev/null
+
+$(VIEW_DIR)/$(DESIGN).%: $(FINISH_DIR)/$(DESIGN).%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/$(DESIGN)_%.sdc: $(FINISH_DIR)/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
 
 # Picture of the placed layout
 doc/layout.png: build/place/inputs.md5 $(PLACE_DB) scripts/layout_picture.tcl

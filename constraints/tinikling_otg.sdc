@@ -55,8 +55,12 @@ if {$sdc_mode eq "func"} {
 }
 
 # Port loads and drivers
+# The block's timing views are written without drivers, because a timing model
+# would count the clock port's driver into every arc.
 set_load 4 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+if {![info exists ::sdc_without_drivers] || !$::sdc_without_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]

@@ -80,7 +80,7 @@ proc snap {value grid} {
 
 # Pairs of columns from x_start, tops at y_top or bottoms at y_bottom; returns the east edge
 proc place_pairs {group x_start y_edge from_top} {
-  global memory_members memory_size channel_width dbu
+  global memory_members memory_size channel_width memory_gap_y dbu
   lassign [dict get $memory_size $group] width height stack
   set members [dict get $memory_members $group]
   set x_west [snap $x_start 0.054]
@@ -97,7 +97,7 @@ proc place_pairs {group x_start y_edge from_top} {
     } else {
       set orient MY
     }
-    set step [snap $height 0.048]
+    set step [snap [expr {$height + $memory_gap_y}] 0.048]
     if {$from_top} {
       set y [expr {$y_edge - ($row + 1) * $step}]
     } else {
@@ -124,12 +124,12 @@ proc pair_width {group} {
 set band_depth 0.0
 foreach group $band_order {
   lassign [dict get $memory_size $group] width height stack
-  set band_depth [expr {max($band_depth, $height * $stack)}]
+  set band_depth [expr {max($band_depth, $height * $stack + $memory_gap_y * ($stack - 1))}]
 }
 set band_bottom [expr {$core_top - $band_depth}]
 set x $core_left
 foreach group $band_order {
-  set x [place_pairs $group $x $core_top 1]
+  set x [expr {[place_pairs $group $x $core_top 1] + $memory_gap_x}]
 }
 
 # Track state, on the east edge below the band
@@ -149,7 +149,8 @@ set bank_half [expr {[llength $bank_members] / 2}]
 dict set memory_members banks [lrange $bank_members 0 [expr {$bank_half - 1}]]
 place_pairs banks $banks_left $core_bottom 0
 dict set memory_members banks [lrange $bank_members $bank_half end]
-set banks_top [expr {$core_bottom + [lindex [dict get $memory_size banks] 2] * [snap [lindex [dict get $memory_size banks] 1] 0.048]}]
+lassign [dict get $memory_size banks] - bank_height bank_stack
+set banks_top [expr {$core_bottom + $bank_stack * [snap [expr {$bank_height + $memory_gap_y}] 0.048]}]
 place_pairs banks [expr {$core_right - $bank_width}] $core_bottom 0
 
 # Narrow channels
@@ -224,7 +225,7 @@ place_pins -hor_layers $side_layers_horizontal -ver_layers $side_layers_vertical
 
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x 0 -halo_width_y 0
+  -halo_width_x $row_halo_x -halo_width_y $row_halo_y
 
 # Rows in the blocked channels go with their end and tap cells, which would sit under the blockages
 proc overlaps {first second} {

@@ -26,6 +26,7 @@ global_connect
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -case_ports
+repair_timing -setup -setup_margin $setup_margin
 
 # Detailed placement
 detailed_placement

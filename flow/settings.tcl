@@ -17,9 +17,19 @@ foreach vt {L R SL} {
     lappend slow_libs [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_2*.lib*] 0]
   }
 }
-foreach master $memory_masters {
-  lappend slow_libs $lib_dir/$master.lib
+set fast_libs {}
+foreach vt {L R SL} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    lappend fast_libs [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_FF_nldm_2*.lib*]] 0]
+  }
 }
+
+# The memories have one view, which serves both corners
+set memory_libs {}
+foreach master $memory_masters {
+  lappend memory_libs $lib_dir/$master.lib
+}
+lappend slow_libs {*}$memory_libs
 
 # Files
 set design tinikling_otg
@@ -59,6 +69,15 @@ set memory_groups {
 }
 set records_centre 0.55
 
+# Memories in one column stand apart by memory_gap_y, and groups side by side by
+# memory_gap_x, so that no two obstructions touch at a corner and pins near a
+# memory's end keep their spacing. Rows stop short of every memory by the halo,
+# so that no rail ends inside one.
+set memory_gap_x 1.08
+set memory_gap_y 0.576
+set row_halo_x 0.216
+set row_halo_y 0.27
+
 # Pins
 set side_layers_horizontal {M4 M6}
 set side_layers_vertical {M5}
@@ -85,6 +104,7 @@ set tap_distance 25
 # Routing
 set signal_layers M2-M7
 set clock_layers M5-M7
+set route_adjustment 0.25
 
 # Scan
 # The synchronizer flops stay out of the chains; the reset synchronizers use flops
@@ -100,3 +120,27 @@ set scan_buffer BUFx12f_ASAP7_75t_L
 
 # Placement
 set place_density 0.72
+
+# Clock trees
+# LVT buffers from x4 up; the wires are estimated on M5, where the trunks are routed.
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_wire_layer M5
+set cts_max_slew 50
+set cts_max_skew 30
+set cts_sink_cluster 24
+set memory_clock_pins {clk rclk wclk}
+set memory_clock_levels 1
+
+# Timing repair
+set setup_margin 5
+set hold_margin 3
+
+# Fillers
+# Each gap is filled in the threshold flavour of its neighbours, so every flavour needs its own.
+set filler_masters {}
+foreach vt {L R SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_masters ${name}_ASAP7_75t_$vt
+  }
+}
