@@ -61,16 +61,20 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
 repair_clock_nets
 
 # Memory clock pins on the register tree
-# Each memory hangs above its flop's leaf buffer by memory_clock_levels buffers, so it is
-# clocked that much earlier. The memories' inputs ask about 50 ps of hold, which the
-# earlier edge gives back without a chain of hold buffers on every pin.
+# Each memory gets a buffer of its own, fed memory_clock_levels buffers above its
+# flop's leaf net, so it is clocked about one buffer earlier than its flops. The
+# memories' inputs ask about 50 ps of hold, which the earlier edge gives back
+# without a chain of hold buffers on every pin. The buffer keeps the memory's
+# large clock pin off the tree's upper nets, which were balanced without it.
+set hook_index 0
 foreach hook $memory_hooks {
   lassign $hook iterm net_name flop
   if {$flop eq ""} {
     $iterm connect [$block findNet $net_name]
     continue
   }
-  set net [[[$block findInst $flop] findITerm CLK] getNet]
+  set flop_inst [$block findInst $flop]
+  set net [[$flop_inst findITerm CLK] getNet]
   for {set level 0} {$level < $memory_clock_levels} {incr level} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
@@ -78,8 +82,18 @@ foreach hook $memory_hooks {
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  $iterm connect $net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] clkbuf_memory_$hook_index]
+  set buffer_net [odb::dbNet_create $block clknet_memory_$hook_index]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  $iterm connect $buffer_net
+  set box [$flop_inst getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr hook_index
 }
+global_connect
 
 # Constraints again, with the port budgets taken from the built tree
 set ::clock_tree_built 1

@@ -12,7 +12,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Timing on the extracted routes
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 foreach scene {func_slow func_fast mbist_slow mbist_fast shift_slow shift_fast} {
   puts [format "timing routed %s: setup WNS %.1f ps, hold WNS %.1f ps" $scene \
     [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
@@ -21,6 +21,28 @@ foreach scene {func_slow func_fast mbist_slow mbist_fast shift_slow shift_fast} 
 # Repairs
 # Only cells change here; the nets they touch lose their wires and are routed again.
 global_route -start_incremental
+
+# Clock drivers with slow edges
+# The tree builder sizes its upper levels on estimated wires. A tree buffer whose
+# loads see a slow edge on the routed wires is sized up one step.
+set stronger {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set slow_drivers {}
+foreach pin [get_pins clkbuf_*/A] {
+  if {[get_property $pin slew_max] > $clock_slew_limit} {
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set slow_drivers [get_name [get_cells -of_objects $driver]] 1
+    }
+  }
+}
+foreach name [dict keys $slow_drivers] {
+  set master [get_property [get_cells $name] ref_name]
+  set index [lsearch -exact $stronger $master]
+  if {$index >= 0 && $index < [llength $stronger] - 1} {
+    replace_cell $name [lindex $stronger [expr {$index + 1}]]
+  }
+}
+puts "clock drivers sized up: [dict size $slow_drivers]"
+
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
@@ -28,7 +50,7 @@ detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $out_dir/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 foreach scene {func_slow func_fast mbist_slow mbist_fast shift_slow shift_fast} {
   puts [format "timing eco %s: setup WNS %.1f ps, hold WNS %.1f ps" $scene \
     [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]

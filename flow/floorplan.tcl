@@ -39,11 +39,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $memory_area) / $core_utilization}]
-set core_height [expr {$outline_grid * 5 * round(sqrt($core_area / $core_aspect) / ($outline_grid * 5))}]
-set core_width [expr {$outline_grid * round($core_height * $core_aspect / $outline_grid)}]
-puts [format "outline: cells %.1f um2, memories %.1f um2, core %.3f x %.3f um" \
-  $cell_area $memory_area $core_width $core_height]
+puts [format "outline: cells %.1f um2, memories %.1f um2, core %.3f x %.3f um, %.1f%% before the clock trees and repairs" \
+  $cell_area $memory_area $core_width $core_height \
+  [expr {100 * ($cell_area + $memory_area) / ($core_width * $core_height)}]]
 
 set core_left $core_margin
 set core_bottom $core_margin

@@ -29,6 +29,12 @@ repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 
 # Detailed placement
+# Legalizing moves cells off the wires that repair priced, so setup is repaired
+# once more on the legal placement.
+detailed_placement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

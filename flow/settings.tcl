@@ -46,12 +46,14 @@ set lockup_master DLLx1_ASAP7_75t_L
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DFFASRHQN*}
 
 # Outline
-# Utilization counts cells, taps and macros over the core, with every flop at the
-# area of its scan twin, because the swap follows the floorplan.
+# Fixed at RTL freeze from the routed area (cells, taps and macros, without fillers)
+# at 66% in 3:2. Clock trees, hold buffers and repairs add about 10% to the
+# synthesized area, so the core is sized on the routed figure.
 set core_utilization 0.66
 set core_aspect 1.5
+set core_width 298.08
+set core_height 198.72
 set core_margin 2.16
-set outline_grid 0.432
 
 # Macros
 # Pins of every memory lie on its west edge on M4, so pairs of columns face a shared
@@ -123,14 +125,16 @@ set place_density 0.72
 
 # Clock trees
 # LVT buffers from x4 up; the wires are estimated on M5, where the trunks are routed.
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_wire_layer M5
 set cts_max_slew 50
 set cts_max_skew 30
 set cts_sink_cluster 24
 set memory_clock_pins {clk rclk wclk}
-set memory_clock_levels 1
+set memory_clock_levels 2
+set memory_clock_buffer BUFx4_ASAP7_75t_L
+set clock_slew_limit 280
 
 # Timing repair
 set setup_margin 5

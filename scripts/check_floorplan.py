@@ -103,7 +103,7 @@ def layer_number(name):
     return int(match.group(1)) if match else None
 
 
-def check(def_path, settings, failures, notes):
+def check(def_path, settings, failures, notes, final):
     design = read_def(def_path)
     dbu = design["dbu"]
     lef_paths = [settings["tech_lef"]] + [
@@ -132,6 +132,9 @@ def check(def_path, settings, failures, notes):
         if master not in sizes:
             failures.append(f"cells: {master} has no LEF size")
             continue
+        # Fillers and decaps only fill what is left, so they are not counted
+        if master.startswith(("FILLER", "DECAP")):
+            continue
         width, height = sizes[master]
         if x is None:
             unplaced += 1
@@ -146,8 +149,12 @@ def check(def_path, settings, failures, notes):
     notes.append(f"utilization {100 * utilization:.1f}% of the core, target {100 * target_utilization:.0f}%")
     if unplaced:
         failures.append(f"placement: {unplaced} cells unplaced")
-    if abs(utilization - target_utilization) > 0.04:
-        failures.append(f"utilization: {100 * utilization:.1f}%, target {100 * target_utilization:.0f}% within 4 points")
+    # The routed layout is held to the target; a placement, which the clock trees and
+    # repairs will still grow by about a tenth, only may not exceed it.
+    if final and abs(utilization - target_utilization) > 0.015:
+        failures.append(f"utilization: {100 * utilization:.1f}%, target {100 * target_utilization:.0f}% within 1.5 points")
+    if not final and utilization > target_utilization:
+        failures.append(f"utilization: {100 * utilization:.1f}% placed, over the target {100 * target_utilization:.0f}%")
     if len(boxes) != 39:
         failures.append(f"memories: {len(boxes)} placed, 39 expected")
 
@@ -242,7 +249,7 @@ def check_chains(design, chains, failures, notes):
     masters = {name: values[0] for name, values in design["components"].items()}
 
     def next_stage(net, end_port, seen):
-        # Loads of a chain net, through buffers: a scan input, a lockup latch or the end port
+        # Loads of a chain net, through buffers and inverters: a scan input, a lockup latch or the end port
         for inst, pin in design["nets"].get(net, []):
             if inst == "PIN":
                 if pin.replace("\\", "") == end_port:
@@ -255,7 +262,7 @@ def check_chains(design, chains, failures, notes):
                 return ("latch", inst)
         for inst, pin in design["nets"].get(net, []):
             master = masters.get(inst, "")
-            if master.startswith("BUF") and pin == "A" and inst not in seen:
+            if master.startswith(("BUF", "INV")) and pin == "A" and inst not in seen:
                 seen.add(inst)
                 found = next_stage(pin_net.get((inst, "Y")), end_port, seen)
                 if found:
@@ -297,12 +304,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--final", action="store_true", help="a routed layout, held to the utilization target")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
     failures = []
     notes = []
-    check(args.def_file, settings, failures, notes)
+    check(args.def_file, settings, failures, notes, args.final)
     for note in notes:
         print(note)
     for failure in failures[:50]:

@@ -13,7 +13,9 @@ def main(path):
     except OSError as error:
         print(f"vt mix: {error}")
         return 1
-    flavours = Counter(re.findall(r"^\s*\w+_ASAP7_75t_(L|R|SL|SRAM)\s+\S+\s*\(", text, re.M))
+    # Fillers, decaps and taps have no logic and are left out
+    cells = re.findall(r"^\s*(\w+)_ASAP7_75t_(L|R|SL|SRAM)\s+\S+\s*\(", text, re.M)
+    flavours = Counter(flavour for name, flavour in cells if not name.startswith(("FILLER", "DECAP", "TAPCELL")))
     total = sum(flavours.values())
     if total == 0:
         print(f"vt mix: no standard cells found in {path}")
