@@ -3,11 +3,12 @@
 
 CHECK_THREADS ?= 4
 PLACE_NETLIST := build/place/$(DESIGN).v
-SCAN_NETLIST ?= $(PLACE_NETLIST)
+FINAL_NETLIST := build/finish/$(DESIGN).v
+SCAN_NETLIST ?= $(FINAL_NETLIST)
 # The scan instance map, once placement writes one: rows of chain, position and instance
 SCAN_MAP ?=
 
-.PHONY: xcheck xcheck_netlist scan_check equivalence equivalence_place check_cases
+.PHONY: xcheck xcheck_netlist xcheck_final scan_check equivalence equivalence_place equivalence_final check_cases
 
 # Four-state reset on the RTL and on the synthesized netlist
 xcheck:
@@ -16,8 +17,11 @@ xcheck:
 xcheck_netlist: $(SYNTH_NETLIST)
 	THREADS=$(CHECK_THREADS) tools/xcheck.sh netlist $(SYNTH_NETLIST)
 
-# Shift through every chain of the stitched netlist
-scan_check: $(PLACE_DB)
+xcheck_final: $(FINAL_DEF)
+	THREADS=$(CHECK_THREADS) tools/xcheck.sh netlist $(FINAL_NETLIST)
+
+# Shift through every chain of the final netlist
+scan_check: $(FINAL_DEF)
 	THREADS=$(CHECK_THREADS) tools/scan.sh $(SCAN_NETLIST) $(SCAN_MAP)
 
 # Equivalence of the synthesized and placed netlists with the RTL
@@ -27,11 +31,14 @@ equivalence: $(SYNTH_NETLIST)
 equivalence_place: $(PLACE_DB)
 	LANES=$(LANES) THREADS=$(CHECK_THREADS) tools/eqcheck/run.sh $(PLACE_NETLIST) place
 
+equivalence_final: $(FINAL_DEF)
+	LANES=$(LANES) THREADS=$(CHECK_THREADS) tools/eqcheck/run.sh $(FINAL_NETLIST) final
+
 # Known bad inputs, each of which must fail its check
-check_cases: $(SYNTH_NETLIST) $(PLACE_DB)
+check_cases: $(SYNTH_NETLIST) $(FINAL_DEF)
 	LANES=$(LANES) THREADS=$(CHECK_THREADS) tools/xcheck.sh case tests/cases/xcheck_vector_valid_reset.patch
 	for case in tests/cases/scan_*.txt; do \
-	  THREADS=$(CHECK_THREADS) tools/scan.sh case $$case $(PLACE_NETLIST) $(SCAN_MAP) || exit 1; \
+	  THREADS=$(CHECK_THREADS) tools/scan.sh case $$case $(FINAL_NETLIST) $(SCAN_MAP) || exit 1; \
 	done
 	LANES=$(LANES) THREADS=$(CHECK_THREADS) tools/eqcheck/run.sh case tests/cases/equivalence_irq_enable.patch $(SYNTH_NETLIST)
-	LANES=$(LANES) THREADS=$(CHECK_THREADS) tools/eqcheck/run.sh case tests/cases/equivalence_swapped_data.txt $(PLACE_NETLIST)
+	LANES=$(LANES) THREADS=$(CHECK_THREADS) tools/eqcheck/run.sh case tests/cases/equivalence_swapped_data.txt $(FINAL_NETLIST)
