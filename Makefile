@@ -18,7 +18,7 @@ FINAL_DEF := build/finish/$(DESIGN).def
 FINAL_GDS := build/finish/$(DESIGN).gds
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: synth unit_counts floorplan place cts route eco finish gds picture check_floorplan FORCE
+.PHONY: synth unit_counts floorplan place cts route eco finish gds views clock_report picture check_floorplan FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -145,6 +145,18 @@ $(VIEW_DIR)/$(DESIGN).%: $(FINISH_DIR)/$(DESIGN).%
 $(VIEW_DIR)/$(DESIGN)_%.sdc: $(FINISH_DIR)/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Clock arrival on the routed layout at both corners, then the skewed-port case
+clock_report: $(FINAL_DEF)
+	rm -f build/finish/clock_report.csv
+	for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl > build/finish/clock_$$corner.log 2>&1 \
+	    || { tail -5 build/finish/clock_$$corner.log; exit 1; }; \
+	  grep '^clock_report' build/finish/clock_$$corner.log; \
+	done
+	python3 scripts/clock_check.py build/finish/clock_report.csv
+	! python3 scripts/clock_check.py tests/cases/clock_report_bad.csv > build/finish/clock_bad.txt
+	@echo "the skewed port register case fails as it must"
 
 # Picture of the placed layout
 doc/layout.png: build/place/inputs.md5 $(PLACE_DB) scripts/layout_picture.tcl
