@@ -181,3 +181,19 @@ Found while writing the specification
      - None yet. Every later track of a pass overlaps its read with the
        search before it, so 128 tracks stay inside ``128 x (256/LANES + 14)``.
      - ``workload`` (``FIGURE assoc_cycles``)
+   * - P5
+     - The front end took first lines from 16 pixels, while the specification
+       cuts a frame whose first line is under 128, the shortest line for which
+       the labeler's row budget holds. The testbench sent 64-pixel frames.
+     - medium
+     - The front end and the model cut lines under 128 pixels, and every
+       testbench frame that should be taken is at least 128 pixels wide.
+     - ``input_rules`` (a 120-pixel first line is cut and counted)
+   * - P6
+     - ``MBIST_CYCLES`` was a 32-bit register in the register table, but the
+       controller counts in 16 bits and saturates, so a self-test that waits
+       long for a set in progress read 65,535.
+     - low
+     - The register table gives the field as bits 15:0, saturating at 65,535,
+       which is four times the self-test slot.
+     - ``mbist`` (a self-test held behind a stalled vector port)

@@ -623,7 +623,7 @@ given under the configuration set.
      - ``MBIST_CYCLES``
      - RO
      - 0
-     - core cycles of the last completed self-test
+     - 15:0 core cycles of the last completed self-test, from the cycle the controller takes the start (waits for a set in progress included) to its end, saturating at 65,535
 
 Counters saturate at their largest value and are cleared only by ``rst_n``.
 

@@ -793,7 +793,7 @@ package otg_model_pkg;
       // Line rules
       length += 4;
       if (line == 0) begin
-        if (last && (length % 8 != 0 || length < 16)) begin
+        if (last && (length % 8 != 0 || length < 128)) begin
           event_out.frame_cut = 1;
         end else if (!last && length >= LINE_MAX) begin
           event_out.frame_cut = 1;

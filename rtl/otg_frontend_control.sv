@@ -108,7 +108,7 @@ module otg_frontend_control
   assign index           = take ? '0 : index_q;
   assign line            = take ? '0 : line_q;
   assign first_line      = take | first_line_q;
-  assign first_length_ok = index_q[0] & (index_q >= 11'd3);
+  assign first_length_ok = index_q[0] & (index_q >= 11'd31);
 
   // The rules are checked on the stored position, and a start of frame
   // (position 0) breaks them only with tlast. This keeps the guard compare
