@@ -228,11 +228,29 @@ runs record of the lane count.
 Floorplan
 ---------
 
-The outline is set at 66% utilization in a 3:2 rectangle, counting every flop
-at the area of its scan twin because the swap follows the floorplan. The
-placed run ``place_9`` has a core of 288.58 x 192.24 um, and 67.3%
-utilization after taps and port and repair buffers. The outline is still an
-estimate until the RTL freezes.
+The outline is fixed at RTL freeze, at 66% utilization of the routed layout
+in a 3:2 rectangle. Utilization counts standard cells, taps and macros over
+the core, without fillers and decaps. The trial runs showed the clock trees,
+hold buffers and repairs adding about 10% to the synthesized area (scan flops
+counted), so the core is sized on the routed figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Routed area (cells, taps, macros), run route_2
+     - 38,752 um2
+   * - Core area at 66%
+     - 58,715 um2
+   * - Core (3:2, on the 2.16 um row grid)
+     - 298.08 x 198.72 um = 59,234 um2
+   * - Die (2.16 um margin)
+     - 302.40 x 203.04 um = 61,399 um2
+   * - Synthesized area with scan flops, macros
+     - 17,253 + 19,207 um2 (61.6% of the core)
+
+On this outline the routed layout measures 65.0% (run route_3).
 
 Data flows west to east. The north band holds, from west to east, the
 difference lines, the mask lines, the label row and the label features, in
@@ -245,3 +263,47 @@ and M6), and the AHB-Lite, interrupt, test, clock and reset pins on the south
 edge (M5). Signals route on M2 to M7. The grid has M1 and M2 rails, M5 and M6
 straps (M5 also over the macros' M4 supply pins), M7 straps, and M8 and M9
 straps in the chip grid's pitch.
+
+Memories in one column stand 0.576 um apart, and groups side by side 1.08 um
+apart, so that no two obstructions meet at a corner. Rows stop 0.216 um short
+of every memory and one row height above and below it, so that no rail ends
+inside one. Without these gaps the router left 7,758 violations, most of them
+rails that ended 2 nm inside a memory.
+
+Clock trees
+-----------
+
+Each clock gets one tree of LVT buffers (x4 to x24, root x16), estimated on
+M5 and routed on M5 to M7, aiming at 50 ps of slew at the registers and 30 ps
+of skew. The memories' clock pins are taken off before the tree is built and
+hung on it afterwards, each on a buffer of its own fed two levels above the
+leaf net of its nearest flop. A memory is then clocked about one buffer
+earlier than its flops. Its inputs ask about 50 ps of hold, which that edge
+gives back, and its large clock pin stays off the upper nets that the tree
+was balanced without. Hung straight on the tree, five memories loaded one
+upper net to 148 fF and a 322 ps slew, and split the vector port registers by
+56 ps.
+
+Clock gates sit near the root of their branch. Their enable paths lose the
+tree's latency (about 200 ps) and meet timing with that in.
+
+Implementation flow
+-------------------
+
+Every stage writes a database and a DEF and is a make target: synthesis,
+floorplan (macros, pins, grid, taps, scan swap), placement (global
+placement, scan stitching, repair, legalizing, setup repair), clock trees
+(with repair in every mode at both corners), routing (global route, repair
+on global routes, detailed route), repair on the extracted routed database,
+and finish (fillers, parasitics, netlist, DEF, SDC per mode, GDS). Timing
+repair runs on six scenes at once, ``func``, ``mbist`` and ``shift`` at the
+slow and the fast corner, so hold on the scan paths is repaired in the shift
+mode where those paths are live. The kit has one set of extraction rules,
+which serves both corners.
+
+The block is one level, so the sign-off command's timing of it is its flat
+timing. The hand-off views (``make views``) are the GDS, a LEF abstract, a
+Liberty model for each corner, each written in a session of its own from
+constraints without port drivers, the netlist, SPEF, DEF and the SDC of each
+mode.
+

@@ -11,3 +11,6 @@ place_9,place,2,c33ce6b2499f,-48.0,-930.1,20.8,-48.0,-930.1,,,37342,67,117712,25
 place_10,place,2,,-95.6,-5092.2,19.9,-95.6,-5092.2,,,,,,,16,non-restoring divider steps, split run product, early limit test, phase compare register, latency capture; divider remainder paths worse; not kept
 place_11,place,2,,-80.1,-5222.9,17.9,-80.1,-5222.9,,,,,,,16,place_10 with the divider restored; track multiplier and phase step, lane cross product worse; not kept
 place_12,place,2,c33ce6b2499f,-48.0,-930.1,20.8,-48.0,-930.1,,,37342,67,117712,25764,16,"RTL of place_9 restored; same netlist and figures, so runs repeat exactly"
+route_1,finish,2,836c86c,19.4,0.0,-12.6,19.4,0.0,0,0,38722,69.8,,25817,16,"first routed pass; memory clock pins on upper tree nets; 22 clock pins over the slew limit; sign-off run full_1"
+route_2,finish,2,c7b43de,16.2,0.0,5.8,16.2,0.0,0,0,38752,69.9,,25817,16,repair stage added on the routed database (its timer read no extraction); clock slew still over the limit
+route_3,finish,2,c7b43de,33.4,0.0,8.7,33.4,0.0,0,0,38521,65.0,129493,25817,16,"own buffer per memory clock pin; core 298.08 x 198.72 um; placed WNS +18.9 ps; no slew violations"
