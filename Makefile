@@ -18,7 +18,7 @@ FINAL_DEF := build/finish/$(DESIGN).def
 FINAL_GDS := build/finish/$(DESIGN).gds
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: synth unit_counts floorplan place cts route eco finish gds views clock_report picture check_floorplan FORCE
+.PHONY: synth unit_counts floorplan place cts route eco finish gds views clock_report picture check_floorplan check_final signoff FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -161,6 +161,19 @@ clock_report: $(FINAL_DEF)
 # Picture of the placed layout
 doc/layout.png: build/place/inputs.md5 $(PLACE_DB) scripts/layout_picture.tcl
 	$(OPENROAD) scripts/layout_picture.tcl > build/place/picture.log 2>&1
+
+# Targets of the routed layout that the sign-off command does not measure
+check_final: $(FINAL_DEF)
+	python3 scripts/check_floorplan.py $(FINAL_DEF) --final --settings $(SETTINGS)
+	python3 scripts/vt_mix.py build/finish/$(DESIGN).v
+	python3 scripts/routed_slack.py build/finish/timing.csv build/eco/drc.rpt
+
+# Every level from the sources to GDS and views, the sign-off command, and the own checks
+signoff: $(FINAL_GDS)
+	$(MAKE) views
+	-signoff run signoff/tinikling_otg.toml -j 4 | tee build/signoff.txt
+	$(MAKE) -k check_final clock_report equivalence_final xcheck scan_check check_cases
+	grep '^SIGNOFF PASS' build/signoff.txt
 
 # Floorplan and scan targets on the placed design
 check_floorplan: $(PLACE_DB)
