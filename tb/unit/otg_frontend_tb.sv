@@ -268,7 +268,7 @@ module otg_frontend_tb;
 
     if (m_first_line) begin
       if (eol)
-        error = ((m_index + 1) % 2 != 0) || (m_index + 1 < 4);
+        error = ((m_index + 1) % 2 != 0) || (m_index + 1 < 32);
       else
         error = (m_index + 1) * 4 == MAX_LINE_PIXELS;
     end else begin
@@ -542,7 +542,7 @@ module otg_frontend_tb;
   endtask
 
   function automatic int random_width();
-    return 8 * $urandom_range(2, 16);
+    return 8 * $urandom_range(16, 48);
   endfunction
 
   function automatic int random_height();
@@ -635,7 +635,7 @@ module otg_frontend_tb;
     int taken_before;
     int dropped_before;
     int width;
-    width = 40;
+    width = 136;
     send_frame(width, 8, 1, 700, 0);
     gap_to(2 * width + GAP_BASE_CYCLES - 1);
     taken_before = frames_taken;
@@ -656,7 +656,7 @@ module otg_frontend_tb;
     taken_before = frames_taken;
     dropped_before = frames_dropped;
     beat('0, 1'b1, 1'b0);
-    send_frame(32, 6, 1, 900, 0);
+    send_frame(128, 6, 1, 900, 0);
     idle(4);
     check(frames_dropped == dropped_before + 1 && frames_taken == taken_before + 1,
           "guard after a cut is not 31,744 cycles");
@@ -668,7 +668,7 @@ module otg_frontend_tb;
     int width;
 
     // Early start of frame: cut, and the start is dropped
-    width = 48;
+    width = 144;
     cuts_before = frames_cut;
     send_frame(width, 12, 1, 600, 0);
     // (the full frame was sent, so send a partial one)
@@ -779,7 +779,7 @@ module otg_frontend_tb;
 
   task automatic test_reset_mid_frame();
     int width;
-    width = 64;
+    width = 160;
     cfg_pending.frame_height = 13'd16;
     make_image(width, 16, 1);
     send_lines(width, 9, 0);
@@ -799,7 +799,7 @@ module otg_frontend_tb;
 
   task automatic test_set_change();
     int width;
-    width = 32;
+    width = 128;
     cfg_pending.frame_height = 13'd10;
     cfg_pending.diff_threshold = 12'd300;
     make_image(width, 10, 0);
