@@ -158,9 +158,9 @@ clock_report: $(FINAL_DEF)
 	! python3 scripts/clock_check.py tests/cases/clock_report_bad.csv > build/finish/clock_bad.txt
 	@echo "the skewed port register case fails as it must"
 
-# Picture of the placed layout
-doc/layout.png: build/place/inputs.md5 $(PLACE_DB) scripts/layout_picture.tcl
-	$(OPENROAD) scripts/layout_picture.tcl > build/place/picture.log 2>&1
+# Picture of the routed layout
+doc/layout.png: $(FINAL_DEF) scripts/layout_picture.tcl
+	$(OPENROAD) scripts/layout_picture.tcl > build/finish/picture.log 2>&1
 
 # Targets of the routed layout that the sign-off command does not measure
 check_final: $(FINAL_DEF)

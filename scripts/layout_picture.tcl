@@ -1,6 +1,6 @@
 # Picture of a layout from its DEF, for the documents
 source flow/settings.tcl
-set def_file [expr {[info exists ::env(LAYOUT_DEF)] ? $::env(LAYOUT_DEF) : "build/place/$design.def"}]
+set def_file [expr {[info exists ::env(LAYOUT_DEF)] ? $::env(LAYOUT_DEF) : "build/finish/$design.def"}]
 set image [expr {[info exists ::env(LAYOUT_IMAGE)] ? $::env(LAYOUT_IMAGE) : "doc/layout.png"}]
 
 read_lef $tech_lef
@@ -12,11 +12,11 @@ foreach master $memory_masters {
 }
 read_def $def_file
 
-# Cells and memories, with the supply and routing layers hidden
+# Cells, memories and signal wires, without the supply grid
 set options {}
-foreach layer {M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad} {
+foreach layer {M1 M8 M9 V0 V1 V7 V8 V9 Pad} {
   lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
-lappend options -display_option [list "Heat Maps/Placement Density" true]
+lappend options -display_option [list "Instances/Physical/Fill cell" false]
 save_image -width 720 {*}$options $image
