@@ -307,3 +307,12 @@ Liberty model for each corner, each written in a session of its own from
 constraints without port drivers, the netlist, SPEF, DEF and the SDC of each
 mode.
 
+RTL freeze
+----------
+
+The RTL is frozen as of commit ef63f56, with the outline above (core 298.08 x
+198.72 um, die 302.40 x 203.04 um). From then on an RTL change needs a reason
+from a report, a review or a failing test, and its commit message names it.
+Testbench, constraints and flow may still change. CI runs the coverage check
+from the freeze on.
+
