@@ -252,17 +252,17 @@ package otg_model_checks_pkg;
       expect_value("extra beat", event_out.extra_beat, 1);
       event_out = input_rules.beat(10, 1, 0, 2);
       expect_value("first start", event_out.sof_taken, 1);
-      for (int n = 1; n < 4; n++)
-        event_out = input_rules.beat(10 + n, 0, n == 3, 2);
-      expect_value("width", input_rules.width, 16);
-      for (int n = 0; n < 4; n++)
-        event_out = input_rules.beat(14 + n, 0, n == 3, 2);
+      for (int n = 1; n < 32; n++)
+        event_out = input_rules.beat(10 + n, 0, n == 31, 2);
+      expect_value("width", input_rules.width, 128);
+      for (int n = 0; n < 32; n++)
+        event_out = input_rules.beat(42 + n, 0, n == 31, 2);
       expect_value("frame end", event_out.frame_end, 1);
-      event_out = input_rules.beat(17 + input_gap(16) - 1, 1, 0, 2);
+      event_out = input_rules.beat(73 + input_gap(128) - 1, 1, 0, 2);
       expect_value("early start", event_out.sof_dropped, 1);
-      event_out = input_rules.beat(17 + input_gap(16), 1, 0, 2);
+      event_out = input_rules.beat(73 + input_gap(128), 1, 0, 2);
       expect_value("start at G", event_out.sof_taken, 1);
-      event_out = input_rules.beat(17 + input_gap(16) + 1, 0, 1, 2);
+      event_out = input_rules.beat(73 + input_gap(128) + 1, 0, 1, 2);
       expect_value("short first line", event_out.frame_cut, 1);
     endfunction
 

@@ -172,6 +172,7 @@ module otg_tb;
   int pixel_stalls;
   int vector_ready_percent;
   bit vector_stall;
+  bit stall_after_set;
   bit ahb_lock;
   bit ahb_background;
   bit ahb_background_running;
@@ -241,6 +242,7 @@ module otg_tb;
     pixel_stalls          = 0;
     vector_ready_percent  = 100;
     vector_stall          = 0;
+    stall_after_set       = 0;
     ahb_lock              = 0;
     ahb_background        = 0;
     ahb_background_running = 0;
@@ -308,8 +310,12 @@ module otg_tb;
       $finish;
     end
 
-  // Vector back-pressure
+  // Vector back-pressure, optionally from the record after the next set's last one
   always @(posedge clk) begin
+    if (stall_after_set && m_axis_vec_tvalid && m_axis_vec_tready && m_axis_vec_tlast) begin
+      stall_after_set = 0;
+      vector_stall    = 1;
+    end
     if (vector_stall)
       m_axis_vec_tready <= 0;
     else if (vector_ready_percent >= 100)
@@ -848,6 +854,18 @@ module otg_tb;
     cycles = int'(data);
   endtask
 
+  task automatic wait_mbist_done(output logic [31:0] status);
+    int polls;
+    polls = 0;
+    do begin
+      wait_hclk(40);
+      ahb_read(REG_MBIST_STATUS, status);
+      polls++;
+    end while (!status[1] && polls < 400);
+    if (!status[1])
+      fail("self-test not done after 16,000 hclk cycles");
+  endtask
+
   // Common start: both resets, then the identity
   task automatic start_run();
     logic [31:0] data;
@@ -872,6 +890,23 @@ module otg_tb;
     expect_equal("STATUS after reset", data[3:0], 4'b0100);
   endtask
 
+  // Reference model checks, then a first line of 120 pixels, which must cut the frame
+  function automatic int reference_model_checks();
+    otg_input_model   rules;
+    otg_input_event_t event_out;
+    void'(otg_model_checks::run());
+
+    rules = new();
+    for (int n = 0; n < 64; n++)
+      event_out = rules.beat(10 + n, n == 0, n % 32 == 31, 2);
+    event_out = rules.beat(73 + input_gap(128), 1, 0, 2);
+    otg_model_checks::expect_value("input start at G", event_out.sof_taken, 1);
+    for (int n = 1; n < 30; n++)
+      event_out = rules.beat(73 + input_gap(128) + n, 0, n == 29, 2);
+    otg_model_checks::expect_value("input first line of 120 pixels", event_out.frame_cut, 1);
+    return otg_model_checks::failures;
+  endfunction
+
   `include "tb/otg_tb_tests.svh"
 
   // Test selection
@@ -884,7 +919,7 @@ module otg_tb;
     otg_random::seed(seed);
     initial_reset_minimum = test_name == "reset_min";
 
-    model_failures = otg_model_checks::run();
+    model_failures = reference_model_checks();
     if (model_failures != 0)
       fail($sformatf("%0d reference model checks failed", model_failures));
 

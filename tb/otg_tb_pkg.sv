@@ -166,6 +166,42 @@ package otg_tb_pkg;
           frame.set_pixel(x, y, 100 + step, 100);
   endfunction
 
+  // Dots run the labels out part way down. Bars on the right are labelled from the top, and widen to
+  // the left twice below that point, so their rows there are labelled only in part. A bar along the
+  // bottom reaches the right edge from an earlier word of the row. In the top left corner, an arch
+  // holds a comb of three legs with a post between the first two. Their last row joins the post to
+  // the second leg and the third leg to the arch, so the post is left two links from its root.
+  function automatic otg_frame partial_field(int width, int height);
+    otg_frame frame;
+    int       dots_right;
+    dots_right = width - 128;
+    frame      = new(width, height);
+    for (int y0 = 2; y0 + 3 <= height - 20; y0 += 6)
+      for (int x0 = 2; x0 + 3 < dots_right; x0 += 6)
+        if (x0 >= 100 || y0 >= 52)
+          for (int v = 0; v < 3; v++)
+            for (int u = 0; u < 3; u++)
+              frame.set_pixel(x0 + u, y0 + v, 600, 100);
+    fill_box(frame, 2, 2, 93, 5);
+    fill_box(frame, 2, 2, 5, 45);
+    fill_box(frame, 90, 2, 93, 41);
+    fill_box(frame, 12, 12, 83, 15);
+    fill_box(frame, 12, 12, 15, 45);
+    fill_box(frame, 46, 12, 49, 41);
+    fill_box(frame, 80, 12, 83, 41);
+    fill_box(frame, 28, 22, 31, 41);
+    fill_box(frame, 28, 42, 49, 45);
+    fill_box(frame, 80, 42, 93, 45);
+    for (int x0 = dots_right + 16; x0 + 4 <= width - 8; x0 += 16) begin
+      fill_box(frame, x0, 2, x0 + 3, height - 49);
+      fill_box(frame, x0 - 6, height - 48, x0 + 3, height - 31);
+      fill_box(frame, x0 - 6, height - 30, x0 - 3, height - 17);
+      fill_box(frame, x0 - 12, height - 16, x0 - 3, height - 11);
+    end
+    fill_box(frame, width - 212, height - 7, width - 1, height - 2);
+    return frame;
+  endfunction
+
   // Blocks of 4 by 4 pixels, each set with the given chance, for irregular shapes with many merges
   function automatic otg_frame block_field(int width, int height, int percent);
     otg_frame frame;

@@ -81,9 +81,40 @@
     cfg    = small_config(16);
     configure(cfg);
     ahb_write(REG_IRQ_ENABLE, 32'h1 << EVENT_MBIST_DONE);
-    scene = new(64, 16, 16, 6, 4);
+    scene = new(128, 16, 16, 6, 8);
+
+    // A self-test waits for a stalled null record and counts the wait in MBIST_CYCLES, with the input
+    // held from the request on. The set queued behind the null record has not started, so its frame is
+    // aborted and sends a null record in place of the set.
+    stall_after_set = 1;
     send_frame(scene.render(), -1);
-    wait_sets(30000, "frame before the self-test");
+    scene.step();
+    send_dropped_start();
+    send_frame(scene.render(), next_start(128));
+    scene.step();
+    frames[frames.size() - 1].outcome = OUTCOME_DROPPED;
+    frames[frames.size() - 1].aborted = 1;
+    wait_until_cycle(frame_end_cycle + input_gap(128) + 2000);
+    if (!vector_stall || !m_axis_vec_tvalid || frames.size() != 2)
+      fail("no null record stalled ahead of a set before the self-test");
+    clear_tracks_next = 1;
+    start_mbist(32'h1);
+    wait_hclk(40);
+    ahb_read(REG_MBIST_STATUS, status);
+    expect_equal("MBIST_STATUS while a null record is stalled", status[1:0], 2'b01);
+    if (s_axis_pix_tready)
+      fail("pixel input ready while a self-test is pending");
+    wait_clk(66000);
+    vector_stall = 0;
+    wait_mbist_done(status);
+    expect_equal("MBIST_STATUS after aborting a queued set", status[3:0], 4'b0110);
+    ahb_read(REG_MBIST_CYCLES, data);
+    $display("mbist: MBIST_CYCLES %0d after a wait of 66,000 cycles for the vector port", data);
+    expect_equal("MBIST_CYCLES saturated after a wait of 66,000 cycles", data, 65535);
+    wait_sets(2000, "the null record and the aborted set");
+    ahb_write(REG_IRQ_STATUS, 32'h1 << EVENT_MBIST_DONE);
+    input_rules.clear();
+    wait_pixel_ready(2000, "the self-test that aborted a queued set");
 
     clear_tracks_next = 1;
     fork
@@ -101,8 +132,7 @@
     join
     expect_equal("MBIST_STATUS after a clean test", status[3:0], 4'b0110);
     expect_equal("MBIST fail bits after a clean test", fail_bits, 0);
-    if (cycles <= 0 || cycles > 16000)
-      fail($sformatf("MBIST_CYCLES %0d outside 1 to 16,000", cycles));
+    expect_equal("MBIST_CYCLES of a test with no set in progress", cycles, 7693);
     $display("FIGURE mbist_cycles %0d", cycles);
     check_irq_bits(32'h1 << EVENT_MBIST_DONE, 32'h1 << EVENT_MBIST_DONE, "after the self-test");
     expect_equal("irq after the self-test", irq, 1);
@@ -121,6 +151,7 @@
       run_mbist(1, macros[n], status, fail_bits, cycles);
       expect_equal($sformatf("MBIST_STATUS with macro %0d faulty", macros[n]), status[3:0], 4'b0010);
       expect_equal($sformatf("fail bits with macro %0d faulty", macros[n]), fail_bits, 39'h1 << macros[n]);
+      expect_equal($sformatf("MBIST_CYCLES with macro %0d faulty", macros[n]), cycles, 7693);
       ahb_read(REG_MBIST_CTRL, data);
       expect_equal("MBIST_CTRL read back", data, {15'd0, 1'b1, 2'd0, 6'(macros[n]), 8'd0});
     end
@@ -132,7 +163,7 @@
     clear_tracks_next = 1;
     send_frame(scene.render(), -1);
     scene.step();
-    send_frame(scene.render(), next_start(64));
+    send_frame(scene.render(), next_start(128));
     wait_sets(30000, "frames after the self-tests");
   endtask
 
@@ -165,14 +196,14 @@
     cfg.phase_count = 5;
     configure(cfg);
     ahb_write(REG_IRQ_ENABLE, 32'hFF);
-    scene = new(64, 16, 16, 6, 4);
+    scene = new(128, 16, 16, 6, 8);
     send_frame(scene.render(), -1);
     scene.step();
     wait_sets(30000, "first frame");
     wait_hclk(20);
     check_irq_bits(32'h1, 32'h1, "before the core reset");
 
-    overlap_set_and_frame(scene, 64, 3);
+    overlap_set_and_frame(scene, 128, 3);
     if (open_frame == null || !in_set)
       fail("the core reset did not meet a frame and a set in flight");
     ahb_background = 1;
@@ -276,12 +307,12 @@
     wait_pixel_ready(2000, "the self-test");
 
     ahb_write(REG_IRQ_ENABLE, 32'hFF);
-    scene = new(64, 16, 16, 6, 4);
+    scene = new(128, 16, 16, 6, 8);
     send_frame(scene.render(), -1);
     scene.step();
     wait_sets(30000, "first frame");
 
-    overlap_set_and_frame(scene, 64, 3);
+    overlap_set_and_frame(scene, 128, 3);
     if (open_frame == null || !in_set)
       fail("the fabric reset did not meet a frame and a set in flight");
     ahb_background = 1;
@@ -323,7 +354,7 @@
 
     // The set was copied with reset values, so the test's own set is written again
     configure(cfg);
-    send_frame(scene.render(), later_start(64));
+    send_frame(scene.render(), later_start(128));
     wait_sets(30000, "frame after hresetn");
     check_counters("after hresetn");
   endtask
@@ -337,18 +368,18 @@
     cfg = small_config(16);
     cfg.phase_count = 2;
     configure(cfg);
-    scene = new(64, 16, 16, 6, 4);
+    scene = new(128, 16, 16, 6, 8);
 
     for (int round = 0; round < 6; round++) begin
       int kind;
       kind = round % 3;
       wait_clk(otg_random::range(400));
-      send_frame(scene.render(), frame_end_cycle > 0 ? later_start(64) : -1);
+      send_frame(scene.render(), frame_end_cycle > 0 ? later_start(128) : -1);
       scene.step();
       delay = otg_random::range(3000);
       vector_ready_percent = 50;
       fork
-        send_frame(scene.render(), next_start(64));
+        send_frame(scene.render(), next_start(128));
         begin
           while (open_frame == null)
             @(posedge clk);
@@ -367,7 +398,7 @@
         configure(cfg);
       if (kind == 1) begin
         wait_sets(30000, "frames across a minimum-length hresetn");
-        send_frame(scene.render(), later_start(64));
+        send_frame(scene.render(), later_start(128));
       end else begin
         frame_end_cycle = 0;
         send_frame(scene.render(), -1);
@@ -410,7 +441,7 @@
 
     cfg = small_config(16);
     configure(cfg);
-    scene = new(64, 16, 16, 6, 4);
+    scene = new(128, 16, 16, 6, 8);
 
     // A commit written while the core is in reset stays in flight until the release
     fork
@@ -511,12 +542,41 @@
       end
     send_frame(scene.render(), -1);
     wait_sets(30000, "frame after the sweeps");
+
+    // Scan mode takes both resets straight from their pins and keeps every clock gate open. Back in
+    // functional use, the two resets bring the block up as from power-on.
+    pixel_stall_allowed = 1;
+    @(posedge hclk);
+    #SKEW;
+    test_mode = 1;
+    rst_n     = 0;
+    hresetn   = 0;
+    wait_clk(2);
+    if (s_axis_pix_tready || m_axis_vec_tvalid)
+      fail("a stream port is active in scan mode while the resets are held");
+    #SKEW;
+    rst_n   = 1;
+    hresetn = 1;
+    wait_clk(40);
+    test_mode = 0;
+    fork
+      core_reset(24, 8);
+      fabric_reset(8, 24);
+    join
+    wait_pixel_ready(2000, "the resets after scan mode");
+    ahb_read(REG_STATUS, data);
+    expect_equal("STATUS after scan mode and both resets", data[3:0], 4'b0100);
+    configure(cfg);
+    send_frame(scene.render(), -1);
+    wait_sets(30000, "frame after scan mode");
+    check_counters("after scan mode");
   endtask
 
   // Random and long stalls on the vector port
   task automatic test_backpressure();
     otg_config_t cfg;
     otg_scene    scene;
+    int          drops[4];
 
     cfg = small_config(32);
     cfg.phase_count = 5;
@@ -565,10 +625,16 @@
     end
     wait_sets(30000, "frames with objects dropping out");
 
-    // Dropped starts between frames give k up to 7, so predictions run past the frame's edges
-    scene.hide(0);
-    for (int f = 0; f < 3; f++) begin
-      for (int n = 0; n < 2 * f + 2; n++)
+    // Dropped starts between frames give k of 3, 5, 6 and, from 8 frames on, 7, so predictions run
+    // past the frame's edges. Four objects stay away and no track retires, so the tracks served last
+    // miss every pass until their misses saturate, while the first ones reach full confidence.
+    cfg.miss_limit = 15;
+    configure(cfg);
+    for (int n = 0; n < scene.count; n++)
+      scene.hidden[n] = n < 4;
+    drops = '{2, 4, 5, 7};
+    foreach (drops[f]) begin
+      for (int n = 0; n < drops[f]; n++)
         send_dropped_start();
       send_frame(scene.render(), next_start(128));
       scene.step();
@@ -581,18 +647,17 @@
   // Chains of merges, then more than 1,024 labels, more than 256 candidates and no free track slot
   task automatic test_overflow();
     otg_config_t cfg;
-    int          limits[3];
 
-    limits = '{100000, 300, 200};
-    cfg    = small_config(152);
+    cfg = small_config(152);
 
     // The dots stand still, so every match has dist2 = 0 and a tight gate catches any error in it
     cfg.gate = 32;
     configure(cfg);
     send_frame(shape_field(256, 152), -1);
     send_frame(block_field(256, 152, 40), next_start(256));
-    foreach (limits[n])
-      send_frame(dot_field(256, 152, limits[n]), next_start(256));
+    send_frame(partial_field(640, 152), next_start(256));
+    send_frame(dot_field(256, 152, 300), next_start(640));
+    send_frame(dot_field(256, 152, 200), next_start(256));
     wait_sets(40000, "overflow frames");
     check_irq_bits(32'h38, 32'h38, "after the overflows");
     check_counters("overflow");
@@ -607,18 +672,19 @@
     otg_frame    frame;
     beat_t       beats[$];
     beat_t       more[$];
+    logic [31:0] dropped;
 
     cfg = small_config(16);
     configure(cfg);
     ahb_write(REG_IRQ_ENABLE, 32'h82);
-    scene = new(64, 16, 16, 6, 4);
+    scene = new(128, 16, 16, 6, 8);
 
     // At G the start is taken, one cycle earlier it is dropped
     send_frame(scene.render(), -1);
     scene.step();
-    send_frame(scene.render(), next_start(64));
+    send_frame(scene.render(), next_start(128));
     scene.step();
-    send_frame(scene.render(), next_start(64) - 1);
+    send_frame(scene.render(), next_start(128) - 1);
     scene.step();
 
     // A dropped start does not open a frame, so the guard still runs from the last frame
@@ -629,24 +695,25 @@
     frame = scene.render();
     scene.step();
     frame_beats(frame, beats);
-    beats[3 * 16 + 7].last = 1;
-    beats = beats[0 : 3 * 16 + 7];
-    drive_beats(beats, frame, next_start(64));
+    beats[3 * 32 + 7].last = 1;
+    beats = beats[0 : 3 * 32 + 7];
+    drive_beats(beats, frame, next_start(128));
 
     // Line reaching W without tlast
     frame = scene.render();
     scene.step();
     frame_beats(frame, beats);
-    beats[2 * 16 + 15].last = 0;
-    beats = beats[0 : 2 * 16 + 15];
+    beats[2 * 32 + 31].last = 0;
+    beats = beats[0 : 2 * 32 + 31];
     drive_beats(beats, frame, frame_cut_cycle + GUARD_LONGEST);
 
-    // First line of 20 pixels
+    // First line of 132 pixels, which is not a multiple of 8
     frame = scene.render();
     scene.step();
     frame_beats(frame, beats);
-    beats[4].last = 1;
-    beats = beats[0 : 4];
+    beats[31].last = 0;
+    beats[32].last = 1;
+    beats = beats[0 : 32];
     drive_beats(beats, frame, frame_cut_cycle + GUARD_LONGEST);
 
     // A whole frame, then beats outside any frame
@@ -666,7 +733,7 @@
     scene.step();
     foreach (more[n])
       beats.push_back(more[n]);
-    drive_beats(beats, frame, frame_end_cycle + input_gap(64) + 16);
+    drive_beats(beats, frame, frame_end_cycle + input_gap(128) + 16);
 
     send_frame(scene.render(), frame_cut_cycle + GUARD_LONGEST);
     wait_sets(40000, "input rule frames");
@@ -681,6 +748,14 @@
     wait_sets(2000, "dropped start pairs");
     check_irq_bits(32'h82, 32'h82, "after the input drops");
     check_counters("input rules");
+
+    // A first line of 120 pixels is below the shortest line, so the frame must be cut
+    ahb_read(REG_FRAMES_DROPPED, dropped);
+    frame = new(120, 16);
+    send_frame(frame, input_rules.guard_until > cycle + 4 ? input_rules.guard_until : cycle + 4);
+    wait_sets(30000, "frame with a first line of 120 pixels");
+    wait_hclk(40);
+    check_register(REG_FRAMES_DROPPED, dropped + 1, "FRAMES_DROPPED after a first line of 120 pixels");
   endtask
 
   // Register map, interrupt and the configuration set's timing
@@ -764,13 +839,13 @@
     expect_equal("irq after clearing", irq, 0);
 
     // A commit before the first frame applies to it
-    scene = new(64, 64, 16, 6, 16);
+    scene = new(128, 64, 16, 6, 32);
     send_frame(scene.render(), -1);
     scene.step();
 
     // A commit during a frame waits for the next frame
     fork
-      send_frame(scene.render(), next_start(64));
+      send_frame(scene.render(), next_start(128));
       begin
         while (open_frame == null)
           @(posedge clk);
@@ -783,7 +858,7 @@
       end
     join
     scene.step();
-    send_frame(scene.render(), next_start(64));
+    send_frame(scene.render(), next_start(128));
     scene.step();
 
     // A write to the set during a copy waits, and the copy takes the set as it stood
@@ -798,10 +873,10 @@
       polls++;
     end while (data[0] && polls < 100);
     pending_cfg = copied;
-    send_frame(scene.render(), next_start(64));
+    send_frame(scene.render(), next_start(128));
     scene.step();
     commit_config();
-    send_frame(scene.render(), next_start(64));
+    send_frame(scene.render(), next_start(128));
     wait_sets(30000, "configuration frames");
     check_counters("configuration");
   endtask
@@ -818,21 +893,21 @@
     cfg = small_config(16);
     cfg.phase_count = 5;
     configure(cfg);
-    scene = new(64, 16, 16, 6, 4);
+    scene = new(128, 16, 16, 6, 8);
 
     // A frame dropped between two passes gives k = 2
     send_frame(scene.render(), -1);
     scene.step();
-    send_frame(scene.render(), next_start(64));
+    send_frame(scene.render(), next_start(128));
     scene.step();
-    send_frame(scene.render(), next_start(64) - 1);
+    send_frame(scene.render(), next_start(128) - 1);
     scene.step();
     send_frame(scene.render(), -1);
     scene.step();
     wait_sets(30000, "frames around a dropped frame");
 
     // A self-test started during a set waits for the set to close
-    send_frame(scene.render(), later_start(64));
+    send_frame(scene.render(), later_start(128));
     scene.step();
     while (!m_axis_vec_tvalid)
       @(posedge clk);
@@ -882,7 +957,7 @@
     scene.step();
     wait_sets(30000, "frame before the aborted frame");
     fork
-      send_frame(scene.render(), later_start(64));
+      send_frame(scene.render(), later_start(128));
       begin
         while (open_frame == null)
           @(posedge clk);
@@ -917,7 +992,7 @@
 
     send_frame(scene.render(), -1);
     scene.step();
-    send_frame(scene.render(), next_start(64));
+    send_frame(scene.render(), next_start(128));
     wait_sets(30000, "frames after the self-tests");
 
     // Lines of 250 beats with 0 to 2 idle cycles between them, so that writes of the line store's
@@ -928,7 +1003,7 @@
       otg_frame frame;
       frame = wide.render();
       fill_box(frame, 476, 0, 491, 15, 60);
-      send_frame_with_gaps(frame, f == 0 ? next_start(64) : next_start(1000), 3);
+      send_frame_with_gaps(frame, f == 0 ? next_start(128) : next_start(1000), 3);
       wide.step();
     end
     wait_sets(30000, "wide frames with idle cycles");
