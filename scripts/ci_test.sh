@@ -52,7 +52,8 @@ step "repairs on the routed database" make eco THREADS=8
 step "parasitics and final views" make finish THREADS=8
 step "routed slack and router violations against the pending list" python3 scripts/routed_slack.py build/finish/timing.csv build/eco/drc.rpt
 step "routed slack check fails on its bad inputs" bash -c '! python3 scripts/routed_slack.py tests/cases/routed_slack_negative.csv build/eco/drc.rpt && ! python3 scripts/routed_slack.py build/finish/timing.csv tests/cases/routed_drc_two.rpt'
-step "sign-off of the routed layout: placement, macros, grid, constraints" signoff_step ci_layout 4 --only placement,macros,grid,sdc,constrained,exceptions
+# The constraint checks ran on the placed design above; on the routed one they take about an hour
+step "sign-off of the routed layout: placement, macros, grid, routing" signoff_step ci_layout 6 --only placement,macros,grid,routing
 step "floorplan and scan targets on the routed layout" bash -c 'python3 scripts/check_floorplan.py build/finish/tinikling_otg.def --final && ! python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def > build/finish/check_bad.txt'
 step "SLVT share of the final netlist" bash -c 'python3 scripts/vt_mix.py build/finish/tinikling_otg.v && ! python3 scripts/vt_mix.py tests/cases/vt_mix_slvt_heavy.v > build/finish/vt_mix_bad.txt'
 step "equivalence of the final netlist with the RTL" make equivalence_final
