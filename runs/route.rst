@@ -35,6 +35,12 @@ over all six.
      - 0
      - 0
      - 65.0%
+   * - route_4
+     - +12.7 ps
+     - +8.7 ps
+     - 0
+     - 0
+     - 64.5%
 
 Router violations
 -----------------
@@ -78,9 +84,38 @@ database fixed it in route_2, but its timer had read no extraction and saw
 -137 ps, so it repaired against the wrong wires. route_3 reads the
 extraction into the timer first.
 
+Sign-off of route_4
+-------------------
+
+route_4 is the layout of the frozen RTL (commit ef63f56), on the outline of
+route_3. The sign-off command judged it in parts, because one whole run did
+not finish in 90 minutes on this machine (run ``full_1`` on route_1 was cut
+off by its time-out after the ``rtl`` check). Run ``final_layout`` took the
+layout, logic and timing checks, ``final_function`` the testbench, coverage,
+mutants, gate-level simulation, power, IR drop and goals, and
+``final_power_mbist`` power and IR drop on the self-test run.
+
+In ``final_layout`` every check passed but ``drc``::
+
+    FAIL  drc          3 of 4 items passed, 3287 s
+            fail rule/M4.S.2: 442 of 'Min. horizontal spacing between M4 : 40nm'
+            at (223.93, 28.52) in tinikling_otg, (223.91, 28.52) in tinikling_otg,
+            (223.93, 28.91) in tinikling_otg and 439 more; stock blocks have none
+
+All 442 markers lie within 0.1 um of a memory. The kit has no layout for its
+memories, so the GDS carries their LEF abstracts, and there a signal pin stub
+at the memory's edge ends 24 nm from the abstract's own M4 supply pin::
+
+    40/251 fakeram_32x46 (223.884,28.512;223.908,28.536)   pin stub
+    40/251 fakeram_32x46 (223.932,28.464;229.916,28.56)    supply pin
+
+The item stands in ``signoff/pending``. Slack passed in all 66 items (three
+modes at the slow and the fast corner), with setup WNS +18.5 ps and hold WNS
++8.2 ps by the command's own extraction, and clocks, electrical, sdc,
+constrained and exceptions passed.
+
 Not checked in these runs
 -------------------------
 
-The sign-off command ran in full on route_1 only (run ``full_1``). route_2
-and route_3 were judged by the flow's own timing and router reports and by
-the clock report.
+route_2 and route_3 were judged by the flow's own timing and router reports
+and by the clock report only.

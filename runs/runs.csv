@@ -14,3 +14,4 @@ place_12,place,2,c33ce6b2499f,-48.0,-930.1,20.8,-48.0,-930.1,,,37342,67,117712,2
 route_1,finish,2,836c86c,19.4,0.0,-12.6,19.4,0.0,0,0,38722,69.8,,25817,16,"first routed pass; memory clock pins on upper tree nets; 22 clock pins over the slew limit; sign-off run full_1"
 route_2,finish,2,c7b43de,16.2,0.0,5.8,16.2,0.0,0,0,38752,69.9,,25817,16,repair stage added on the routed database (its timer read no extraction); clock slew still over the limit
 route_3,finish,2,c7b43de,33.4,0.0,8.7,33.4,0.0,0,0,38521,65.0,129493,25817,16,"own buffer per memory clock pin; core 298.08 x 198.72 um; placed WNS +18.9 ps; no slew violations"
+route_4,finish,2,ef63f56,12.7,0.0,8.7,12.7,0.0,0,0,38217,64.5,126502,25817,16,"RTL freeze: first lines under 128 pixels cut; placed WNS +14.8 ps; sign-off run final_layout on this layout"
