@@ -257,12 +257,57 @@ difference lines, the mask lines, the label row and the label features, in
 column pairs whose pins face a shared 14 um channel (MY on the west of a pair,
 R0 on the east). The track state pair stands on the east edge below the band,
 beside the track unit, the candidate records at the south edge centre-east,
-between the labeler and the lanes, and the lane banks in the east half beside
-their lanes. Pixel pins are on the west edge, vector pins on the east edge (M4
+between the labeler and the lanes, and the lane banks east of the records,
+one stack of eight for each lane. The second lane's stack stands one bump
+pitch (50 um) east of the first, so both stacks sit alike between the chip's
+supply bumps. Pixel pins are on the west edge, vector pins on the east edge (M4
 and M6), and the AHB-Lite, interrupt, test, clock and reset pins on the south
-edge (M5). Signals route on M2 to M7. The grid has M1 and M2 rails, M5 and M6
-straps (M5 also over the macros' M4 supply pins), M7 straps, and M8 and M9
-straps in the chip grid's pitch.
+edge (M5). Signals route on M2 to M7.
+
+Power grid
+----------
+
+The chip feeds the block from bumps on a 50 um grid for each rail, VSS offset
+by half a pitch in both axes, and each bump lands on the M9 straps under its
+16 um pad. The block's grid is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width, spacing, pitch (um)
+     - Where
+   * - M1, M2
+     - 0.018 rails on every row
+     - cells
+   * - M5
+     - 0.12, 0.072, 5.4
+     - core
+   * - M5
+     - 0.12, 0.072, 1.08
+     - over every memory, on its M4 supply pins
+   * - M6
+     - 0.576, 0.096, 5.4
+     - core, over the memories too
+   * - M7
+     - 0.544, 0.4, 5.4
+     - core
+   * - M8, M9
+     - 2.0, 1.0, 6.0
+     - core
+
+M8 and M9 carry no signal, so they take the widest straps that the rules allow
+(2 um, with 1 um between them). The memories set the grid. Every memory draws
+its Liberty power (about 3.8 mW at 1.35 GHz, whatever its size) plus the
+specification's figure for its kind, so a lane bank draws 4.3 mW on 68 um2.
+The first grid (1.6 um M8 and M9 straps at 12.96 um, M5 over the memories at
+5.4 um, the second lane's stack on the east edge, 30 um from the nearest VDD
+bump) dropped 8.5% at those banks. Wider M8 and M9 straps spread the current
+from the bumps, the finer M5 straps over the memories collect it from their
+pins, and the second lane's stack now sits under a VDD bump column. M6 straps
+of the memories' own, at 2.16 um, were tried too. The cells' M6 was then cut
+at each memory's edge, and the router's check found 384 V6 cut spacing faults
+where the two via arrays met, so M6 stays one grid.
 
 Memories in one column stand 0.576 um apart, and groups side by side 1.08 um
 apart, so that no two obstructions meet at a corner. Rows stop 0.216 um short

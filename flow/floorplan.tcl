@@ -139,8 +139,7 @@ set track_bottom [expr {$band_bottom - [lindex [dict get $memory_size track] 1]}
 set records_left [expr {$core_left + $records_centre * $core_width - [pair_width records] / 2}]
 set records_right [place_pairs records $records_left $core_bottom 0]
 
-# Lane banks, south edge east of the records, the last pair flush with the east edge
-set bank_width [expr {[pair_width banks] / 2}]
+# Lane banks, south edge east of the records, one stack for each lane
 set banks_left [expr {$records_right + $channel_width}]
 set bank_members [dict get $memory_members banks]
 set bank_half [expr {[llength $bank_members] / 2}]
@@ -149,7 +148,7 @@ place_pairs banks $banks_left $core_bottom 0
 dict set memory_members banks [lrange $bank_members $bank_half end]
 lassign [dict get $memory_size banks] - bank_height bank_stack
 set banks_top [expr {$core_bottom + $bank_stack * [snap [expr {$bank_height + $memory_gap_y}] 0.048]}]
-place_pairs banks [expr {$core_right - $bank_width}] $core_bottom 0
+place_pairs banks [expr {$banks_left + [snap $bump_pitch 0.054]}] $core_bottom 0
 
 # Narrow channels
 # A gap under the channel width between two memories, or between a memory and the
@@ -269,7 +268,7 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 define_pdn_grid -name memories -macro -cells $memory_masters -voltage_domains CORE
-lassign $m5_strap width spacing pitch offset
+lassign $memory_m5_strap width spacing pitch offset
 add_pdn_stripe -grid memories -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}

@@ -71,6 +71,10 @@ set memory_groups {
 }
 set records_centre 0.55
 
+# The second lane's banks stand one bump pitch east of the first lane's, so that
+# both stacks sit alike between the chip's supply bumps (50 um for each rail).
+set bump_pitch 50.0
+
 # Memories in one column stand apart by memory_gap_y, and groups side by side by
 # memory_gap_x, so that no two obstructions touch at a corner and pins near a
 # memory's end keep their spacing. Rows stop short of every memory by the halo,
@@ -93,10 +97,16 @@ set pin_groups {
 # Power grid
 set rail_pitch 0.54
 set m5_strap {0.12 0.072 5.4 0.300}
-set m6_strap {0.288 0.096 5.4 0.513}
-set m7_strap {0.544 0.4 10.8 2.0}
-set m8_strap {1.6 1.6 12.96 3.0}
-set m9_strap {1.6 1.6 12.96 3.0}
+set m6_strap {0.576 0.096 5.4 0.513}
+set m7_strap {0.544 0.4 5.4 2.0}
+set m8_strap {2.0 1.0 6.0 1.0}
+set m9_strap {2.0 1.0 6.0 1.0}
+
+# Each small memory draws several milliwatts on 68 um2, so the memories get their
+# own M5 straps at a finer pitch than the cells' grid. The cells' M6 passes over
+# them, because M6 straps of their own were cut at each memory's edge and left
+# vias there too close to the cells' vias.
+set memory_m5_strap {0.12 0.072 1.08 0.300}
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
