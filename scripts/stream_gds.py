@@ -52,6 +52,16 @@ strays = [name for name in missing if not name.startswith("fake")]
 if strays:
     sys.exit("cells without a layout: " + " ".join(sorted(strays)[:20]))
 
+# The kit draws no memory, so the memories go out as empty cells, as in the stock
+# flow. Their LEF abstracts put each signal pin 24 nm from the memory's own M4
+# supply pins, which the deck reads as spacing faults inside the memory.
+memories = []
+for index in top.each_child_cell():
+    cell = layout.cell(index)
+    if cell.name.startswith("fake"):
+        cell.clear()
+        memories.append(cell.name)
+
 # Only the design's tree is written
 for index in list(layout.each_top_cell()):
     if index != top.cell_index():
@@ -60,4 +70,5 @@ for index in list(layout.each_top_cell()):
 save = db.SaveLayoutOptions()
 save.format = "GDS2"
 layout.write(out_path, save)
-print(f"wrote {out_path}: top {top.name}, {len(cell_names)} cell kinds, {len(missing)} without a layout")
+print(f"wrote {out_path}: top {top.name}, {len(cell_names)} cell kinds, "
+      f"{len(missing)} without a layout, {len(memories)} memory cells left empty")
