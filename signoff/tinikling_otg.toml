@@ -60,8 +60,8 @@ workload = "test=$power_test"
 mode = "$power_mode"
 # Feed points from the chip's bumps, written by scripts/bump_sources.py from the routed DEF:
 # a 50 um grid for each rail, each bump feeding the M9 straps under its 16 um pad
-sources.VDD = [["M9", 8.360, 4.500], ["M9", 8.360, 12.500], ["M9", 8.360, 20.500], ["M9", 8.360, 54.500], ["M9", 8.360, 62.500], ["M9", 8.360, 70.500], ["M9", 8.360, 104.500], ["M9", 8.360, 112.500], ["M9", 8.360, 120.500], ["M9", 8.360, 154.500], ["M9", 8.360, 162.500], ["M9", 8.360, 170.500], ["M9", 60.200, 4.500], ["M9", 60.200, 12.500], ["M9", 60.200, 20.500], ["M9", 60.200, 54.500], ["M9", 60.200, 62.500], ["M9", 60.200, 70.500], ["M9", 60.200, 104.500], ["M9", 60.200, 112.500], ["M9", 60.200, 120.500], ["M9", 60.200, 154.500], ["M9", 60.200, 162.500], ["M9", 60.200, 170.500], ["M9", 112.040, 4.500], ["M9", 112.040, 12.500], ["M9", 112.040, 20.500], ["M9", 112.040, 54.500], ["M9", 112.040, 62.500], ["M9", 112.040, 70.500], ["M9", 112.040, 104.500], ["M9", 112.040, 112.500], ["M9", 112.040, 120.500], ["M9", 112.040, 154.500], ["M9", 112.040, 162.500], ["M9", 112.040, 170.500], ["M9", 163.880, 4.500], ["M9", 163.880, 12.500], ["M9", 163.880, 20.500], ["M9", 163.880, 54.500], ["M9", 163.880, 62.500], ["M9", 163.880, 70.500], ["M9", 163.880, 104.500], ["M9", 163.880, 112.500], ["M9", 163.880, 120.500], ["M9", 163.880, 154.500], ["M9", 163.880, 162.500], ["M9", 163.880, 170.500], ["M9", 215.720, 4.500], ["M9", 215.720, 12.500], ["M9", 215.720, 20.500], ["M9", 215.720, 54.500], ["M9", 215.720, 62.500], ["M9", 215.720, 70.500], ["M9", 215.720, 104.500], ["M9", 215.720, 112.500], ["M9", 215.720, 120.500], ["M9", 215.720, 154.500], ["M9", 215.720, 162.500], ["M9", 215.720, 170.500], ["M9", 267.560, 4.500], ["M9", 267.560, 12.500], ["M9", 267.560, 20.500], ["M9", 254.600, 4.500], ["M9", 254.600, 12.500], ["M9", 254.600, 20.500], ["M9", 267.560, 54.500], ["M9", 267.560, 62.500], ["M9", 267.560, 70.500], ["M9", 254.600, 54.500], ["M9", 254.600, 62.500], ["M9", 254.600, 70.500], ["M9", 267.560, 104.500], ["M9", 267.560, 112.500], ["M9", 267.560, 120.500], ["M9", 254.600, 104.500], ["M9", 254.600, 112.500], ["M9", 254.600, 120.500], ["M9", 267.560, 154.500], ["M9", 267.560, 162.500], ["M9", 267.560, 170.500], ["M9", 254.600, 154.500], ["M9", 254.600, 162.500], ["M9", 254.600, 170.500]]
-sources.VSS = [["M9", 44.040, 29.500], ["M9", 44.040, 37.500], ["M9", 44.040, 45.500], ["M9", 31.080, 29.500], ["M9", 31.080, 37.500], ["M9", 31.080, 45.500], ["M9", 44.040, 79.500], ["M9", 44.040, 87.500], ["M9", 44.040, 95.500], ["M9", 31.080, 79.500], ["M9", 31.080, 87.500], ["M9", 31.080, 95.500], ["M9", 44.040, 129.500], ["M9", 44.040, 137.500], ["M9", 44.040, 145.500], ["M9", 31.080, 129.500], ["M9", 31.080, 137.500], ["M9", 31.080, 145.500], ["M9", 44.040, 179.500], ["M9", 44.040, 187.500], ["M9", 44.040, 195.500], ["M9", 31.080, 179.500], ["M9", 31.080, 187.500], ["M9", 31.080, 195.500], ["M9", 82.920, 29.500], ["M9", 82.920, 37.500], ["M9", 82.920, 45.500], ["M9", 82.920, 79.500], ["M9", 82.920, 87.500], ["M9", 82.920, 95.500], ["M9", 82.920, 129.500], ["M9", 82.920, 137.500], ["M9", 82.920, 145.500], ["M9", 82.920, 179.500], ["M9", 82.920, 187.500], ["M9", 82.920, 195.500], ["M9", 134.760, 29.500], ["M9", 134.760, 37.500], ["M9", 134.760, 45.500], ["M9", 134.760, 79.500], ["M9", 134.760, 87.500], ["M9", 134.760, 95.500], ["M9", 134.760, 129.500], ["M9", 134.760, 137.500], ["M9", 134.760, 145.500], ["M9", 134.760, 179.500], ["M9", 134.760, 187.500], ["M9", 134.760, 195.500], ["M9", 186.600, 29.500], ["M9", 186.600, 37.500], ["M9", 186.600, 45.500], ["M9", 186.600, 79.500], ["M9", 186.600, 87.500], ["M9", 186.600, 95.500], ["M9", 186.600, 129.500], ["M9", 186.600, 137.500], ["M9", 186.600, 145.500], ["M9", 186.600, 179.500], ["M9", 186.600, 187.500], ["M9", 186.600, 195.500], ["M9", 238.440, 29.500], ["M9", 238.440, 37.500], ["M9", 238.440, 45.500], ["M9", 238.440, 79.500], ["M9", 238.440, 87.500], ["M9", 238.440, 95.500], ["M9", 238.440, 129.500], ["M9", 238.440, 137.500], ["M9", 238.440, 145.500], ["M9", 238.440, 179.500], ["M9", 238.440, 187.500], ["M9", 238.440, 195.500], ["M9", 290.280, 29.500], ["M9", 290.280, 37.500], ["M9", 290.280, 45.500], ["M9", 290.280, 79.500], ["M9", 290.280, 87.500], ["M9", 290.280, 95.500], ["M9", 290.280, 129.500], ["M9", 290.280, 137.500], ["M9", 290.280, 145.500], ["M9", 290.280, 179.500], ["M9", 290.280, 187.500], ["M9", 290.280, 195.500]]
+sources.VDD = [["M9", 18.160, 4.500], ["M9", 18.160, 12.500], ["M9", 18.160, 20.500], ["M9", 12.160, 4.500], ["M9", 12.160, 12.500], ["M9", 12.160, 20.500], ["M9", 6.160, 4.500], ["M9", 6.160, 12.500], ["M9", 6.160, 20.500], ["M9", 18.160, 54.500], ["M9", 18.160, 62.500], ["M9", 18.160, 70.500], ["M9", 12.160, 54.500], ["M9", 12.160, 62.500], ["M9", 12.160, 70.500], ["M9", 6.160, 54.500], ["M9", 6.160, 62.500], ["M9", 6.160, 70.500], ["M9", 18.160, 104.500], ["M9", 18.160, 112.500], ["M9", 18.160, 120.500], ["M9", 12.160, 104.500], ["M9", 12.160, 112.500], ["M9", 12.160, 120.500], ["M9", 6.160, 104.500], ["M9", 6.160, 112.500], ["M9", 6.160, 120.500], ["M9", 18.160, 154.500], ["M9", 18.160, 162.500], ["M9", 18.160, 170.500], ["M9", 12.160, 154.500], ["M9", 12.160, 162.500], ["M9", 12.160, 170.500], ["M9", 6.160, 154.500], ["M9", 6.160, 162.500], ["M9", 6.160, 170.500], ["M9", 66.160, 4.500], ["M9", 66.160, 12.500], ["M9", 66.160, 20.500], ["M9", 60.160, 4.500], ["M9", 60.160, 12.500], ["M9", 60.160, 20.500], ["M9", 66.160, 54.500], ["M9", 66.160, 62.500], ["M9", 66.160, 70.500], ["M9", 60.160, 54.500], ["M9", 60.160, 62.500], ["M9", 60.160, 70.500], ["M9", 66.160, 104.500], ["M9", 66.160, 112.500], ["M9", 66.160, 120.500], ["M9", 60.160, 104.500], ["M9", 60.160, 112.500], ["M9", 60.160, 120.500], ["M9", 66.160, 154.500], ["M9", 66.160, 162.500], ["M9", 66.160, 170.500], ["M9", 60.160, 154.500], ["M9", 60.160, 162.500], ["M9", 60.160, 170.500], ["M9", 120.160, 4.500], ["M9", 120.160, 12.500], ["M9", 120.160, 20.500], ["M9", 114.160, 4.500], ["M9", 114.160, 12.500], ["M9", 114.160, 20.500], ["M9", 108.160, 4.500], ["M9", 108.160, 12.500], ["M9", 108.160, 20.500], ["M9", 120.160, 54.500], ["M9", 120.160, 62.500], ["M9", 120.160, 70.500], ["M9", 114.160, 54.500], ["M9", 114.160, 62.500], ["M9", 114.160, 70.500], ["M9", 108.160, 54.500], ["M9", 108.160, 62.500], ["M9", 108.160, 70.500], ["M9", 120.160, 104.500], ["M9", 120.160, 112.500], ["M9", 120.160, 120.500], ["M9", 114.160, 104.500], ["M9", 114.160, 112.500], ["M9", 114.160, 120.500], ["M9", 108.160, 104.500], ["M9", 108.160, 112.500], ["M9", 108.160, 120.500], ["M9", 120.160, 154.500], ["M9", 120.160, 162.500], ["M9", 120.160, 170.500], ["M9", 114.160, 154.500], ["M9", 114.160, 162.500], ["M9", 114.160, 170.500], ["M9", 108.160, 154.500], ["M9", 108.160, 162.500], ["M9", 108.160, 170.500], ["M9", 168.160, 4.500], ["M9", 168.160, 12.500], ["M9", 168.160, 20.500], ["M9", 162.160, 4.500], ["M9", 162.160, 12.500], ["M9", 162.160, 20.500], ["M9", 156.160, 4.500], ["M9", 156.160, 12.500], ["M9", 156.160, 20.500], ["M9", 168.160, 54.500], ["M9", 168.160, 62.500], ["M9", 168.160, 70.500], ["M9", 162.160, 54.500], ["M9", 162.160, 62.500], ["M9", 162.160, 70.500], ["M9", 156.160, 54.500], ["M9", 156.160, 62.500], ["M9", 156.160, 70.500], ["M9", 168.160, 104.500], ["M9", 168.160, 112.500], ["M9", 168.160, 120.500], ["M9", 162.160, 104.500], ["M9", 162.160, 112.500], ["M9", 162.160, 120.500], ["M9", 156.160, 104.500], ["M9", 156.160, 112.500], ["M9", 156.160, 120.500], ["M9", 168.160, 154.500], ["M9", 168.160, 162.500], ["M9", 168.160, 170.500], ["M9", 162.160, 154.500], ["M9", 162.160, 162.500], ["M9", 162.160, 170.500], ["M9", 156.160, 154.500], ["M9", 156.160, 162.500], ["M9", 156.160, 170.500], ["M9", 216.160, 4.500], ["M9", 216.160, 12.500], ["M9", 216.160, 20.500], ["M9", 210.160, 4.500], ["M9", 210.160, 12.500], ["M9", 210.160, 20.500], ["M9", 216.160, 54.500], ["M9", 216.160, 62.500], ["M9", 216.160, 70.500], ["M9", 210.160, 54.500], ["M9", 210.160, 62.500], ["M9", 210.160, 70.500], ["M9", 216.160, 104.500], ["M9", 216.160, 112.500], ["M9", 216.160, 120.500], ["M9", 210.160, 104.500], ["M9", 210.160, 112.500], ["M9", 210.160, 120.500], ["M9", 216.160, 154.500], ["M9", 216.160, 162.500], ["M9", 216.160, 170.500], ["M9", 210.160, 154.500], ["M9", 210.160, 162.500], ["M9", 210.160, 170.500], ["M9", 270.160, 4.500], ["M9", 270.160, 12.500], ["M9", 270.160, 20.500], ["M9", 264.160, 4.500], ["M9", 264.160, 12.500], ["M9", 264.160, 20.500], ["M9", 258.160, 4.500], ["M9", 258.160, 12.500], ["M9", 258.160, 20.500], ["M9", 270.160, 54.500], ["M9", 270.160, 62.500], ["M9", 270.160, 70.500], ["M9", 264.160, 54.500], ["M9", 264.160, 62.500], ["M9", 264.160, 70.500], ["M9", 258.160, 54.500], ["M9", 258.160, 62.500], ["M9", 258.160, 70.500], ["M9", 270.160, 104.500], ["M9", 270.160, 112.500], ["M9", 270.160, 120.500], ["M9", 264.160, 104.500], ["M9", 264.160, 112.500], ["M9", 264.160, 120.500], ["M9", 258.160, 104.500], ["M9", 258.160, 112.500], ["M9", 258.160, 120.500], ["M9", 270.160, 154.500], ["M9", 270.160, 162.500], ["M9", 270.160, 170.500], ["M9", 264.160, 154.500], ["M9", 264.160, 162.500], ["M9", 264.160, 170.500], ["M9", 258.160, 154.500], ["M9", 258.160, 162.500], ["M9", 258.160, 170.500]]
+sources.VSS = [["M9", 45.160, 29.500], ["M9", 45.160, 37.500], ["M9", 45.160, 45.500], ["M9", 39.160, 29.500], ["M9", 39.160, 37.500], ["M9", 39.160, 45.500], ["M9", 33.160, 29.500], ["M9", 33.160, 37.500], ["M9", 33.160, 45.500], ["M9", 45.160, 79.500], ["M9", 45.160, 87.500], ["M9", 45.160, 95.500], ["M9", 39.160, 79.500], ["M9", 39.160, 87.500], ["M9", 39.160, 95.500], ["M9", 33.160, 79.500], ["M9", 33.160, 87.500], ["M9", 33.160, 95.500], ["M9", 45.160, 129.500], ["M9", 45.160, 137.500], ["M9", 45.160, 145.500], ["M9", 39.160, 129.500], ["M9", 39.160, 137.500], ["M9", 39.160, 145.500], ["M9", 33.160, 129.500], ["M9", 33.160, 137.500], ["M9", 33.160, 145.500], ["M9", 45.160, 179.500], ["M9", 45.160, 187.500], ["M9", 45.160, 195.500], ["M9", 39.160, 179.500], ["M9", 39.160, 187.500], ["M9", 39.160, 195.500], ["M9", 33.160, 179.500], ["M9", 33.160, 187.500], ["M9", 33.160, 195.500], ["M9", 93.160, 29.500], ["M9", 93.160, 37.500], ["M9", 93.160, 45.500], ["M9", 87.160, 29.500], ["M9", 87.160, 37.500], ["M9", 87.160, 45.500], ["M9", 81.160, 29.500], ["M9", 81.160, 37.500], ["M9", 81.160, 45.500], ["M9", 93.160, 79.500], ["M9", 93.160, 87.500], ["M9", 93.160, 95.500], ["M9", 87.160, 79.500], ["M9", 87.160, 87.500], ["M9", 87.160, 95.500], ["M9", 81.160, 79.500], ["M9", 81.160, 87.500], ["M9", 81.160, 95.500], ["M9", 93.160, 129.500], ["M9", 93.160, 137.500], ["M9", 93.160, 145.500], ["M9", 87.160, 129.500], ["M9", 87.160, 137.500], ["M9", 87.160, 145.500], ["M9", 81.160, 129.500], ["M9", 81.160, 137.500], ["M9", 81.160, 145.500], ["M9", 93.160, 179.500], ["M9", 93.160, 187.500], ["M9", 93.160, 195.500], ["M9", 87.160, 179.500], ["M9", 87.160, 187.500], ["M9", 87.160, 195.500], ["M9", 81.160, 179.500], ["M9", 81.160, 187.500], ["M9", 81.160, 195.500], ["M9", 141.160, 29.500], ["M9", 141.160, 37.500], ["M9", 141.160, 45.500], ["M9", 135.160, 29.500], ["M9", 135.160, 37.500], ["M9", 135.160, 45.500], ["M9", 141.160, 79.500], ["M9", 141.160, 87.500], ["M9", 141.160, 95.500], ["M9", 135.160, 79.500], ["M9", 135.160, 87.500], ["M9", 135.160, 95.500], ["M9", 141.160, 129.500], ["M9", 141.160, 137.500], ["M9", 141.160, 145.500], ["M9", 135.160, 129.500], ["M9", 135.160, 137.500], ["M9", 135.160, 145.500], ["M9", 141.160, 179.500], ["M9", 141.160, 187.500], ["M9", 141.160, 195.500], ["M9", 135.160, 179.500], ["M9", 135.160, 187.500], ["M9", 135.160, 195.500], ["M9", 195.160, 29.500], ["M9", 195.160, 37.500], ["M9", 195.160, 45.500], ["M9", 189.160, 29.500], ["M9", 189.160, 37.500], ["M9", 189.160, 45.500], ["M9", 183.160, 29.500], ["M9", 183.160, 37.500], ["M9", 183.160, 45.500], ["M9", 195.160, 79.500], ["M9", 195.160, 87.500], ["M9", 195.160, 95.500], ["M9", 189.160, 79.500], ["M9", 189.160, 87.500], ["M9", 189.160, 95.500], ["M9", 183.160, 79.500], ["M9", 183.160, 87.500], ["M9", 183.160, 95.500], ["M9", 195.160, 129.500], ["M9", 195.160, 137.500], ["M9", 195.160, 145.500], ["M9", 189.160, 129.500], ["M9", 189.160, 137.500], ["M9", 189.160, 145.500], ["M9", 183.160, 129.500], ["M9", 183.160, 137.500], ["M9", 183.160, 145.500], ["M9", 195.160, 179.500], ["M9", 195.160, 187.500], ["M9", 195.160, 195.500], ["M9", 189.160, 179.500], ["M9", 189.160, 187.500], ["M9", 189.160, 195.500], ["M9", 183.160, 179.500], ["M9", 183.160, 187.500], ["M9", 183.160, 195.500], ["M9", 243.160, 29.500], ["M9", 243.160, 37.500], ["M9", 243.160, 45.500], ["M9", 237.160, 29.500], ["M9", 237.160, 37.500], ["M9", 237.160, 45.500], ["M9", 231.160, 29.500], ["M9", 231.160, 37.500], ["M9", 231.160, 45.500], ["M9", 243.160, 79.500], ["M9", 243.160, 87.500], ["M9", 243.160, 95.500], ["M9", 237.160, 79.500], ["M9", 237.160, 87.500], ["M9", 237.160, 95.500], ["M9", 231.160, 79.500], ["M9", 231.160, 87.500], ["M9", 231.160, 95.500], ["M9", 243.160, 129.500], ["M9", 243.160, 137.500], ["M9", 243.160, 145.500], ["M9", 237.160, 129.500], ["M9", 237.160, 137.500], ["M9", 237.160, 145.500], ["M9", 231.160, 129.500], ["M9", 231.160, 137.500], ["M9", 231.160, 145.500], ["M9", 243.160, 179.500], ["M9", 243.160, 187.500], ["M9", 243.160, 195.500], ["M9", 237.160, 179.500], ["M9", 237.160, 187.500], ["M9", 237.160, 195.500], ["M9", 231.160, 179.500], ["M9", 231.160, 187.500], ["M9", 231.160, 195.500], ["M9", 291.160, 29.500], ["M9", 291.160, 37.500], ["M9", 291.160, 45.500], ["M9", 285.160, 29.500], ["M9", 285.160, 37.500], ["M9", 285.160, 45.500], ["M9", 291.160, 79.500], ["M9", 291.160, 87.500], ["M9", 291.160, 95.500], ["M9", 285.160, 79.500], ["M9", 285.160, 87.500], ["M9", 285.160, 95.500], ["M9", 291.160, 129.500], ["M9", 291.160, 137.500], ["M9", 291.160, 145.500], ["M9", 285.160, 129.500], ["M9", 285.160, 137.500], ["M9", 285.160, 145.500], ["M9", 291.160, 179.500], ["M9", 291.160, 187.500], ["M9", 291.160, 195.500], ["M9", 285.160, 179.500], ["M9", 285.160, 187.500], ["M9", 285.160, 195.500]]
 
 # Structure
 [[allow]]
