@@ -146,7 +146,7 @@ def check(def_path, settings, failures, notes, final):
             boxes.append((name, orient, x / dbu, y / dbu, x / dbu + width, y / dbu + height))
     utilization = used / (core_width * core_height)
     target_utilization = float(settings["core_utilization"])
-    notes.append(f"utilization {100 * utilization:.1f}% of the core, target {100 * target_utilization:.0f}%")
+    notes.append(f"utilization {100 * utilization:.1f}% of the core ({used:.0f} um2), target {100 * target_utilization:.0f}%")
     if unplaced:
         failures.append(f"placement: {unplaced} cells unplaced")
     # The routed layout is held to the target; a placement, which the clock trees and
