@@ -69,9 +69,11 @@ First review
      - With one source point per bump the difference-line macros alone drop
        3.7%.
      - high
-     - Each bump feeds the M9 straps under its whole pad, and the M8 and M9
-       mesh is densest over the macro band.
-     - IR analysis of the first full pass (not run yet)
+     - Each bump feeds the M9 straps under its whole pad. M8 and M9 straps
+       are 2 um wide at a 6 um pitch over the whole core, the memories get M5
+       straps at 1.08 um, and the two lanes' banks stand one bump pitch apart.
+     - IR drop in the sign-off runs of route_5 (``final_whole`` in
+       ``func``, ``final_power_mbist`` in ``mbist``)
    * - R8
      - The north band did not fit with 14 um channels.
      - medium

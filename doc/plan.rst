@@ -250,7 +250,7 @@ counted), so the core is sized on the routed figure:
    * - Synthesized area with scan flops, macros
      - 17,253 + 19,207 um2 (61.6% of the core)
 
-On this outline the routed layout measures 65.0% (run route_3).
+On this outline the routed layout measures 64.9% (run route_5).
 
 Data flows west to east. The north band holds, from west to east, the
 difference lines, the mask lines, the label row and the label features, in

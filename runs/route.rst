@@ -114,6 +114,84 @@ modes at the slow and the fast corner), with setup WNS +18.5 ps and hold WNS
 +8.2 ps by the command's own extraction, and clocks, electrical, sdc,
 constrained and exceptions passed.
 
+IR drop and the memories' layout (route_5)
+------------------------------------------
+
+The IR drop of route_4 (8.5% on each rail, limit 3%) came from the lane
+banks. Each memory draws its Liberty power (about 3.8 mW at 1.35 GHz,
+whatever its size) plus the specification's figure for its kind, so a
+32 x 46 bank draws 4.3 mW on 68 um2. The second lane's stack of eight stood on
+the east edge, 30 um from the nearest VDD bump column, and its 49 mA crossed
+that distance on 1.6 um M8 straps at a 12.96 um pitch. A scratch probe in the
+router's power grid analysis, which is not kept in the repository (the
+sign-off run's instance powers, feed points as in the configuration, the grid
+rebuilt on the routed layout), took one change at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD drop
+     - VSS drop
+   * - route_4
+     - 9.8%
+     - 9.4%
+   * - M8 and M9 2 um at 6.48 um
+     - 6.6%
+     - 5.5%
+   * - and M7 at 5.4 um
+     - 6.5%
+     - 5.2%
+   * - and M5 over the memories at 1.08 um
+     - 4.2%
+     - 3.1%
+   * - and M6 0.576 um wide
+     - 3.7%
+     - 2.3%
+   * - and M8 and M9 at 6.0 um (placed route_5, banks moved)
+     - 1.5%
+     - 2.2%
+
+The probe read 9.8% and 9.4% where the sign-off command read 8.5% on
+route_4, and 1.5% and 2.2% on the placed route_5 where the command read 1.4%
+and 2.2% on the routed one. route_5
+takes the last grid, and the second lane's banks stand one bump pitch east
+of the first lane's, under a VDD bump column. Memory M6 straps at 2.16 um were
+tried in the first route_5 attempt and dropped, because the router's check
+found 384 V6 cut spacing faults where they met the cells' M6 at the memories'
+edges.
+
+The GDS now carries the memories as empty cells, as the stock flow does.
+Streamed with their LEF abstracts, each signal pin stood 24 nm from the
+memory's own M4 supply pins and gave the 442 M4.S.2 markers of route_4. On
+the route_4 layout with empty memories the command's drc passed and lvs took
+the memories as black boxes with their LEF pins (7 of 7 items).
+
+Sign-off of route_5
+-------------------
+
+Run ``final_whole`` is one whole run of the sign-off command on route_5
+(``-j 6``, 110 minutes). It passed 27 checks and left the mutant score open,
+as listed::
+
+    PASS  drc          3 of 3 items passed, 6074 s
+    PASS  lvs          7 of 7 items passed, 754 s
+    PASS  routing      6 of 6 items passed, 4595 s
+    PASS  slack        66 of 66 items passed, 1786 s
+    PASS  ir           2 of 2 items passed, 3426 s
+    OPEN  mutants      1 of 2 items passed, 6591 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+    SIGNOFF OPEN tinikling_otg (not signed off): 27 passed; open: mutants;
+      not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The IR check read 1.44% on VDD and 2.21% on VSS in ``func`` at 271.6 mW, and
+run ``final_power_mbist`` (``--only power,ir`` on the self-test run) read
+1.46% and 2.21% at 273.3 mW. The worst VSS point is the first bank of the
+second lane (256.84, 7.58), the worst VDD point the lower track state memory
+on the east edge (296.05, 99.07). The deck ran on 131 of the die's 651
+windows, as the command draws them. The run wrote its figures to
+``runs/signoff.csv``, so the next whole run compares against them.
+
 Not checked in these runs
 -------------------------
 
