@@ -349,8 +349,9 @@ which serves both corners.
 The block is one level, so the sign-off command's timing of it is its flat
 timing. The hand-off views (``make views``) are the GDS, a LEF abstract, a
 Liberty model for each corner, each written in a session of its own from
-constraints without port drivers, the netlist, SPEF, DEF and the SDC of each
-mode.
+constraints without port drivers, the netlist, one SPEF (the kit's single set
+of extraction rules gives the same parasitics at both corners), DEF and the
+SDC of each mode.
 
 RTL freeze
 ----------
