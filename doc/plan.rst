@@ -269,7 +269,10 @@ Power grid
 
 The chip feeds the block from bumps on a 50 um grid for each rail, VSS offset
 by half a pitch in both axes, and each bump lands on the M9 straps under its
-16 um pad. The block's grid is:
+16 um pad. The feed points of the IR analysis put the first VDD bump 12.5 um
+from the die's south-west corner in both axes (``scripts/bump_sources.py``).
+The chip must place the block on that phase of its bump grid, or the drop
+must be read again, because the lane banks are placed against it. The block's grid is:
 
 .. list-table::
    :header-rows: 1
