@@ -12,9 +12,9 @@ scan.
 ## Targets and results
 
 The block is routed, has a GDS and hand-off views, and the RTL is frozen
-(commit ef63f56). It is not signed off: the one whole run of the sign-off
-command on this layout, `final_whole`, ends SIGNOFF OPEN, with 27 checks passed and the mutant score open, and the open items
-stand in `signoff/pending`. The layout figures come from run route_5 of the
+(commit ef63f56). It is not signed off. The whole run of the sign-off command
+on this layout, `final_whole`, ends SIGNOFF OPEN with 27 checks passed and the
+mutant score open, and the open items stand in `signoff/pending`. The layout figures come from run route_5 of the
 runs table (`runs/runs.csv`), built from the RTL of commit ef63f56 with the
 flow of commit acfbe6c. The sign-off figures come from `final_whole` (every
 check, power and IR drop in `func`) and `final_power_mbist` (power and IR drop
@@ -51,6 +51,7 @@ The memories count in power and IR drop at their Liberty power (about 3.8 mW
 each at this clock, whatever their size) plus the specification's per-macro
 figure, which the sign-off command adds on top. That gives 215 mW for the 39
 memories, against the 61 mW that the specification's figures sum to.
+
 `make signoff` has not been run from a clean checkout end to end. Its parts
 were: the flow from the same sources (CI runs it through the repair stage),
 the sign-off command's whole run and the own checks, each on the route_5
