@@ -84,8 +84,9 @@ tools named in `tools/README.rst`, KLayout's Python module (`$PYTHON_EXE`), and
 the ASAP7 kit in `$FLOW_HOME/platforms/asap7`. `build/` should be a link to a
 folder outside the checkout.
 
-CI's last run of the test command on a clean checkout, on the route_4 flow,
-passed in 49 minutes (2,928 s), against the 30 minutes aimed at.
+A trial of the test command on a fresh clone of the route_5 flow (commit
+c6ec0ca) passed all 21 steps in 51 minutes, against the 30 minutes aimed at.
+Its routed slack equals route_5's (setup +23.9 ps, hold +8.8 ps).
 
 `make gds` builds the layout to GDS, `make views` the hand-off views (GDS, LEF,
 Liberty for each corner, netlist, SPEF, DEF and SDC of each mode), and
