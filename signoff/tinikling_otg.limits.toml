@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 85,000 cells at eight lanes. This is a ceiling of
-# twice that estimate, because synthesis settings alone move the count by half.
+# The specification estimates about 85,000 cells; the first synthesis gave
+# about 109,000 at two lanes. The ceiling is twice the estimate, because
+# synthesis settings alone move the count by half.
 cells = 170000
 
 [limits]
@@ -88,6 +89,12 @@ figure = "assoc_margin_cycles"
 value = "128 * (256 / bench_lanes + 14) - bench_assoc_cycles"
 min = 0
 
+# One track, from its state read to its claim, in at most 256/L + 14 cycles
+[[goal]]
+figure = "assoc_track_margin_cycles"
+value = "256 / bench_lanes + 14 - bench_assoc_track_cycles"
+min = 0
+
 # Vectors are due 20,000 cycles after the candidate list closes
 [[goal]]
 figure = "bench_vector_latency_cycles"
@@ -97,3 +104,9 @@ max = 20000
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 16000
+
+# Outline fixed at RTL freeze: 66% utilization in 3:2, core 298.08 x 198.72 um,
+# die 302.40 x 203.04 um
+[[goal]]
+figure = "die_area_um2"
+max = 61400
