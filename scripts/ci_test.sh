@@ -3,22 +3,65 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# Thread counts stay fixed, so that the router repeats its result exactly
+FLOW_THREADS=8
+start_s=$SECONDS
+
 passed=0
 failed=0
 failures=()
+background=()
+
+elapsed() {
+  printf '%dm%02ds' $(((SECONDS - start_s) / 60)) $(((SECONDS - start_s) % 60))
+}
 
 step() {
   local name=$1
   shift
-  echo "=== $name"
+  echo "=== $name ($(elapsed))"
   if "$@"; then
     passed=$((passed + 1))
-    echo "--- $name passed"
+    echo "--- $name passed ($(elapsed))"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "--- $name FAILED"
+    echo "--- $name FAILED ($(elapsed))"
   fi
+}
+
+# A step beside the foreground ones: its output is kept and shown when it is collected
+background_step() {
+  local name=$1
+  shift
+  local log
+  log=build/ci/$(tr -c 'a-z0-9\n' '_' <<< "$name").log
+  echo "=== $name, started beside the flow ($(elapsed))"
+  ( "$@" > "$log" 2>&1 ) &
+  background+=("$!|$name|$log")
+}
+
+collect() {
+  local entry pid name log
+  for entry in "${background[@]}"; do
+    IFS='|' read -r pid name log <<< "$entry"
+    if wait "$pid"; then
+      status=0
+    else
+      status=1
+    fi
+    echo "=== $name ($(elapsed))"
+    cat "$log"
+    if [ "$status" -eq 0 ]; then
+      passed=$((passed + 1))
+      echo "--- $name passed"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "--- $name FAILED"
+    fi
+  done
+  background=()
 }
 
 # Accepts PASS, OPEN (misses all listed) and PARTIAL (checks left out on purpose)
@@ -32,48 +75,41 @@ signoff_step() {
   [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "build/signoff/$out.txt"
 }
 
-mkdir -p build/signoff
+mkdir -p build/signoff build/ci
 
-# The RTL checks need no layout, so they run beside the flow
-signoff run signoff/tinikling_otg.toml --only lock,design,bench,coverage,mutants -j 6 \
-  --out build/signoff/ci_function > build/signoff/ci_function.txt 2>&1 &
-function_job=$!
+# The RTL checks and the unit testbenches need no layout, so they run beside the flow
+background_step "sign-off of the RTL, testbench, coverage and mutants" \
+  signoff_step ci_function 4 --only lock,design,bench,coverage,mutants
+background_step "unit testbenches" make unit
+background_step "four-state reset on the RTL" make xcheck CHECK_THREADS=2
 
-step "unit testbenches" make unit
-step "synthesis" make synth THREADS=8
-step "floorplan" make floorplan THREADS=8
-step "placement" make place THREADS=8
+step "synthesis" make synth THREADS=$FLOW_THREADS
+step "floorplan" make floorplan THREADS=$FLOW_THREADS
+step "placement" make place THREADS=$FLOW_THREADS
 step "placed slack against the pending list" python3 scripts/placed_slack.py build/place/timing_func.csv build/place/timing_mbist.csv
 step "placed slack check fails on its bad input" bash -c '! python3 scripts/placed_slack.py tests/cases/placed_slack_negative.csv'
-step "early sign-off of the placed design" signoff_step ci_early 4 --early build/place/tinikling_otg.def
-step "clock trees" make cts THREADS=8
-step "routing" make route THREADS=8
-step "repairs on the routed database" make eco THREADS=8
-step "parasitics and final views" make finish THREADS=8
+background_step "early sign-off of the placed design" signoff_step ci_early 2 --early build/place/tinikling_otg.def
+step "clock trees" make cts THREADS=$FLOW_THREADS
+step "routing" make route THREADS=$FLOW_THREADS
+step "repairs on the routed database" make eco THREADS=$FLOW_THREADS
+step "parasitics and final views" make finish THREADS=$FLOW_THREADS
 step "routed slack and router violations against the pending list" python3 scripts/routed_slack.py build/finish/timing.csv build/eco/drc.rpt
 step "routed slack check fails on its bad inputs" bash -c '! python3 scripts/routed_slack.py tests/cases/routed_slack_negative.csv build/eco/drc.rpt && ! python3 scripts/routed_slack.py build/finish/timing.csv tests/cases/routed_drc_two.rpt'
-# The constraint checks ran on the placed design above; on the routed one they take about an hour
-step "sign-off of the routed layout: placement, macros, grid, routing" signoff_step ci_layout 6 --only placement,macros,grid,routing
+
+# Checks of the routed layout, side by side
+# The constraint checks ran on the placed design above; on the routed one they take about an hour.
+background_step "sign-off of the routed layout: placement, macros, grid, routing" \
+  signoff_step ci_layout 6 --only placement,macros,grid,routing
+background_step "equivalence of the final netlist with the RTL" make equivalence_final CHECK_THREADS=2
+background_step "scan shift through every chain of the final netlist" make scan_check CHECK_THREADS=2
 step "floorplan and scan targets on the routed layout" bash -c 'python3 scripts/check_floorplan.py build/finish/tinikling_otg.def --final && ! python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def > build/finish/check_bad.txt'
 step "SLVT share of the final netlist" bash -c 'python3 scripts/vt_mix.py build/finish/tinikling_otg.v && ! python3 scripts/vt_mix.py tests/cases/vt_mix_slvt_heavy.v > build/finish/vt_mix_bad.txt'
-step "equivalence of the final netlist with the RTL" make equivalence_final
-step "four-state reset on the RTL" make xcheck
-step "scan shift through every chain of the final netlist" make scan_check
-step "own checks fail on their bad inputs" make check_cases
+step "own checks fail on their bad inputs" make check_cases CHECK_THREADS=2
 
-echo "=== sign-off of the RTL, testbench, coverage and mutants"
-wait "$function_job"
-function_status=$?
-cat build/signoff/ci_function.txt
-if [ "$function_status" -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' build/signoff/ci_function.txt; then
-  passed=$((passed + 1))
-else
-  failed=$((failed + 1))
-  failures+=("sign-off of the RTL, testbench, coverage and mutants")
-fi
+collect
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $(elapsed)"
 [ "$failed" -eq 0 ]
