@@ -1,15 +1,14 @@
 tinikling-otg integration
 =========================
 
-tinikling-otg is one flat ASAP7 block. Its core runs on ``clk`` at 1.35 GHz
-(741 ps) and its AHB-Lite register port on ``hclk`` at 400 MHz (2.5 ns), and
-the two clocks are asynchronous. It holds 39 SRAM macros, each behind a
-wrapper with a self-test collar, and 16 scan chains. These notes give what the
-chip needs to place, power, clock, reset, test and time the block. The
-behaviour at the ports and registers is specified in the interface
-specification, and the figures here come from the routed layout of run
-route_5 and its sign-off runs ``final_whole`` and ``final_power_mbist``,
-as named with each.
+tinikling-otg is one flat ASAP7 block, placed once in the chip. Its core runs
+on ``clk`` at 1.35 GHz (741 ps) and its AHB-Lite register port on ``hclk`` at
+400 MHz (2.5 ns), and the two clocks are asynchronous. It holds 39 SRAM
+macros, each behind a wrapper with a self-test collar, and 16 scan chains.
+The behaviour at the ports and registers is specified in the interface
+specification. Every figure below names its source, which is the routed
+layout of run route_5 or one of its sign-off runs, ``final_whole`` and
+``final_power_mbist``.
 
 Outline and pins
 ----------------
@@ -158,10 +157,9 @@ self-test, both at 741 ps and 2.5 ns.
 
 The memories take about 79% of the total in both modes. Of their 214.8 mW,
 about 154 mW is the Liberty power of the 39 macros (about 3.8 mW each at this
-clock, whatever their size, and 7.4 mW for each track-state register file) and
-60.8 mW is the specification's per-macro
-figure at full activity, which the sign-off command adds on top. Leakage is
-5.2 mW of the total. The self-test runs its macros in three groups to bound
+clock, whatever their size, and 7.4 mW for each track-state register file).
+The other 60.8 mW is the specification's per-macro figure at full activity,
+which the sign-off command adds on top. Leakage is 5.2 mW of the total. The self-test runs its macros in three groups to bound
 the peak, so ``mbist`` draws barely more than ``func``. All of these are
 estimates for the same reason as the IR figures.
 
