@@ -5,8 +5,9 @@ Release 1.0 hands tinikling-otg to chip integration. It is the object-tracking
 candidate generator of the 8K frame-rate converter, one flat ASAP7 block at
 1.35 GHz with 39 SRAM macros, memory self-test and 16 scan chains, built with
 two association lanes from the RTL frozen at commit ef63f56. The block is
-routed and has all its hand-off views, but it is not signed off, because the
-mutant score of the sign-off command is still open.
+routed and has all its hand-off views, but it is not signed off. The sign-off
+command's whole run leaves the mutant score open, and one case of the
+labeler's unit test fails. Both are described below.
 
 Contents
 --------
