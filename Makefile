@@ -123,12 +123,18 @@ FINISH_DIR := build/finish
 VIEW_COPIES := $(foreach ext,v spef def gds,$(VIEW_DIR)/$(DESIGN).$(ext)) \
   $(foreach mode,func mbist shift,$(VIEW_DIR)/$(DESIGN)_$(mode).sdc)
 VIEW_MODELS := $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_slow.lib $(VIEW_DIR)/$(DESIGN)_fast.lib
+VIEW_MAPS := $(VIEW_DIR)/$(DESIGN)_scan.csv $(VIEW_DIR)/$(DESIGN)_mbist.csv
 
 .PHONY: views
 views: $(VIEW_DIR)/MANIFEST.txt
 
-$(VIEW_DIR)/MANIFEST.txt: $(VIEW_MODELS) $(VIEW_COPIES) scripts/view_manifest.py
+$(VIEW_DIR)/MANIFEST.txt: $(VIEW_MODELS) $(VIEW_COPIES) $(VIEW_MAPS) scripts/view_manifest.py
 	python3 scripts/view_manifest.py $(VIEW_DIR)
+
+# Scan and self-test instance maps, traced in the final netlist
+$(VIEW_MAPS) &: $(VIEW_DIR)/$(DESIGN).v scripts/instance_maps.py scripts/scan_chains.py rtl/otg_pkg.sv
+	python3 scripts/instance_maps.py $< $(VIEW_DIR) > $(VIEW_DIR)/maps.log 2>&1 || { cat $(VIEW_DIR)/maps.log; exit 1; }
+	cat $(VIEW_DIR)/maps.log
 
 $(VIEW_DIR)/$(DESIGN).lef: $(ECO_DB) flow/views.tcl $(SETTINGS)
 	@mkdir -p $(@D)

@@ -16,6 +16,8 @@ VIEWS = [
     f"{DESIGN}_func.sdc",
     f"{DESIGN}_mbist.sdc",
     f"{DESIGN}_shift.sdc",
+    f"{DESIGN}_scan.csv",
+    f"{DESIGN}_mbist.csv",
 ]
 
 
