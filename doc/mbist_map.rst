@@ -41,73 +41,193 @@ waiting for the vector port to close a set adds to this figure.
 Instance map
 ------------
 
-Paths are given from the top (``tinikling_otg``) for ``LANES = 8``. The fail
-bit of a macro is wired through its unit's ``bist_fail`` port, in the order
-that the top gives.
+The map below is read from the final netlist of the build with ``LANES = 2``,
+the lane count of the hand-off. ``make views`` writes it as a view of its own
+(``tinikling_otg_mbist.csv``), with the collar of each macro, and the scan map
+beside it (``tinikling_otg_scan.csv``, one row for each flop with its chain
+and position). The table is generated from that view by
+``scripts/mbist_doc.py``, and ``make check_views`` fails when the two differ.
+
+Nothing in the map is taken from a list kept by hand. The macros are the
+netlist's memory instances, and each collar is the wrapper's ``u_collar``.
+The session of a collar is found by evaluating the logic in front of its
+write register for each session number on the broadcast bus, and its index
+by the inject number that inverts its low data bit. The fail bit is the bit of
+``u_mbist.macro_fail_taken`` that the collar's fail register drives. The map
+is refused unless every index is its own fail bit and every collar answers
+exactly one session.
+
+The lane banks are interleaved. Lane ``l`` holds banks ``b = l + LANES * j``
+for ``j`` from 0 to ``16 / LANES - 1``, and bank ``b`` reports on bit
+21 + ``b``, so with two lanes the even bits from 21 belong to lane 0. The
+label feature macros sit one level down, in ``u_labeler.u_features``. Each
+shape has its own wrapper module (``otg_sram_256x64``, ``otg_sram_256x32``,
+``otg_sram_256x128``, ``otg_sram_32x46`` and ``otg_sram_128x64``).
+
+.. Generated from the self-test map view by scripts/mbist_doc.py; do not edit.
 
 .. list-table::
    :header-rows: 1
 
    * - Bit
-     - Macro
-     - Use
-     - Wrapper instance
+     - Macro instance
+     - Master
      - Session
-   * - 0 to 7
+   * - 0
+     - ``u_frontend.u_diff_store.g_macro[0].g_wide.u_sram.u_macro``
      - fakeram_256x64
-     - difference lines, ``m`` = bit
-     - ``u_frontend.u_diff_store.g_macro[m].g_wide.u_sram``
      - 1
-   * - 8 to 9
-     - fakeram7_256x32
-     - mask lines, threshold rows, ``m`` = bit - 8
-     - ``u_frontend.u_mark_store.g_macro[m].g_narrow.u_sram``
-     - 3
-   * - 10 to 11
-     - fakeram7_256x32
-     - mask lines, eroded and reduced rows, ``m`` = bit - 10
-     - ``u_frontend.u_pair_store.g_macro[m].g_narrow.u_sram``
-     - 3
-   * - 12 to 14
+   * - 1
+     - ``u_frontend.u_diff_store.g_macro[1].g_wide.u_sram.u_macro``
      - fakeram_256x64
-     - label row, ``m`` = bit - 12
-     - ``u_labeler.g_row_macro[m].u_row``
      - 1
-   * - 15 to 18
+   * - 2
+     - ``u_frontend.u_diff_store.g_macro[2].g_wide.u_sram.u_macro``
+     - fakeram_256x64
+     - 1
+   * - 3
+     - ``u_frontend.u_diff_store.g_macro[3].g_wide.u_sram.u_macro``
+     - fakeram_256x64
+     - 1
+   * - 4
+     - ``u_frontend.u_diff_store.g_macro[4].g_wide.u_sram.u_macro``
+     - fakeram_256x64
+     - 1
+   * - 5
+     - ``u_frontend.u_diff_store.g_macro[5].g_wide.u_sram.u_macro``
+     - fakeram_256x64
+     - 1
+   * - 6
+     - ``u_frontend.u_diff_store.g_macro[6].g_wide.u_sram.u_macro``
+     - fakeram_256x64
+     - 1
+   * - 7
+     - ``u_frontend.u_diff_store.g_macro[7].g_wide.u_sram.u_macro``
+     - fakeram_256x64
+     - 1
+   * - 8
+     - ``u_frontend.u_mark_store.g_macro[0].g_narrow.u_sram.u_macro``
+     - fakeram7_256x32
+     - 3
+   * - 9
+     - ``u_frontend.u_mark_store.g_macro[1].g_narrow.u_sram.u_macro``
+     - fakeram7_256x32
+     - 3
+   * - 10
+     - ``u_frontend.u_pair_store.g_macro[0].g_narrow.u_sram.u_macro``
+     - fakeram7_256x32
+     - 3
+   * - 11
+     - ``u_frontend.u_pair_store.g_macro[1].g_narrow.u_sram.u_macro``
+     - fakeram7_256x32
+     - 3
+   * - 12
+     - ``u_labeler.g_row_macro[0].u_row.u_macro``
+     - fakeram_256x64
+     - 1
+   * - 13
+     - ``u_labeler.g_row_macro[1].u_row.u_macro``
+     - fakeram_256x64
+     - 1
+   * - 14
+     - ``u_labeler.g_row_macro[2].u_row.u_macro``
+     - fakeram_256x64
+     - 1
+   * - 15
+     - ``u_labeler.u_features.g_feature_macro[0].u_feature.u_macro``
      - fakeram_256x128
-     - label features and parent links, ``m`` = bit - 15
-     - ``u_labeler.g_feature_macro[m].u_feature``
      - 2
-   * - 19 to 20
+   * - 16
+     - ``u_labeler.u_features.g_feature_macro[1].u_feature.u_macro``
      - fakeram_256x128
-     - candidate records, ``h`` = bit - 19
-     - ``u_candidates.g_half[h].u_records``
      - 2
-   * - 21 to 36
+   * - 17
+     - ``u_labeler.u_features.g_feature_macro[2].u_feature.u_macro``
+     - fakeram_256x128
+     - 2
+   * - 18
+     - ``u_labeler.u_features.g_feature_macro[3].u_feature.u_macro``
+     - fakeram_256x128
+     - 2
+   * - 19
+     - ``u_candidates.g_half[0].u_records.u_macro``
+     - fakeram_256x128
+     - 2
+   * - 20
+     - ``u_candidates.g_half[1].u_records.u_macro``
+     - fakeram_256x128
+     - 2
+   * - 21
+     - ``u_assoc.g_lane[0].u_lane.g_bank[0].u_bank.u_macro``
      - fakeram_32x46
-     - lane bank ``b`` = bit - 21, in lane ``l = b mod 8``, ``j = b / 8``
-     - ``u_assoc.g_lane[l].u_lane.g_bank[j].u_bank``
+     - 3
+   * - 22
+     - ``u_assoc.g_lane[1].u_lane.g_bank[0].u_bank.u_macro``
+     - fakeram_32x46
+     - 3
+   * - 23
+     - ``u_assoc.g_lane[0].u_lane.g_bank[1].u_bank.u_macro``
+     - fakeram_32x46
+     - 3
+   * - 24
+     - ``u_assoc.g_lane[1].u_lane.g_bank[1].u_bank.u_macro``
+     - fakeram_32x46
+     - 3
+   * - 25
+     - ``u_assoc.g_lane[0].u_lane.g_bank[2].u_bank.u_macro``
+     - fakeram_32x46
+     - 3
+   * - 26
+     - ``u_assoc.g_lane[1].u_lane.g_bank[2].u_bank.u_macro``
+     - fakeram_32x46
+     - 3
+   * - 27
+     - ``u_assoc.g_lane[0].u_lane.g_bank[3].u_bank.u_macro``
+     - fakeram_32x46
+     - 3
+   * - 28
+     - ``u_assoc.g_lane[1].u_lane.g_bank[3].u_bank.u_macro``
+     - fakeram_32x46
+     - 3
+   * - 29
+     - ``u_assoc.g_lane[0].u_lane.g_bank[4].u_bank.u_macro``
+     - fakeram_32x46
+     - 3
+   * - 30
+     - ``u_assoc.g_lane[1].u_lane.g_bank[4].u_bank.u_macro``
+     - fakeram_32x46
+     - 3
+   * - 31
+     - ``u_assoc.g_lane[0].u_lane.g_bank[5].u_bank.u_macro``
+     - fakeram_32x46
+     - 3
+   * - 32
+     - ``u_assoc.g_lane[1].u_lane.g_bank[5].u_bank.u_macro``
+     - fakeram_32x46
+     - 3
+   * - 33
+     - ``u_assoc.g_lane[0].u_lane.g_bank[6].u_bank.u_macro``
+     - fakeram_32x46
+     - 3
+   * - 34
+     - ``u_assoc.g_lane[1].u_lane.g_bank[6].u_bank.u_macro``
+     - fakeram_32x46
+     - 3
+   * - 35
+     - ``u_assoc.g_lane[0].u_lane.g_bank[7].u_bank.u_macro``
+     - fakeram_32x46
+     - 3
+   * - 36
+     - ``u_assoc.g_lane[1].u_lane.g_bank[7].u_bank.u_macro``
+     - fakeram_32x46
      - 3
    * - 37
+     - ``u_track.u_state_low.u_macro``
      - fakeregfile_128x64
-     - track state, low word
-     - ``u_track.u_state_low``
      - 3
    * - 38
+     - ``u_track.u_state_high.u_macro``
      - fakeregfile_128x64
-     - track state, high word
-     - ``u_track.u_state_high``
      - 3
 
-The wrapper of each shape is ``otg_sram_256x64``, ``otg_sram_256x32``,
-``otg_sram_256x128``, ``otg_sram_32x46`` and ``otg_sram_128x64``. With
-fewer lanes, lane ``l`` holds banks ``b = l + LANES * j`` for ``j`` from 0
-to ``16 / LANES - 1``, and the bit of bank ``b`` stays 21 + ``b``.
-
-Checks
-------
-
-Every path and its ``INDEX`` and ``SESSION`` parameters above were checked by
-elaborating the top level with all units in place. They were not yet checked
-against a synthesized netlist, where the generate block names take the
-synthesis tool's own form.
+.. End of the generated table.
