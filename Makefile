@@ -125,7 +125,7 @@ VIEW_COPIES := $(foreach ext,v spef def gds,$(VIEW_DIR)/$(DESIGN).$(ext)) \
 VIEW_MODELS := $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_slow.lib $(VIEW_DIR)/$(DESIGN)_fast.lib
 VIEW_MAPS := $(VIEW_DIR)/$(DESIGN)_scan.csv $(VIEW_DIR)/$(DESIGN)_mbist.csv
 
-.PHONY: views
+.PHONY: views check_views
 views: $(VIEW_DIR)/MANIFEST.txt
 
 $(VIEW_DIR)/MANIFEST.txt: $(VIEW_MODELS) $(VIEW_COPIES) $(VIEW_MAPS) scripts/view_manifest.py
@@ -151,6 +151,38 @@ $(VIEW_DIR)/$(DESIGN).%: $(FINISH_DIR)/$(DESIGN).%
 $(VIEW_DIR)/$(DESIGN)_%.sdc: $(FINISH_DIR)/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Checks of the views
+# Port timing of each timing model against the routed netlist with its parasitics,
+# one session for each source and corner. The bad case must fail.
+CHECK_DIR := $(VIEW_DIR)/check
+
+$(CHECK_DIR)/ports_model_%.csv: $(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_func.sdc scripts/port_timing.tcl $(SETTINGS)
+	@mkdir -p $(@D)
+	PORT_CORNER=$* PORT_SOURCE=model $(OPENROAD) scripts/port_timing.tcl > $(CHECK_DIR)/ports_model_$*.log 2>&1 \
+	  || { tail -5 $(CHECK_DIR)/ports_model_$*.log; exit 1; }
+	grep '^port_timing' $(CHECK_DIR)/ports_model_$*.log
+
+$(CHECK_DIR)/ports_flat_%.csv: $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).spef $(VIEW_DIR)/$(DESIGN)_func.sdc scripts/port_timing.tcl $(SETTINGS)
+	@mkdir -p $(@D)
+	PORT_CORNER=$* PORT_SOURCE=flat $(OPENROAD) scripts/port_timing.tcl > $(CHECK_DIR)/ports_flat_$*.log 2>&1 \
+	  || { tail -5 $(CHECK_DIR)/ports_flat_$*.log; exit 1; }
+	grep '^port_timing' $(CHECK_DIR)/ports_flat_$*.log
+
+check_views: $(VIEW_DIR)/MANIFEST.txt $(foreach corner,slow fast,$(CHECK_DIR)/ports_model_$(corner).csv $(CHECK_DIR)/ports_flat_$(corner).csv)
+	for corner in slow fast; do \
+	  python3 scripts/port_compare.py $(CHECK_DIR)/ports_model_$$corner.csv $(CHECK_DIR)/ports_flat_$$corner.csv \
+	    $(VIEW_DIR)/$(DESIGN)_func.sdc --figures $(CHECK_DIR)/figures_$$corner.csv > $(CHECK_DIR)/ports_$$corner.txt; \
+	  status=$$?; cat $(CHECK_DIR)/ports_$$corner.txt; [ $$status -eq 0 ] || exit 1; \
+	done
+	mkdir -p $(CHECK_DIR)/bad
+	python3 scripts/liberty_arc_edit.py $(VIEW_DIR)/$(DESIGN)_slow.lib tests/cases/port_timing_arc.txt $(CHECK_DIR)/bad/$(DESIGN)_slow.lib
+	PORT_CORNER=slow PORT_SOURCE=model PORT_MODEL=$(CHECK_DIR)/bad/$(DESIGN)_slow.lib PORT_OUT=$(CHECK_DIR)/bad/ports_model_slow.csv \
+	  $(OPENROAD) scripts/port_timing.tcl > $(CHECK_DIR)/bad/ports_model_slow.log 2>&1
+	! python3 scripts/port_compare.py $(CHECK_DIR)/bad/ports_model_slow.csv $(CHECK_DIR)/ports_flat_slow.csv \
+	  $(VIEW_DIR)/$(DESIGN)_func.sdc > $(CHECK_DIR)/bad/ports_slow.txt
+	grep '^error: s_axis_pix_tdata\[5\] setup' $(CHECK_DIR)/bad/ports_slow.txt
+	@echo "the edited arc case fails as it must"
 
 # Clock arrival on the routed layout at both corners, then the skewed-port case
 clock_report: $(FINAL_DEF)
