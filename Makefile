@@ -154,7 +154,8 @@ $(VIEW_DIR)/$(DESIGN)_%.sdc: $(FINISH_DIR)/%.sdc
 
 # Checks of the views
 # Port timing of each timing model against the routed netlist with its parasitics,
-# one session for each source and corner. The bad case must fail.
+# one session for each source and corner, then the abstract's pins against the DEF
+# and the self-test map against its document. Each has a bad case that must fail.
 CHECK_DIR := $(VIEW_DIR)/check
 
 $(CHECK_DIR)/ports_model_%.csv: $(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_func.sdc scripts/port_timing.tcl $(SETTINGS)
@@ -183,6 +184,13 @@ check_views: $(VIEW_DIR)/MANIFEST.txt $(foreach corner,slow fast,$(CHECK_DIR)/po
 	  $(VIEW_DIR)/$(DESIGN)_func.sdc > $(CHECK_DIR)/bad/ports_slow.txt
 	grep '^error: s_axis_pix_tdata\[5\] setup' $(CHECK_DIR)/bad/ports_slow.txt
 	@echo "the edited arc case fails as it must"
+	python3 scripts/lef_check.py $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).def
+	! python3 scripts/lef_check.py tests/cases/lef_pin_moved.lef tests/cases/lef_pin_moved.def > $(CHECK_DIR)/bad/lef.txt
+	@echo "the moved pin case fails as it must"
+	python3 scripts/mbist_doc.py $(VIEW_DIR)/$(DESIGN)_mbist.csv doc/mbist_map.rst --check
+	awk -F, -v OFS=, 'NR > 1 && $$1 == 8 { $$5 = 1 } { print }' $(VIEW_DIR)/$(DESIGN)_mbist.csv > $(CHECK_DIR)/bad/mbist.csv
+	! python3 scripts/mbist_doc.py $(CHECK_DIR)/bad/mbist.csv doc/mbist_map.rst --check > $(CHECK_DIR)/bad/mbist.txt
+	@echo "the map with a moved session fails as it must"
 
 # Clock arrival on the routed layout at both corners, then the skewed-port case
 clock_report: $(FINAL_DEF)
