@@ -182,14 +182,16 @@ check_views: $(VIEW_DIR)/MANIFEST.txt $(foreach corner,slow fast,$(CHECK_DIR)/po
 	  $(OPENROAD) scripts/port_timing.tcl > $(CHECK_DIR)/bad/ports_model_slow.log 2>&1
 	! python3 scripts/port_compare.py $(CHECK_DIR)/bad/ports_model_slow.csv $(CHECK_DIR)/ports_flat_slow.csv \
 	  $(VIEW_DIR)/$(DESIGN)_func.sdc > $(CHECK_DIR)/bad/ports_slow.txt
-	grep '^error: s_axis_pix_tdata\[5\] setup' $(CHECK_DIR)/bad/ports_slow.txt
+	grep '^error: s_axis_pix_tdata\[5\] setup.*optimistic' $(CHECK_DIR)/bad/ports_slow.txt
 	@echo "the edited arc case fails as it must"
 	python3 scripts/lef_check.py $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).def
 	! python3 scripts/lef_check.py tests/cases/lef_pin_moved.lef tests/cases/lef_pin_moved.def > $(CHECK_DIR)/bad/lef.txt
+	grep -q '^error: pin ahb_hsel: M5 box' $(CHECK_DIR)/bad/lef.txt
 	@echo "the moved pin case fails as it must"
 	python3 scripts/mbist_doc.py $(VIEW_DIR)/$(DESIGN)_mbist.csv doc/mbist_map.rst --check
 	awk -F, -v OFS=, 'NR > 1 && $$1 == 8 { $$5 = 1 } { print }' $(VIEW_DIR)/$(DESIGN)_mbist.csv > $(CHECK_DIR)/bad/mbist.csv
 	! python3 scripts/mbist_doc.py $(CHECK_DIR)/bad/mbist.csv doc/mbist_map.rst --check > $(CHECK_DIR)/bad/mbist.txt
+	grep -q '^error: the map has bit 8 ' $(CHECK_DIR)/bad/mbist.txt
 	@echo "the map with a moved session fails as it must"
 
 # Clock arrival on the routed layout at both corners, then the skewed-port case
