@@ -154,8 +154,9 @@ $(VIEW_DIR)/$(DESIGN)_%.sdc: $(FINISH_DIR)/%.sdc
 
 # Checks of the views
 # Port timing of each timing model against the routed netlist with its parasitics,
-# one session for each source and corner, then the abstract's pins against the DEF
-# and the self-test map against its document. Each has a bad case that must fail.
+# one session for each source and corner, then the abstract's pins against the DEF,
+# the self-test map against its document, and the map's own trace. Each has a bad
+# case that must fail.
 CHECK_DIR := $(VIEW_DIR)/check
 
 $(CHECK_DIR)/ports_model_%.csv: $(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_func.sdc scripts/port_timing.tcl $(SETTINGS)
@@ -193,6 +194,10 @@ check_views: $(VIEW_DIR)/MANIFEST.txt $(foreach corner,slow fast,$(CHECK_DIR)/po
 	! python3 scripts/mbist_doc.py $(CHECK_DIR)/bad/mbist.csv doc/mbist_map.rst --check > $(CHECK_DIR)/bad/mbist.txt
 	grep -q '^error: the map has bit 8 ' $(CHECK_DIR)/bad/mbist.txt
 	@echo "the map with a moved session fails as it must"
+	! python3 scripts/instance_maps.py $(VIEW_DIR)/$(DESIGN).v $(CHECK_DIR)/bad --case tests/cases/mbist_fail_swapped.txt \
+	  > $(CHECK_DIR)/bad/maps.txt
+	grep -q '^error: self-test: macro 0 .* reports on fail bit 1' $(CHECK_DIR)/bad/maps.txt
+	@echo "the netlist with swapped fail bits fails as it must"
 
 # Clock arrival on the routed layout at both corners, then the skewed-port case
 clock_report: $(FINAL_DEF)

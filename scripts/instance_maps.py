@@ -265,6 +265,24 @@ def mbist_rows(netlist, logic, layout):
     return sorted(rows, key=lambda row: row["index"])
 
 
+def apply_case(netlist, path):
+    """Swap the inputs of two fail register bits, as a case file asks, to see the map refused."""
+    with open(path) as handle:
+        for line in handle:
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if words[0] != "swap" or len(words) != 3:
+                sys.exit(f"maps: cannot read '{line.strip()}' in {path}")
+            flops = [find_flop(netlist, r"u_mbist\.macro_fail_taken\[" + bit + r"\]\S*") for bit in words[1:]]
+            nets = [netlist.instances[flop][1]["D"] for flop in flops]
+            for flop, old, new in zip(flops, nets, reversed(nets)):
+                netlist.instances[flop][1]["D"] = new
+                netlist.loads[old].remove((flop, "D"))
+                netlist.loads[new].append((flop, "D"))
+            print(f"maps: inputs of fail bits {words[1]} and {words[2]} swapped")
+
+
 def liberty_files(directory):
     paths = []
     for group, flavour in product(("AO", "INVBUF", "OA", "SIMPLE", "SEQ"), ("L", "R", "SL")):
@@ -281,9 +299,12 @@ def main():
     parser.add_argument("--package", default="rtl/otg_pkg.sv")
     parser.add_argument("--liberty-dir",
                         default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lib/NLDM"))
+    parser.add_argument("--case", help="edits that break the netlist read, for a bad case")
     args = parser.parse_args()
 
     netlist = Netlist(args.netlist, args.top)
+    if args.case:
+        apply_case(netlist, args.case)
     errors = []
 
     # Scan map
