@@ -59,7 +59,8 @@ exactly one session.
 
 The lane banks are interleaved. Lane ``l`` holds banks ``b = l + LANES * j``
 for ``j`` from 0 to ``16 / LANES - 1``, and bank ``b`` reports on bit
-21 + ``b``, so with two lanes the even bits from 21 belong to lane 0. The
+21 + ``b``. With two lanes, lane 0 has the odd bits from 21 to 35 and lane 1
+the even bits from 22 to 36. The
 label feature macros sit one level down, in ``u_labeler.u_features``. Each
 shape has its own wrapper module (``otg_sram_256x64``, ``otg_sram_256x32``,
 ``otg_sram_256x128``, ``otg_sram_32x46`` and ``otg_sram_128x64``).
