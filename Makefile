@@ -123,12 +123,18 @@ FINISH_DIR := build/finish
 VIEW_COPIES := $(foreach ext,v spef def gds,$(VIEW_DIR)/$(DESIGN).$(ext)) \
   $(foreach mode,func mbist shift,$(VIEW_DIR)/$(DESIGN)_$(mode).sdc)
 VIEW_MODELS := $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_slow.lib $(VIEW_DIR)/$(DESIGN)_fast.lib
+VIEW_MAPS := $(VIEW_DIR)/$(DESIGN)_scan.csv $(VIEW_DIR)/$(DESIGN)_mbist.csv
 
-.PHONY: views
+.PHONY: views check_views
 views: $(VIEW_DIR)/MANIFEST.txt
 
-$(VIEW_DIR)/MANIFEST.txt: $(VIEW_MODELS) $(VIEW_COPIES) scripts/view_manifest.py
+$(VIEW_DIR)/MANIFEST.txt: $(VIEW_MODELS) $(VIEW_COPIES) $(VIEW_MAPS) scripts/view_manifest.py
 	python3 scripts/view_manifest.py $(VIEW_DIR)
+
+# Scan and self-test instance maps, traced in the final netlist
+$(VIEW_MAPS) &: $(VIEW_DIR)/$(DESIGN).v scripts/instance_maps.py scripts/scan_chains.py rtl/otg_pkg.sv
+	python3 scripts/instance_maps.py $< $(VIEW_DIR) > $(VIEW_DIR)/maps.log 2>&1 || { cat $(VIEW_DIR)/maps.log; exit 1; }
+	cat $(VIEW_DIR)/maps.log
 
 $(VIEW_DIR)/$(DESIGN).lef: $(ECO_DB) flow/views.tcl $(SETTINGS)
 	@mkdir -p $(@D)
@@ -145,6 +151,53 @@ $(VIEW_DIR)/$(DESIGN).%: $(FINISH_DIR)/$(DESIGN).%
 $(VIEW_DIR)/$(DESIGN)_%.sdc: $(FINISH_DIR)/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Checks of the views
+# Port timing of each timing model against the routed netlist with its parasitics,
+# one session for each source and corner, then the abstract's pins against the DEF,
+# the self-test map against its document, and the map's own trace. Each has a bad
+# case that must fail.
+CHECK_DIR := $(VIEW_DIR)/check
+
+$(CHECK_DIR)/ports_model_%.csv: $(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_func.sdc scripts/port_timing.tcl $(SETTINGS)
+	@mkdir -p $(@D)
+	PORT_CORNER=$* PORT_SOURCE=model $(OPENROAD) scripts/port_timing.tcl > $(CHECK_DIR)/ports_model_$*.log 2>&1 \
+	  || { tail -5 $(CHECK_DIR)/ports_model_$*.log; exit 1; }
+	grep '^port_timing' $(CHECK_DIR)/ports_model_$*.log
+
+$(CHECK_DIR)/ports_flat_%.csv: $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).spef $(VIEW_DIR)/$(DESIGN)_func.sdc scripts/port_timing.tcl $(SETTINGS)
+	@mkdir -p $(@D)
+	PORT_CORNER=$* PORT_SOURCE=flat $(OPENROAD) scripts/port_timing.tcl > $(CHECK_DIR)/ports_flat_$*.log 2>&1 \
+	  || { tail -5 $(CHECK_DIR)/ports_flat_$*.log; exit 1; }
+	grep '^port_timing' $(CHECK_DIR)/ports_flat_$*.log
+
+check_views: $(VIEW_DIR)/MANIFEST.txt $(foreach corner,slow fast,$(CHECK_DIR)/ports_model_$(corner).csv $(CHECK_DIR)/ports_flat_$(corner).csv)
+	for corner in slow fast; do \
+	  python3 scripts/port_compare.py $(CHECK_DIR)/ports_model_$$corner.csv $(CHECK_DIR)/ports_flat_$$corner.csv \
+	    $(VIEW_DIR)/$(DESIGN)_func.sdc --figures $(CHECK_DIR)/figures_$$corner.csv > $(CHECK_DIR)/ports_$$corner.txt; \
+	  status=$$?; cat $(CHECK_DIR)/ports_$$corner.txt; [ $$status -eq 0 ] || exit 1; \
+	done
+	mkdir -p $(CHECK_DIR)/bad
+	python3 scripts/liberty_arc_edit.py $(VIEW_DIR)/$(DESIGN)_slow.lib tests/cases/port_timing_arc.txt $(CHECK_DIR)/bad/$(DESIGN)_slow.lib
+	PORT_CORNER=slow PORT_SOURCE=model PORT_MODEL=$(CHECK_DIR)/bad/$(DESIGN)_slow.lib PORT_OUT=$(CHECK_DIR)/bad/ports_model_slow.csv \
+	  $(OPENROAD) scripts/port_timing.tcl > $(CHECK_DIR)/bad/ports_model_slow.log 2>&1
+	! python3 scripts/port_compare.py $(CHECK_DIR)/bad/ports_model_slow.csv $(CHECK_DIR)/ports_flat_slow.csv \
+	  $(VIEW_DIR)/$(DESIGN)_func.sdc > $(CHECK_DIR)/bad/ports_slow.txt
+	grep '^error: s_axis_pix_tdata\[5\] setup.*optimistic' $(CHECK_DIR)/bad/ports_slow.txt
+	@echo "the edited arc case fails as it must"
+	python3 scripts/lef_check.py $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).def
+	! python3 scripts/lef_check.py tests/cases/lef_pin_moved.lef tests/cases/lef_pin_moved.def > $(CHECK_DIR)/bad/lef.txt
+	grep -q '^error: pin ahb_hsel: M5 box' $(CHECK_DIR)/bad/lef.txt
+	@echo "the moved pin case fails as it must"
+	python3 scripts/mbist_doc.py $(VIEW_DIR)/$(DESIGN)_mbist.csv doc/mbist_map.rst --check
+	awk -F, -v OFS=, 'NR > 1 && $$1 == 8 { $$5 = 1 } { print }' $(VIEW_DIR)/$(DESIGN)_mbist.csv > $(CHECK_DIR)/bad/mbist.csv
+	! python3 scripts/mbist_doc.py $(CHECK_DIR)/bad/mbist.csv doc/mbist_map.rst --check > $(CHECK_DIR)/bad/mbist.txt
+	grep -q '^error: the map has bit 8 ' $(CHECK_DIR)/bad/mbist.txt
+	@echo "the map with a moved session fails as it must"
+	! python3 scripts/instance_maps.py $(VIEW_DIR)/$(DESIGN).v $(CHECK_DIR)/bad --case tests/cases/mbist_fail_swapped.txt \
+	  > $(CHECK_DIR)/bad/maps.txt
+	grep -q '^error: self-test: macro 0 .* reports on fail bit 1' $(CHECK_DIR)/bad/maps.txt
+	@echo "the netlist with swapped fail bits fails as it must"
 
 # Clock arrival on the routed layout at both corners, then the skewed-port case
 clock_report: $(FINAL_DEF)
@@ -172,7 +225,7 @@ check_final: $(FINAL_DEF)
 signoff: $(FINAL_GDS)
 	$(MAKE) views
 	-signoff run signoff/tinikling_otg.toml -j 4 | tee build/signoff.txt
-	$(MAKE) -k check_final clock_report equivalence_final xcheck scan_check check_cases
+	$(MAKE) -k check_final check_views clock_report equivalence_final xcheck scan_check check_cases
 	grep '^SIGNOFF PASS' build/signoff.txt
 
 # Floorplan and scan targets on the placed design
