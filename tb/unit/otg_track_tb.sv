@@ -439,6 +439,231 @@ module otg_track_tb;
     end
   end
 
+  // Track unit and association together, at every legal lane count
+  // A track's state read is the cycle of the track unit's start_fetch, and
+  // its claim is the association's response, whose claimed bit reads as set
+  // from the next cycle. Both cycles count.
+  localparam int LOOP_SETS = 3;
+
+  logic           loop_pass_start = 1'b0;
+  logic [8:0]     loop_pass_count = '0;
+  otg_cfg_t       loop_cfg = '0;
+  logic [15:0]    loop_seq = '0;
+  logic           loop_bank_valid = 1'b0;
+  logic [7:0]     loop_bank_index = '0;
+  otg_lane_cand_t loop_bank_data = '0;
+  otg_cand_t      loop_cands [CANDIDATES];
+  int unsigned    loop_cycle = 0;
+  bit             loop_released [LOOP_SETS];
+  int             loop_claims [LOOP_SETS];
+  int             loop_worst [LOOP_SETS];
+
+  always @(posedge clk) loop_cycle <= loop_cycle + 1;
+
+  for (genvar g = 0; g < LOOP_SETS; g++) begin : g_loop
+    localparam int LANES = 2 << g;
+    localparam int LIMIT = CANDIDATES / LANES + 14;
+
+    logic                  list_release;
+    logic                  req_valid;
+    logic                  req_ready;
+    logic [6:0]            req_track;
+    logic [13:0]           req_qx;
+    logic [13:0]           req_qy;
+    logic [14:0]           req_area;
+    logic                  resp_valid;
+    logic [6:0]            resp_track;
+    logic                  resp_hit;
+    logic [7:0]            resp_cand;
+    logic [CANDIDATES-1:0] claimed;
+    logic                  rec_rd_valid;
+    logic [7:0]            rec_rd_index;
+    otg_cand_t             rec_rd_data;
+    logic                  trk_valid;
+    otg_vector_t           trk_data;
+    logic                  trk_first;
+    logic                  trk_last;
+    logic [31:0]           assoc_cycles;
+    logic                  assoc_done;
+    logic [7:0]            live_tracks;
+    logic                  track_overflow;
+    logic [1:0]            state_fail;
+    logic [LANE_BANKS-1:0] bank_fail;
+
+    otg_track u_track (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .test_mode      (1'b0),
+      .pass_start     (loop_pass_start),
+      .pass_count     (loop_pass_count),
+      .pass_cfg       (loop_cfg),
+      .pass_seq       (loop_seq),
+      .list_release   (list_release),
+      .req_valid      (req_valid),
+      .req_ready      (req_ready),
+      .req_track      (req_track),
+      .req_qx         (req_qx),
+      .req_qy         (req_qy),
+      .req_area       (req_area),
+      .resp_valid     (resp_valid),
+      .resp_track     (resp_track),
+      .resp_hit       (resp_hit),
+      .resp_cand      (resp_cand),
+      .claimed        (claimed),
+      .rec_rd_valid   (rec_rd_valid),
+      .rec_rd_index   (rec_rd_index),
+      .rec_rd_data    (rec_rd_data),
+      .trk_valid      (trk_valid),
+      .trk_ready      (1'b1),
+      .trk_data       (trk_data),
+      .trk_first      (trk_first),
+      .trk_last       (trk_last),
+      .assoc_cycles   (assoc_cycles),
+      .assoc_done     (assoc_done),
+      .live_tracks    (live_tracks),
+      .track_overflow (track_overflow),
+      .bist           (bist),
+      .bist_fail      (state_fail)
+    );
+
+    otg_assoc #(
+      .LANES (LANES)
+    ) u_assoc (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .test_mode     (1'b0),
+      .bank_wr_valid (loop_bank_valid),
+      .bank_wr_index (loop_bank_index),
+      .bank_wr_data  (loop_bank_data),
+      .pass_start    (loop_pass_start),
+      .pass_count    (loop_pass_count),
+      .pass_cfg      (loop_cfg),
+      .req_valid     (req_valid),
+      .req_ready     (req_ready),
+      .req_track     (req_track),
+      .req_qx        (req_qx),
+      .req_qy        (req_qy),
+      .req_area      (req_area),
+      .resp_valid    (resp_valid),
+      .resp_track    (resp_track),
+      .resp_hit      (resp_hit),
+      .resp_cand     (resp_cand),
+      .claimed       (claimed),
+      .bist          (bist),
+      .bist_fail     (bank_fail)
+    );
+
+    // Records three cycles after the read
+    logic [2:0] record_pipe;
+    logic [7:0] record_index [3];
+
+    always @(posedge clk) begin
+      record_pipe <= {record_pipe[1:0], rec_rd_valid};
+      record_index[0] <= rec_rd_index;
+      record_index[1] <= record_index[0];
+      record_index[2] <= record_index[1];
+      if (record_pipe[1]) rec_rd_data <= loop_cands[record_index[1]];
+    end
+
+    // Read to claim
+    int unsigned read_cycle [TRACKS];
+    bit          read_seen [TRACKS];
+
+    always @(posedge clk) begin
+      if (rst_n) begin
+        if (u_track.start_fetch) begin
+          read_cycle[u_track.state_rd_addr] = loop_cycle;
+          read_seen[u_track.state_rd_addr] = 1'b1;
+        end
+        if (resp_valid) begin
+          int span;
+          span = int'(loop_cycle - read_cycle[resp_track]) + 1;
+          if (!read_seen[resp_track]) begin
+            $display("ERROR LANES %0d: claim for track %0d with no state read", LANES, resp_track);
+            errors++;
+          end else if (span > LIMIT) begin
+            $display("ERROR LANES %0d: track %0d took %0d cycles from state read to claim, limit %0d",
+                   LANES, resp_track, span, LIMIT);
+            errors++;
+          end
+          read_seen[resp_track] = 1'b0;
+          if (span > loop_worst[g]) loop_worst[g] = span;
+          loop_claims[g]++;
+        end
+        if (list_release) loop_released[g] = 1'b1;
+      end
+    end
+  end
+
+  // One pass of every set: bank copy, pass start, then wait for the releases
+  task automatic loop_pass(int count, otg_cfg_t cfg, int seq, int tracks_expected);
+    int guard;
+    for (int g = 0; g < LOOP_SETS; g++) begin
+      loop_released[g] = 1'b0;
+      loop_claims[g] = 0;
+      loop_worst[g] = 0;
+    end
+    for (int c = 0; c < count; c++) begin
+      @(negedge clk);
+      loop_bank_valid = 1'b1;
+      loop_bank_index = 8'(c);
+      loop_bank_data = '{area: loop_cands[c].area, cy: loop_cands[c].cy, cx: loop_cands[c].cx};
+    end
+    @(negedge clk);
+    loop_bank_valid = 1'b0;
+    @(negedge clk);
+    loop_pass_start = 1'b1;
+    loop_pass_count = 9'(count);
+    loop_cfg = cfg;
+    loop_seq = 16'(seq);
+    @(negedge clk);
+    loop_pass_start = 1'b0;
+    guard = 0;
+    while (!(loop_released[0] && loop_released[1] && loop_released[2]) && guard < 100000) begin
+      @(negedge clk);
+      guard++;
+    end
+    for (int g = 0; g < LOOP_SETS; g++) begin
+      if (!loop_released[g]) begin
+        $error("loop set %0d: pass never released the list", g);
+        errors++;
+      end
+      if (loop_claims[g] != tracks_expected) begin
+        $error("loop set %0d: %0d claims, expected %0d", g, loop_claims[g], tracks_expected);
+        errors++;
+      end
+      $display("LANES %0d: %0d tracks, worst %0d cycles from state read to claim (limit %0d)",
+               2 << g, loop_claims[g], loop_worst[g], CANDIDATES / (2 << g) + 14);
+    end
+  endtask
+
+  task automatic loop_run();
+    otg_cfg_t cfg;
+    cfg = random_cfg(1);
+    cfg.size_weight = 8'd1;
+    cfg.miss_limit = 4'd15;
+    cfg.phase_count = 3'd1;
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+
+    // One birth, then one live track against a full list, which fills the
+    // remaining 127 slots, then 128 live tracks against a full list
+    loop_cands[0] = make_cand(4000, 4000, 100);
+    loop_pass(1, cfg, 1, 0);
+    for (int c = 0; c < CANDIDATES; c++) begin
+      loop_cands[c] = make_cand(int'($urandom_range(16383)), int'($urandom_range(16383)), 1 + int'($urandom_range(400)));
+    end
+    loop_cands[200] = make_cand(4002, 3999, 100);
+    loop_pass(CANDIDATES, cfg, 2, 1);
+    for (int c = 0; c < CANDIDATES; c++) begin
+      loop_cands[c] = make_cand(int'($urandom_range(16383)), int'($urandom_range(16383)), 1 + int'($urandom_range(400)));
+    end
+    loop_pass(CANDIDATES, cfg, 3, TRACKS);
+  endtask
+
   // Candidates: near a live track, or anywhere
   function automatic otg_cand_t make_cand(int cx, int cy, int area);
     otg_cand_t c;
@@ -677,6 +902,9 @@ module otg_track_tb;
     seq += 1;
     make_list(100, 0, 1);
     run_pass(cfg, seq, SEARCH_CYCLES, SEARCH_CYCLES, 100);
+
+    // Time from state read to claim, with the real association
+    loop_run();
 
     if (errors == 0) begin
       $display("otg_track_tb PASS");
