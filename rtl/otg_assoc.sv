@@ -1,8 +1,9 @@
-// Association. Each track request starts a stream of 256 / LANES rounds, in
-// which every lane reads one candidate from its banks (candidate
-// LANES * round + lane), so the whole list passes the lanes in order. The
-// lanes keep their best passing candidate, the tree picks the winner, and its
-// claimed bit is set at the response, before the next request is taken.
+// Association. The track unit's request comes in the cycle of its state read,
+// and two cycles later a stream of 256 / LANES rounds starts, in which every
+// lane reads one candidate from its banks (candidate LANES * round + lane), so
+// the whole list passes the lanes in order. The lanes keep their best passing
+// candidate, the tree picks the winner, and its claimed bit is set at the
+// response, in the cycle before the next track's stream starts.
 module otg_assoc
   import otg_pkg::*;
 #(
@@ -49,24 +50,34 @@ module otg_assoc
   end
 
   // Request handshake
-  // The next request is taken in the cycle after the response, once the
-  // claim is in the claimed register.
-  logic busy_q;
-  logic ready_q;
-  logic request_taken;
-  logic busy_next;
+  // A request may be taken from the cycle before the response on, and its
+  // stream starts two cycles later, once the claim is in the claimed register.
+  localparam int FINISH_BITS = LANE_BITS + 2;
+
+  logic                   busy_q;
+  logic                   ready_q;
+  logic                   request_taken;
+  logic [1:0]             start_q;
+  logic                   stream_start;
+  logic                   busy_next;
+  logic [FINISH_BITS-1:0] finish_q;
+  logic                   finishing;
 
   assign req_ready = ready_q;
   assign request_taken = req_valid & ready_q;
-  assign busy_next = request_taken | (busy_q & ~resp_valid);
+  assign stream_start = start_q[1];
+  assign busy_next = stream_start | (busy_q & ~resp_valid);
+  assign finishing = finish_q[LANE_BITS-1] | finish_q[LANE_BITS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy_q <= 1'b0;
       ready_q <= 1'b0;
+      start_q <= '0;
     end else begin
       busy_q <= busy_next;
-      ready_q <= ~busy_next;
+      ready_q <= ~request_taken & ~start_q[0] & (~busy_next | finishing);
+      start_q <= {start_q[0], request_taken};
     end
   end
 
@@ -75,23 +86,23 @@ module otg_assoc
 
   otg_clock_gate u_gate (
     .clk         (clk),
-    .enable      (~rst_n | pass_start | request_taken | busy_q),
+    .enable      (~rst_n | pass_start | request_taken | (|start_q) | busy_q),
     .test_enable (test_mode),
     .gclk        (assoc_clk)
   );
 
   // Track being served
-  logic [6:0]  track_q;
-  logic [13:0] qx_q;
-  logic [13:0] qy_q;
-  logic [14:0] area_q;
+  // The track number waits in its own register until the stream starts,
+  // because the track before may still be answering.
+  logic [6:0] next_track_q;
+  logic [6:0] track_q;
 
   always_ff @(posedge assoc_clk) begin
     if (request_taken) begin
-      track_q <= req_track;
-      qx_q <= req_qx;
-      qy_q <= req_qy;
-      area_q <= req_area;
+      next_track_q <= req_track;
+    end
+    if (stream_start) begin
+      track_q <= next_track_q;
     end
   end
 
@@ -127,7 +138,7 @@ module otg_assoc
   logic                  read_issue;
   logic                  read_last;
 
-  assign read_issue = request_taken | streaming_q;
+  assign read_issue = stream_start | streaming_q;
   assign read_last = read_issue & (round_q == last_round);
 
   always_ff @(posedge assoc_clk) begin
@@ -142,28 +153,34 @@ module otg_assoc
 
   // Stage markers
   // Index 2 marks the cycle in which read data reaches the difference stage,
-  // index 7 the cycle in which the cost reaches the lane best.
+  // index 7 the cycle in which the cost reaches the lane best. finish_q
+  // follows the last round from that cycle on, so resp_valid is its top bit.
   logic [7:0]            issued_q;
   logic [7:0]            issued_last_q;
-  logic                  start_q;
+  logic [2:0]            stream_q;
+  logic                  track_load;
   logic [ROUND_BITS-1:0] diff_round_q;
   logic [ROUND_BITS-1:0] best_round_q;
-  logic [LANE_BITS:0]    finish_q;
   logic [1:0][SEL_BITS-1:0] read_sel_q;
 
   always_ff @(posedge assoc_clk) begin
     if (!rst_n) begin
       issued_q <= '0;
       issued_last_q <= '0;
-      start_q <= 1'b0;
+      stream_q <= '0;
       finish_q <= '0;
     end else begin
       issued_q <= {issued_q[6:0], read_issue};
       issued_last_q <= {issued_last_q[6:0], read_last};
-      start_q <= request_taken;
-      finish_q <= {finish_q[LANE_BITS-1:0], issued_last_q[7]};
+      stream_q <= {stream_q[1:0], stream_start};
+      finish_q <= {finish_q[FINISH_BITS-2:0], issued_last_q[6]};
     end
   end
+
+  // The lanes take the track's operands five cycles after the request, the
+  // cycle in which the track unit's prediction of the request's read is out.
+  // The first candidate reaches the difference stage a cycle later.
+  assign track_load = stream_q[2];
 
   // Bank select, two cycles behind the read, and a third in the lanes
   always_ff @(posedge assoc_clk) begin
@@ -171,7 +188,7 @@ module otg_assoc
   end
 
   always_ff @(posedge assoc_clk) begin
-    if (request_taken) begin
+    if (stream_start) begin
       diff_round_q <= '0;
     end else if (issued_q[2]) begin
       diff_round_q <= diff_round_q + 1'b1;
@@ -179,14 +196,14 @@ module otg_assoc
   end
 
   always_ff @(posedge assoc_clk) begin
-    if (request_taken) begin
+    if (stream_start) begin
       best_round_q <= '0;
     end else if (issued_q[7]) begin
       best_round_q <= best_round_q + 1'b1;
     end
   end
 
-  assign resp_valid = finish_q[LANE_BITS];
+  assign resp_valid = finish_q[FINISH_BITS-1];
 
   // Bank halves
   // A new list is copied into the half that the last pass did not read, and
@@ -251,12 +268,12 @@ module otg_assoc
       .read_round      (diff_round_q),
       .in_range        (~issued_last_q[2] | last_round_lanes[l]),
       .claimed         (lane_claimed),
-      .qx              (qx_q),
-      .qy              (qy_q),
-      .area            (area_q),
+      .qx              (req_qx),
+      .qy              (req_qy),
+      .area            (req_area),
       .size_weight     (pass_cfg.size_weight),
       .gate            (pass_cfg.gate_dist2),
-      .best_clear      (start_q),
+      .best_clear      (track_load),
       .best_load       (issued_q[7]),
       .best_load_round (best_round_q),
       .best_key        (best_key),

@@ -1,7 +1,8 @@
 // Track unit. Each pass serves the live tracks in priority order: a track's
-// state is read and predicted while the previous track is still searched, and
-// when a track's answer comes back its update is done at once, between two
-// searches. Births then fill the free slots, and the set is sent in slot order.
+// state is read in the cycle in which association takes its request, as early
+// as the cycle before the previous track's answer, and when an answer comes
+// back its update is done at once, between two searches. Births then fill the
+// free slots, and the set is sent in slot order.
 // Every job below owns the state memories alone, which lets a job use the read
 // data for as long as it runs, because the wrappers hold it until the next read.
 module otg_track
@@ -252,12 +253,8 @@ module otg_track
     end
   end
 
-  // Request buffer and responses
-  logic        buffer_valid_q;
-  logic [6:0]  buffer_track_q;
-  logic [13:0] buffer_qx_q;
-  logic [13:0] buffer_qy_q;
-  logic [14:0] buffer_area_q;
+  // Requests and responses
+  logic [14:0] request_area_q;
   logic [1:0]  outstanding_q;
   logic [1:0]  answer_count_q;
   logic [6:0]  answer_track_q [2];
@@ -266,12 +263,14 @@ module otg_track
   logic        request_taken;
   logic        answer_pop;
 
-  // At most two tracks between request and update, the size of the answer queue
-  assign req_valid = buffer_valid_q & (outstanding_q != 2'd2);
-  assign req_track = buffer_track_q;
-  assign req_qx = buffer_qx_q;
-  assign req_qy = buffer_qy_q;
-  assign req_area = buffer_area_q;
+  // A request is the state read of its track, so association takes the
+  // operands five cycles later, straight from the prediction, in the fetch
+  // job's last step. At most two tracks are between request and update, the
+  // size of the answer queue.
+  assign req_valid = (phase_q == PHASE_ASSOC) & (job_q == JOB_NONE) & pick_fresh_q & pick_any_q
+                   & (outstanding_q != 2'd2);
+  assign req_track = pick_slot_q;
+  assign req_area = request_area_q;
   assign request_taken = req_valid & req_ready;
 
   // Association cycle count
@@ -316,6 +315,9 @@ module otg_track
     .velocity  (read_vy),
     .predicted (predicted_y)
   );
+
+  assign req_qx = predicted_x[17:4];
+  assign req_qy = predicted_y[17:4];
 
   // Multipliers, one per axis, shared by update and output
   logic               advance;
@@ -433,11 +435,10 @@ module otg_track
   logic start_update;
   logic start_output;
 
-  assign start_fetch = (phase_q == PHASE_ASSOC) & (job_q == JOB_NONE) & pick_fresh_q & pick_any_q & ~buffer_valid_q;
+  assign start_fetch = request_taken;
   assign start_update = (phase_q == PHASE_ASSOC) & (job_q == JOB_NONE) & ~start_fetch & (answer_count_q != 2'd0);
   assign start_output = (phase_q == PHASE_OUTPUT) & (job_q == JOB_NONE) & pick_fresh_q & pick_any_q & ~out_null_q;
-  assign assoc_end = (phase_q == PHASE_ASSOC) & exhausted_q & (job_q == JOB_NONE) & ~buffer_valid_q
-                   & (outstanding_q == 2'd0);
+  assign assoc_end = (phase_q == PHASE_ASSOC) & exhausted_q & (job_q == JOB_NONE) & (outstanding_q == 2'd0);
   assign pick_take = start_fetch | start_output;
   assign answer_pop = start_update;
   assign pick_reload = (phase_q == PHASE_ASSOC) & pick_fresh_q & ~pick_any_q & ~exhausted_q;
@@ -622,16 +623,9 @@ module otg_track
   // Requests and answers
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      buffer_valid_q <= 1'b0;
       outstanding_q <= '0;
       answer_count_q <= '0;
     end else begin
-      if (request_taken) begin
-        buffer_valid_q <= 1'b0;
-      end
-      if ((job_q == JOB_FETCH) & (step_q == 4'd5)) begin
-        buffer_valid_q <= 1'b1;
-      end
       if (request_taken & ~answer_pop) begin
         outstanding_q <= outstanding_q + 2'd1;
       end else if (~request_taken & answer_pop) begin
@@ -647,12 +641,7 @@ module otg_track
 
   always_ff @(posedge gclk) begin
     if ((job_q == JOB_FETCH) & (step_q == 4'd3)) begin
-      buffer_track_q <= job_slot_q;
-      buffer_area_q <= {area_high_q[job_slot_q], read_area_low};
-    end
-    if ((job_q == JOB_FETCH) & (step_q == 4'd5)) begin
-      buffer_qx_q <= predicted_x[17:4];
-      buffer_qy_q <= predicted_y[17:4];
+      request_area_q <= {area_high_q[job_slot_q], read_area_low};
     end
     if (answer_pop) begin
       answer_track_q[0] <= answer_track_q[1];

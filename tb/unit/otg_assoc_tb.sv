@@ -7,9 +7,10 @@ module otg_assoc_tb
 );
 
   localparam int ROUNDS = CANDIDATES / LANES;
-  // A track may take 256 / LANES + 14 cycles from its state read to its
-  // claim, and the track unit spends two of them before the request.
-  localparam int LATENCY_LIMIT = ROUNDS + 12;
+  // A request is taken in the cycle of its track's state read, and the read
+  // and the answer cycle both count in the 256 / LANES + 14 cycles allowed.
+  localparam int LATENCY_LIMIT = ROUNDS + 13;
+  localparam int OPERAND_DELAY = 5;
 
   // Clock and reset
   logic clk = 1'b0;
@@ -44,6 +45,9 @@ module otg_assoc_tb
   logic [13:0]     req_qx = '0;
   logic [13:0]     req_qy = '0;
   logic [14:0]     req_area = '0;
+  logic [13:0]     offer_qx = '0;
+  logic [13:0]     offer_qy = '0;
+  logic [14:0]     offer_area = '0;
   logic            resp_valid;
   logic [6:0]      resp_track;
   logic            resp_hit;
@@ -187,23 +191,44 @@ module otg_assoc_tb
   endfunction
 
   // Response and claim monitor
+  // The operands of a request are driven only in the cycle in which the
+  // association takes them, and are noise before and after.
   typedef struct {
     int          track;
     int          cand;
     int unsigned taken;
+    logic [13:0] qx;
+    logic [13:0] qy;
+    logic [14:0] area;
+    bit          ready_seen;
+    int unsigned ready_cycle;
   } pending_t;
 
   pending_t pending [$];
+
+  always @(negedge clk) begin
+    req_qx <= 14'($urandom);
+    req_qy <= 14'($urandom);
+    req_area <= 15'($urandom);
+    foreach (pending[i]) begin
+      if (cycle == pending[i].taken + OPERAND_DELAY) begin
+        req_qx <= pending[i].qx;
+        req_qy <= pending[i].qy;
+        req_area <= pending[i].area;
+      end
+    end
+  end
 
   always @(posedge clk) begin
     pending_t expect_now;
     if (rst_n) begin
       if (claimed !== model_claimed) fail("claimed differs from the model");
-      if (req_valid & req_ready) begin
-        if (pending.size() != 0) fail("request taken while a track is in flight");
-        if (!pass_open) fail("request taken outside a pass");
-        pending.push_back('{int'(req_track), expected_claim(req_qx, req_qy, req_area), cycle});
-        tracks++;
+      if (req_ready) begin
+        if (pending.size() > 1) fail("ready with two tracks in flight");
+        if (pending.size() == 1 && !pending[0].ready_seen) begin
+          pending[0].ready_seen = 1'b1;
+          pending[0].ready_cycle = cycle;
+        end
       end
       if (resp_valid) begin
         if (pending.size() == 0) begin
@@ -217,6 +242,12 @@ module otg_assoc_tb
           if (expect_now.cand >= 0 && (!resp_hit || int'(resp_cand) != expect_now.cand))
             fail($sformatf("track %0d: got hit %0b cand %0d, expected %0d", expect_now.track,
                            resp_hit, resp_cand, expect_now.cand));
+          if (expect_now.ready_seen && cycle - expect_now.ready_cycle > 1)
+            fail($sformatf("track %0d: ready %0d cycles before its answer", expect_now.track,
+                           cycle - expect_now.ready_cycle));
+          if (pending.size() != 0 && cycle - pending[0].taken > 1)
+            fail($sformatf("track %0d taken %0d cycles before the answer of the track before",
+                           pending[0].track, cycle - pending[0].taken));
           if (int'(cycle - expect_now.taken) > LATENCY_LIMIT)
             fail($sformatf("latency %0d above %0d", cycle - expect_now.taken, LATENCY_LIMIT));
           if (int'(cycle - expect_now.taken) > worst_latency) worst_latency = cycle - expect_now.taken;
@@ -227,7 +258,16 @@ module otg_assoc_tb
             misses++;
           end
         end
-        if (req_ready) fail("ready in the response cycle");
+      end
+      foreach (pending[i]) begin
+        if (cycle == pending[i].taken + OPERAND_DELAY) begin
+          pending[i].cand = expected_claim(pending[i].qx, pending[i].qy, pending[i].area);
+        end
+      end
+      if (req_valid & req_ready) begin
+        if (!pass_open) fail("request taken outside a pass");
+        pending.push_back('{int'(req_track), -1, cycle, offer_qx, offer_qy, offer_area, 1'b0, 0});
+        tracks++;
       end
       if (pass_start) model_claimed = '0;
     end
@@ -435,13 +475,13 @@ module otg_assoc_tb
       req_track <= 7'(t);
       if (count > 0 && $urandom_range(0, 2) != 0) begin
         c = $urandom_range(0, count - 1);
-        req_qx <= list[c].cx + 14'($signed($urandom_range(0, 8)) - 4);
-        req_qy <= list[c].cy + 14'($signed($urandom_range(0, 8)) - 4);
-        req_area <= $urandom_range(0, 1) != 0 ? list[c].area : area_value(shape);
+        offer_qx <= list[c].cx + 14'($signed($urandom_range(0, 8)) - 4);
+        offer_qy <= list[c].cy + 14'($signed($urandom_range(0, 8)) - 4);
+        offer_area <= $urandom_range(0, 1) != 0 ? list[c].area : area_value(shape);
       end else begin
-        req_qx <= coordinate(shape);
-        req_qy <= coordinate(shape);
-        req_area <= area_value(shape);
+        offer_qx <= coordinate(shape);
+        offer_qy <= coordinate(shape);
+        offer_area <= area_value(shape);
       end
       guard = 0;
       do begin
@@ -452,7 +492,6 @@ module otg_assoc_tb
       end while (!taken);
       if ($urandom_range(0, 3) == 0) begin
         req_valid <= 1'b0;
-        req_qx <= 14'($urandom);
         repeat ($urandom_range(1, 4)) @(negedge clk);
       end
     end

@@ -5,7 +5,7 @@ module otg_track_tb;
 
   localparam int PASSES = 60;
   localparam int LANES_MODEL = 8;
-  localparam int SEARCH_CYCLES = 256 / LANES_MODEL + 10;
+  localparam int SEARCH_CYCLES = 256 / LANES_MODEL + 13;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -322,15 +322,26 @@ module otg_track_tb;
   endfunction
 
   // Association stand-in
+  // A request is taken with its track, and its operands five cycles later.
+  // Answers come in order, each a search length after its request, and the
+  // next request may be taken up to two cycles before the answer.
   otg_cfg_t   cfg_now;
   bit         stand_taken [CANDIDATES];
   int         search_min;
   int         search_max;
-  int         search_left;
-  bit         searching;
-  int         search_result;
-  int         search_track;
   int         requests_seen;
+
+  typedef struct {
+    int track;
+    int index;
+    int due;
+    int left;
+    int qx;
+    int qy;
+    int area;
+  } flight_t;
+
+  flight_t flights [$];
 
   always @(posedge clk) begin
     resp_valid <= 1'b0;
@@ -340,46 +351,61 @@ module otg_track_tb;
     end
     if (!rst_n) begin
       req_ready <= 1'b0;
-      searching = 0;
-    end else if (searching) begin
-      search_left--;
-      if (search_left <= 0) begin
-        searching = 0;
-        resp_valid <= 1'b1;
-        resp_track <= 7'(search_track);
-        resp_hit <= (search_result >= 0);
-        resp_cand <= (search_result >= 0) ? 8'(search_result) : 8'($urandom);
-        if (search_result >= 0) begin
-          claimed[search_result] <= 1'b1;
-        end
-        req_ready <= 1'b1;
-      end
+      flights.delete();
     end else begin
-      req_ready <= 1'b1;
+      for (int i = 0; i < flights.size(); i++) begin
+        flights[i].left--;
+        if (flights[i].due > 0) begin
+          flights[i].due--;
+          if (flights[i].due == 0) begin
+            request_t expected;
+            flights[i].qx = int'(req_qx);
+            flights[i].qy = int'(req_qy);
+            flights[i].area = int'(req_area);
+            if (flights[i].index < expected_requests.size()) begin
+              expected = expected_requests[flights[i].index];
+              if (req_qx != 14'(expected.qx) || req_qy != 14'(expected.qy) || req_area != 15'(expected.area)) begin
+                $error("request %0d for track %0d: got q (%0d, %0d) area %0d, expected q (%0d, %0d) area %0d",
+                       flights[i].index, flights[i].track, req_qx, req_qy, req_area,
+                       expected.qx, expected.qy, expected.area);
+                errors++;
+              end
+            end
+          end
+        end
+      end
+      if (flights.size() != 0 && flights[0].due == 0 && flights[0].left <= 0) begin
+        flight_t done;
+        int result;
+        done = flights.pop_front();
+        result = search(done.qx, done.qy, done.area, stand_taken, cfg_now);
+        if (result >= 0) begin
+          stand_taken[result] = 1;
+          claimed[result] <= 1'b1;
+        end
+        resp_valid <= 1'b1;
+        resp_track <= 7'(done.track);
+        resp_hit <= (result >= 0);
+        resp_cand <= (result >= 0) ? 8'(result) : 8'($urandom);
+      end
       if (req_valid && req_ready) begin
-        request_t expected;
-        req_ready <= 1'b0;
+        flight_t taken;
         if (requests_seen >= expected_requests.size()) begin
           $error("unexpected request for track %0d", req_track);
           errors++;
-        end else begin
-          expected = expected_requests[requests_seen];
-          if (req_track != 7'(expected.track) || req_qx != 14'(expected.qx) || req_qy != 14'(expected.qy)
-              || req_area != 15'(expected.area)) begin
-            $error("request %0d: got track %0d q (%0d, %0d) area %0d, expected track %0d q (%0d, %0d) area %0d",
-                   requests_seen, req_track, req_qx, req_qy, req_area,
-                   expected.track, expected.qx, expected.qy, expected.area);
-            errors++;
-          end
+        end else if (req_track != 7'(expected_requests[requests_seen].track)) begin
+          $error("request %0d: got track %0d, expected %0d", requests_seen, req_track,
+                 expected_requests[requests_seen].track);
+          errors++;
         end
+        taken.track = int'(req_track);
+        taken.index = requests_seen;
+        taken.due = 5;
+        taken.left = search_min + int'($urandom_range(search_max - search_min));
+        flights.push_back(taken);
         requests_seen++;
-        search_result = search(int'(req_qx), int'(req_qy), int'(req_area), stand_taken, cfg_now);
-        if (search_result >= 0) stand_taken[search_result] = 1;
-        search_track = int'(req_track);
-        // Claim seen in the cycle that is the search length after the acceptance
-        search_left = search_min + int'($urandom_range(search_max - search_min)) - 1;
-        searching = 1;
       end
+      req_ready <= (flights.size() == 0) || (flights.size() == 1 && flights[0].due == 0 && flights[0].left <= 2);
     end
   end
 
@@ -800,9 +826,9 @@ module otg_track_tb;
       $error("pass at sequence %0d: %0d live tracks, expected %0d", seq, live_tracks, expected_live);
       errors++;
     end
-    // Four cycles a track beside the search, and two more for the first track's read
+    // The track unit adds no cycle of its own to the searches
     if (min_search == SEARCH_CYCLES && max_search == SEARCH_CYCLES && expected_tracks_served > 0
-        && assoc_cycles > 32'(expected_tracks_served * (SEARCH_CYCLES + 4) + ((expected_tracks_served == 1) ? 2 : 0))) begin
+        && assoc_cycles > 32'(expected_tracks_served * SEARCH_CYCLES)) begin
       $error("pass at sequence %0d: association took %0d cycles for %0d tracks", seq, assoc_cycles,
              expected_tracks_served);
       errors++;
