@@ -179,10 +179,15 @@ Found while writing the specification
    * - P4
      - A pass with a single live track takes ``256/LANES + 16`` cycles for
        that track, because its state read cannot overlap an earlier search.
-     - low
-     - None yet. Every later track of a pass overlaps its read with the
-       search before it, so 128 tracks stay inside ``128 x (256/LANES + 14)``.
-     - ``workload`` (``FIGURE assoc_cycles``)
+       A later track is read ahead during the search before it, so at two
+       lanes it waits up to 275 cycles from its read to its claim.
+     - medium
+     - The request to association is the track's state read. The stream
+       starts two cycles later and the lanes take the prediction in the fifth
+       cycle, so every track takes ``256/LANES + 11 + log2 LANES`` cycles from
+       read to claim (140 at two lanes), alone or among 128.
+     - track unit testbench (one and 128 live tracks with the association at
+       2, 4 and 8 lanes), ``workload`` (``FIGURE assoc_cycles``)
    * - P5
      - The front end took first lines from 16 pixels, while the specification
        cuts a frame whose first line is under 128, the shortest line for which

@@ -150,15 +150,27 @@ Association and output
 
 A track costs its state read, the broadcast, ``256 / LANES`` candidates
 streamed one a cycle in each lane, five cost stages, ``log2 LANES`` tree
-levels and the claim. The bound is ``256 / LANES + 14`` cycles, so 128 tracks
-take at most 5,888 cycles at eight lanes, 8,960 at four and 18,176 at two. The
-association itself answers in ``256 / LANES + 10 + log2 LANES`` cycles, and the
-track unit overlaps each track's state read with the search before it. After association
-the track unit updates 128 tracks (about 4 cycles each), scans 256 candidates
-for births and sends 640 records at five phases, about 7,300 cycles from list
-close to the last vector at eight lanes and about 19,600 at two, against the
-20,000 required. The testbench's workload measures 17,669 cycles of
-association and 19,131 cycles to the last vector at two lanes.
+levels and the claim. The bound is ``256 / LANES + 14`` cycles from the state
+read to the claim, both cycles counted, so 128 tracks take at most 5,888
+cycles at eight lanes, 8,960 at four and 18,176 at two.
+
+The track unit reads a track's state in the cycle in which association takes
+its request. The candidate stream starts two cycles later, and the lanes take
+the predicted position and the area five cycles after the request, as the
+prediction leaves the track unit and a cycle before the first candidate
+reaches the difference stage. A track therefore takes
+``256 / LANES + 11 + log2 LANES`` cycles from its state read to its claim
+(140 at two lanes, 46 at eight), whether it is the only live track of the pass
+or one of 128. The next request can be taken in the cycle before the answer,
+so its stream starts right after the claim, and a pass serves a track every
+``256 / LANES + 9 + log2 LANES`` cycles (138 at two lanes).
+
+After association the track unit updates 128 tracks (about 4 cycles each),
+scans 256 candidates for births and sends 640 records at five phases, about
+7,300 cycles from list close to the last vector at eight lanes and about
+19,600 at two, against the 20,000 required. The testbench's workload measures
+17,665 cycles of association and 19,000 cycles to the last vector at two
+lanes.
 
 Self-test
 ~~~~~~~~~

@@ -119,13 +119,17 @@ cycles later. ``list_release`` from the track unit frees the accepted list.
 Association
 -----------
 
-The track unit sends one track at a time on ``req_*`` (slot, ``qx``, ``qy``,
-area), with a valid and ready handshake. ``otg_assoc`` answers on
+The track unit sends one track at a time on ``req_valid``, ``req_ready`` and
+``req_track`` (slot), in the cycle in which it reads the track's state. The
+association takes ``req_qx``, ``req_qy`` and ``req_area`` exactly five cycles
+after the handshake, when the prediction is out. ``otg_assoc`` answers on
 ``resp_*`` with the slot, a hit flag and the claimed candidate, and sets the
-candidate's bit in ``claimed`` before it takes the next request. ``claimed``
-clears at ``pass_start``. Lane ``l`` of ``LANES`` owns banks ``b`` with
-``b mod LANES = l`` and streams its candidates one a cycle. The lanes and the
-tree each have a clock gate, open only during a pass.
+candidate's bit in ``claimed`` at the answer. The next request can be taken
+in the cycle before the answer, and its stream starts two cycles after it,
+once the claim is set. ``claimed`` clears at ``pass_start``. Lane ``l`` of
+``LANES`` owns banks ``b`` with ``b mod LANES = l`` and streams its
+candidates one a cycle. The lanes and the tree each have a clock gate, open
+only during a pass.
 
 Track unit to vector output
 ---------------------------
