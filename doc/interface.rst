@@ -348,6 +348,13 @@ Association takes at most ``128 * (256 / LANES + 14)`` cycles for 128 tracks
 and 256 candidates, counted from the start of the first track's service to
 the last track's claim. The last pass's count is in ``ASSOC_CYCLES``.
 
+Each track takes at most ``256 / LANES + 14`` cycles from the cycle its state
+is read to the cycle of its claim, both counted, whether it is alone in the
+pass or one of 128. The longest track of the last pass is in
+``ASSOC_TRACK_CYCLES``. A pass of one track therefore reads
+``ASSOC_CYCLES + 1`` there, because ``ASSOC_CYCLES`` does not count the read
+cycle.
+
 Update
 ~~~~~~
 
@@ -599,6 +606,11 @@ given under the configuration set.
      - RO
      - 0
      - 8:0 candidates in the last list
+   * - 0x0B0
+     - ``ASSOC_TRACK_CYCLES``
+     - RO
+     - 0
+     - 9:0 longest track of the last pass, from its state read to its claim
    * - 0x100
      - ``MBIST_CTRL``
      - RW

@@ -22,6 +22,7 @@ module otg_counters
   input  logic              track_overflow,
   input  logic              assoc_done,
   input  logic [31:0]       assoc_cycles,
+  input  logic [9:0]        assoc_track_cycles,
   input  logic [7:0]        live_tracks,
   input  logic              set_done,
   input  logic              latency_valid,
@@ -99,6 +100,7 @@ module otg_counters
       status.extra_beats <= saturating_add(status.extra_beats, {1'b0, extra_beat_q});
       if (assoc_done) begin
         status.assoc_cycles <= assoc_cycles;
+        status.assoc_track_cycles <= assoc_track_cycles;
       end
       if (latency_valid) begin
         status.vector_latency <= vector_latency;

@@ -83,6 +83,7 @@ package otg_pkg;
     logic [31:0] sets_out;
     logic [31:0] extra_beats;
     logic [31:0] assoc_cycles;
+    logic [9:0]  assoc_track_cycles;
     logic [31:0] vector_latency;
     logic [7:0]  live_tracks;
     logic [8:0]  candidates;

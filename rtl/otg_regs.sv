@@ -73,6 +73,7 @@ module otg_regs
   localparam logic [11:0] ADDR_SETS_OUT = 12'h098;
   localparam logic [11:0] ADDR_EXTRA_BEATS = 12'h09C;
   localparam logic [11:0] ADDR_ASSOC_CYCLES = 12'h0A0;
+  localparam logic [11:0] ADDR_ASSOC_TRACK_CYCLES = 12'h0B0;
   localparam logic [11:0] ADDR_VECTOR_LATENCY = 12'h0A4;
   localparam logic [11:0] ADDR_LIVE_TRACKS = 12'h0A8;
   localparam logic [11:0] ADDR_CANDIDATES = 12'h0AC;
@@ -291,6 +292,7 @@ module otg_regs
       ADDR_SETS_OUT: read_data = status.sets_out;
       ADDR_EXTRA_BEATS: read_data = status.extra_beats;
       ADDR_ASSOC_CYCLES: read_data = status.assoc_cycles;
+      ADDR_ASSOC_TRACK_CYCLES: read_data = {22'b0, status.assoc_track_cycles};
       ADDR_VECTOR_LATENCY: read_data = status.vector_latency;
       ADDR_LIVE_TRACKS: read_data[7:0] = status.live_tracks;
       ADDR_CANDIDATES: read_data[8:0] = status.candidates;

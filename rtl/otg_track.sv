@@ -41,6 +41,7 @@ module otg_track
   output logic                  trk_last,
 
   output logic [31:0]           assoc_cycles,
+  output logic [9:0]            assoc_track_cycles,
   output logic                  assoc_done,
   output logic [7:0]            live_tracks,
   output logic                  track_overflow,
@@ -682,6 +683,54 @@ module otg_track
       end
       if (assoc_end) begin
         assoc_running_q <= 1'b0;
+      end
+    end
+  end
+
+  // Longest track of the pass, from its state read to its claim
+  // Answers come back in request order and at most two requests are out, so two
+  // stamps of a free-running count are enough. Both the read and the claim cycle count.
+  logic [9:0] track_clock_q;
+  logic [9:0] track_stamp_q [2];
+  logic [1:0] track_flight_q;
+  logic [9:0] track_time;
+  logic [9:0] track_worst_q;
+
+  assign track_time = track_clock_q - track_stamp_q[0] + 10'd1;
+  assign assoc_track_cycles = track_worst_q;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      track_clock_q <= '0;
+      track_stamp_q[0] <= '0;
+      track_stamp_q[1] <= '0;
+      track_flight_q <= '0;
+      track_worst_q <= '0;
+    end else begin
+      track_clock_q <= track_clock_q + 10'd1;
+      case ({start_fetch, resp_valid})
+        2'b10: begin
+          track_stamp_q[track_flight_q[0]] <= track_clock_q;
+          track_flight_q <= track_flight_q + 2'd1;
+        end
+        2'b01: begin
+          track_stamp_q[0] <= track_stamp_q[1];
+          track_flight_q <= track_flight_q - 2'd1;
+        end
+        2'b11: begin
+          if (track_flight_q == 2'd2) begin
+            track_stamp_q[0] <= track_stamp_q[1];
+            track_stamp_q[1] <= track_clock_q;
+          end else begin
+            track_stamp_q[0] <= track_clock_q;
+          end
+        end
+        default: ;
+      endcase
+      if ((phase_q == PHASE_SETUP) & setup_step_q) begin
+        track_worst_q <= '0;
+      end else if (resp_valid & (track_time > track_worst_q)) begin
+        track_worst_q <= track_time;
       end
     end
   end

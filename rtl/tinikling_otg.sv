@@ -349,6 +349,7 @@ module tinikling_otg #(
   logic         trk_first;
   logic         trk_last;
   logic [31:0]  assoc_cycles;
+  logic [9:0]   assoc_track_cycles;
   logic         assoc_done;
   logic [7:0]   live_tracks;
   logic         track_overflow;
@@ -382,6 +383,7 @@ module tinikling_otg #(
     .trk_first      (trk_first),
     .trk_last       (trk_last),
     .assoc_cycles   (assoc_cycles),
+    .assoc_track_cycles (assoc_track_cycles),
     .assoc_done     (assoc_done),
     .live_tracks    (live_tracks),
     .track_overflow (track_overflow),
@@ -437,6 +439,7 @@ module tinikling_otg #(
     .track_overflow  (track_overflow),
     .assoc_done      (assoc_done),
     .assoc_cycles    (assoc_cycles),
+    .assoc_track_cycles (assoc_track_cycles),
     .live_tracks     (live_tracks),
     .set_done        (set_done),
     .latency_valid   (latency_valid),

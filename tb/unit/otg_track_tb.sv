@@ -510,6 +510,7 @@ module otg_track_tb;
     logic                  trk_first;
     logic                  trk_last;
     logic [31:0]           assoc_cycles;
+    logic [9:0]            assoc_track_cycles;
     logic                  assoc_done;
     logic [7:0]            live_tracks;
     logic                  track_overflow;
@@ -545,6 +546,7 @@ module otg_track_tb;
       .trk_first      (trk_first),
       .trk_last       (trk_last),
       .assoc_cycles   (assoc_cycles),
+      .assoc_track_cycles (assoc_track_cycles),
       .assoc_done     (assoc_done),
       .live_tracks    (live_tracks),
       .track_overflow (track_overflow),
@@ -616,7 +618,14 @@ module otg_track_tb;
           if (span > loop_worst[g]) loop_worst[g] = span;
           loop_claims[g]++;
         end
-        if (list_release) loop_released[g] = 1'b1;
+        if (list_release) begin
+          loop_released[g] = 1'b1;
+          if (int'(assoc_track_cycles) != loop_worst[g]) begin
+            $display("ERROR LANES %0d: ASSOC_TRACK_CYCLES reads %0d, the longest track took %0d",
+                     LANES, assoc_track_cycles, loop_worst[g]);
+            errors++;
+          end
+        end
       end
     end
   end
