@@ -262,6 +262,34 @@ A label overflow or candidate overflow counts once per frame in
 ``LABEL_OVERFLOWS`` or ``CANDIDATE_OVERFLOWS`` and raises the matching
 interrupt. The list closes within ``G - 64`` cycles of the frame's last beat.
 
+Labeler overrun
+~~~~~~~~~~~~~~~
+
+The labeler keeps the reduced rows that it has not labelled yet in a row
+queue of 66 words of 64 reduced pixels, with a descriptor for each finished
+row, so that a row whose equivalences take longer than its row time is paid
+for from the rows behind it. The plan bounds that work for every frame that
+keeps to the input rules, with one open case: lines from about 4,600 pixels
+on, where one reduced row closes about ``W/12`` nested arches at once and
+dense rows follow.
+
+The labeler overruns when a row word finds the queue or its two-word input
+buffer full, or a finished row finds all 68 descriptors in use. The frame is
+then dropped:
+
+- its labels, features and candidates so far are discarded, and so are its
+  later reduced rows up to the end of its last line,
+- it closes no list, so it counts in neither ``LABEL_OVERFLOWS``,
+  ``CANDIDATE_OVERFLOWS`` nor ``LISTS_DROPPED``, and the tracks are not
+  changed, but it still counts in the frame interval,
+- it sends one null record with the drop flag, in its place in the frame
+  order, at the latest ``G - 64`` cycles after its last beat,
+- it counts once in ``FRAMES_DROPPED`` and raises ``LABELER_OVERRUN``.
+
+The next frame starts with none of the dropped frame's state, as the first
+frame after a reset would. A frame that overruns and is then cut at the input
+is dropped once, as a cut, and raises ``INPUT_DROP`` only.
+
 List hand-over
 ~~~~~~~~~~~~~~
 
@@ -548,7 +576,7 @@ given under the configuration set.
      - ``FRAMES_DROPPED``
      - RO
      - 0
-     - frames dropped at the input (early start, cut)
+     - frames dropped before their list: at the input (early start, cut) or by a labeler overrun
    * - 0x088
      - ``LISTS_DROPPED``
      - RO
@@ -660,6 +688,9 @@ Interrupt events
    * - 7
      - ``EXTRA_BEATS``
      - a beat was discarded outside a frame
+   * - 8
+     - ``LABELER_OVERRUN``
+     - a frame was dropped for a labeler overrun
 
 An event sets its status bit in ``IRQ_STATUS`` a few ``hclk`` cycles after it
 happens in the core. The status bit stays set until software writes 1 to it.
@@ -811,5 +842,7 @@ Where requests meet
      - new list dropped, null record with the drop flag in its place
    * - start of frame inside the gap
      - dropped, null record with the drop flag
+   * - labeler overrun, then the same frame cut at the input
+     - dropped once, counted as a cut, ``INPUT_DROP`` only
    * - ``rst_n`` during a self-test
      - test ends as aborted, ``done`` set
