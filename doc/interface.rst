@@ -273,9 +273,10 @@ keeps to the input rules, with one open case: lines from about 4,600 pixels
 on, where one reduced row closes about ``W/12`` nested arches at once and
 dense rows follow.
 
-The labeler overruns when a row word finds the queue or its two-word input
-buffer full, or a finished row finds all 68 descriptors in use. The frame is
-then dropped:
+The labeler overruns when a row word finds the queue full, or a finished row
+finds all 68 descriptors in use. The queue's input buffer passes each word
+on in the cycle after it arrives, so it cannot overrun. The frame is then
+dropped:
 
 - its labels, features and candidates so far are discarded, and so are its
   later reduced rows up to the end of its last line,
