@@ -106,6 +106,8 @@ Labeler to candidate store
      - the list is complete: ``list_count`` (0 to 256) records, ``list_cfg`` and ``list_seq`` of its frame
    * - ``label_overflow``, ``cand_overflow``
      - pulses with ``list_close`` when the frame ran out of labels or had more than 256 candidates
+   * - ``frame_overrun``
+     - the frame overran the labeler and is dropped with no list, pulsed once its last reduced row has come
 
 The candidate store decides at ``list_close``. If the previous list was
 released, the new list is accepted (``list_accepted``), the two halves swap,
@@ -138,7 +140,8 @@ last record is taken it pulses ``list_release``. It also gives
 ``live_tracks`` and ``track_overflow``.
 
 ``otg_vecout`` keeps the frame order. Each ``sof_taken`` adds a frame that
-waits for its outcome. Outcomes come in frame order: ``frame_cut`` or
+waits for its outcome. Outcomes come in frame order: ``frame_cut``,
+``frame_overrun`` (joined with ``frame_cut`` at the top level) or
 ``list_dropped`` make it a null record with the drop flag, and
 ``list_accepted`` makes it wait for the track unit's set. Each
 ``sof_dropped`` adds a null record with the drop flag. When ``frame_cut`` and

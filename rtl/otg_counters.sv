@@ -13,6 +13,7 @@ module otg_counters
   input  logic              sof_taken,
   input  logic              sof_dropped,
   input  logic              frame_cut,
+  input  logic              frame_overrun,
   input  logic              extra_beat,
   input  logic              list_close,
   input  logic [8:0]        list_count,
@@ -44,6 +45,7 @@ module otg_counters
   logic sof_taken_q;
   logic sof_dropped_q;
   logic frame_cut_q;
+  logic frame_overrun_q;
   logic extra_beat_q;
   logic list_dropped_q;
   logic label_overflow_q;
@@ -57,6 +59,7 @@ module otg_counters
       sof_taken_q <= 1'b0;
       sof_dropped_q <= 1'b0;
       frame_cut_q <= 1'b0;
+      frame_overrun_q <= 1'b0;
       extra_beat_q <= 1'b0;
       list_dropped_q <= 1'b0;
       label_overflow_q <= 1'b0;
@@ -68,6 +71,7 @@ module otg_counters
       sof_taken_q <= sof_taken;
       sof_dropped_q <= sof_dropped;
       frame_cut_q <= frame_cut;
+      frame_overrun_q <= frame_overrun;
       extra_beat_q <= extra_beat;
       list_dropped_q <= list_dropped;
       label_overflow_q <= label_overflow;
@@ -83,7 +87,7 @@ module otg_counters
   logic [1:0] frames_lost;
 
   assign frames_started = {1'b0, sof_taken_q} + {1'b0, sof_dropped_q};
-  assign frames_lost = {1'b0, sof_dropped_q} + {1'b0, frame_cut_q};
+  assign frames_lost = {1'b0, sof_dropped_q} + {1'b0, frame_cut_q} + {1'b0, frame_overrun_q};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -130,6 +134,7 @@ module otg_counters
     events[EV_TRACK_OVERFLOW] = track_overflow_q;
     events[EV_MBIST_DONE] = mbist_done_q;
     events[EV_EXTRA_BEATS] = extra_beat_q;
+    events[EV_LABELER_OVERRUN] = frame_overrun_q;
   end
 
 endmodule

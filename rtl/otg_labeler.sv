@@ -32,6 +32,7 @@ module otg_labeler
   output logic [15:0]  list_seq,
   output logic         label_overflow,
   output logic         cand_overflow,
+  output logic         frame_overrun,
 
   input  otg_bist_t    bist,
   output logic [6:0]   bist_fail
@@ -213,9 +214,18 @@ module otg_labeler
   logic        input_first_row;
   logic [11:0] input_width;
 
+  // A frame that overruns the row queue or the descriptors is abandoned like
+  // a cut one, and its later rows are discarded until its last row has come.
   logic        abort;
+  logic        overrun;
+  logic        overrun_q;
+  logic        drop_open;
+  logic        take_valid;
+  logic        frame_end_pair;
 
-  assign abort = red_abort;
+  assign abort          = red_abort || overrun_q;
+  assign take_valid     = red_valid && !drop_open;
+  assign frame_end_pair = red_valid && red_row_last && red_last_row;
 
   // Input pairs into 64-pixel words
   always_ff @(posedge clk) begin
@@ -227,7 +237,7 @@ module otg_labeler
       pack_word   <= '0;
     end else begin
       pack_flush <= 1'b0;
-      if (red_valid && (input_open || red_row_first)) begin
+      if (take_valid && (input_open || red_row_first)) begin
         // Write by compare at constant offsets, because the sign-off simulation
         // of the flattened netlist gets a variable-position write wrong.
         for (int k = 0; k < 32; k++) begin
@@ -254,7 +264,7 @@ module otg_labeler
       end
       if (pack_flush) begin
         pack_word <= '0;
-        if (red_valid && (input_open || red_row_first)) begin
+        if (take_valid && (input_open || red_row_first)) begin
           pack_word <= 64'(red_pixels);
         end
       end
@@ -263,20 +273,20 @@ module otg_labeler
 
   // Frame configuration taken with the first reduced row
   always_ff @(posedge clk) begin
-    if (red_valid && red_row_first && !input_open) begin
+    if (take_valid && red_row_first && !input_open) begin
       input_cfg <= frame_cfg;
       input_seq <= frame_seq;
     end
   end
 
   // Descriptor of a finished row
-  assign desc_push = red_valid && (input_open || red_row_first) && red_row_last && rst_n && !abort;
+  assign desc_push = take_valid && (input_open || red_row_first) && red_row_last && rst_n && !abort;
 
   // Length of the frame's first row
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
       input_first_row <= 1'b0;
-    end else if (red_valid && red_row_first && !input_open) begin
+    end else if (take_valid && red_row_first && !input_open) begin
       input_first_row <= !red_row_last;
     end else if (desc_push) begin
       input_first_row <= 1'b0;
@@ -351,16 +361,39 @@ module otg_labeler
     end
   end
 
-  // The row queue must never overrun: rows arriving faster than the engine
-  // drains them would be lost.
+  // Overrun: a word into a full queue, or a row with no free descriptor
+  assign overrun = (queue_write && queue_words == 7'(QUEUE_WORDS))
+                || (desc_push && desc_count == 7'(DESC_DEPTH) && !desc_pop);
+
+  // The queue write always wins its macro, so a word leaves the input buffer
+  // in the cycle after it arrives and the buffer cannot overrun.
   always_ff @(posedge clk) begin
     if (rst_n && !abort) begin
       assert (!(pack_flush && spill_count == 2'd2 && !spill_take))
         else $error("labeler row queue input overrun");
-      assert (!(queue_write && queue_words == 7'(QUEUE_WORDS)))
-        else $error("labeler row queue overrun");
-      assert (!(desc_push && desc_count == 7'(DESC_DEPTH) && !desc_pop))
-        else $error("labeler row descriptor overrun");
+    end
+  end
+
+  // The frame is reported once its last row has come, so that a cut of the
+  // same frame, which can only come before that, is the one drop counted.
+  always_ff @(posedge clk) begin
+    if (!rst_n || red_abort) begin
+      overrun_q     <= 1'b0;
+      drop_open     <= 1'b0;
+      frame_overrun <= 1'b0;
+    end else begin
+      overrun_q     <= overrun && !overrun_q;
+      frame_overrun <= 1'b0;
+      if (overrun_q) begin
+        if (input_open && !frame_end_pair) begin
+          drop_open <= 1'b1;
+        end else begin
+          frame_overrun <= 1'b1;
+        end
+      end else if (drop_open && frame_end_pair) begin
+        drop_open     <= 1'b0;
+        frame_overrun <= 1'b1;
+      end
     end
   end
 

@@ -121,6 +121,7 @@ package otg_pkg;
   localparam int EV_TRACK_OVERFLOW = 5;
   localparam int EV_MBIST_DONE = 6;
   localparam int EV_EXTRA_BEATS = 7;
-  localparam int EVENTS = 8;
+  localparam int EV_LABELER_OVERRUN = 8;
+  localparam int EVENTS = 9;
 
 endpackage

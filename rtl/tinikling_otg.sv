@@ -233,6 +233,7 @@ module tinikling_otg #(
   logic [15:0] list_seq;
   logic        label_overflow;
   logic        cand_overflow;
+  logic        frame_overrun;
 
   otg_labeler u_labeler (
     .clk            (clk),
@@ -255,6 +256,7 @@ module tinikling_otg #(
     .list_seq       (list_seq),
     .label_overflow (label_overflow),
     .cand_overflow  (cand_overflow),
+    .frame_overrun  (frame_overrun),
     .bist           (bist),
     .bist_fail      ({macro_fail[MACRO_FEATURES +: 4], macro_fail[MACRO_LABEL_ROW +: 3]})
   );
@@ -400,7 +402,7 @@ module tinikling_otg #(
     .func_rst_n        (func_rst_n),
     .sof_taken         (sof_taken),
     .sof_dropped       (sof_dropped),
-    .frame_cut         (frame_cut),
+    .frame_cut         (frame_cut | frame_overrun),
     .list_accepted     (list_accepted),
     .list_dropped      (list_dropped),
     .frame_abort       (frame_abort),
@@ -428,6 +430,7 @@ module tinikling_otg #(
     .sof_taken       (sof_taken),
     .sof_dropped     (sof_dropped),
     .frame_cut       (frame_cut),
+    .frame_overrun   (frame_overrun),
     .extra_beat      (extra_beat),
     .list_close      (list_close),
     .list_count      (list_count),

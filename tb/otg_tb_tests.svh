@@ -789,7 +789,7 @@
       check_register(addresses[n], config_field_mask(addresses[n]), "writable bits");
     end
     ahb_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
-    check_register(REG_IRQ_ENABLE, 32'hFF, "IRQ_ENABLE writable bits");
+    check_register(REG_IRQ_ENABLE, 32'h1FF, "IRQ_ENABLE writable bits");
     ahb_write(REG_IRQ_ENABLE, 32'h0);
     ahb_write(REG_MBIST_CTRL, 32'hFFFF_FFFE);
     check_register(REG_MBIST_CTRL, 32'h0001_3F00, "MBIST_CTRL writable bits");

@@ -26,6 +26,7 @@ module otg_labeler_tb;
   logic [15:0]  list_seq;
   logic         label_overflow;
   logic         cand_overflow;
+  logic         frame_overrun;
   otg_bist_t    bist;
   logic [6:0]   bist_fail;
 
@@ -52,6 +53,7 @@ module otg_labeler_tb;
     .list_seq       (list_seq),
     .label_overflow (label_overflow),
     .cand_overflow  (cand_overflow),
+    .frame_overrun  (frame_overrun),
     .bist           (bist),
     .bist_fail      (bist_fail)
   );
@@ -253,6 +255,20 @@ module otg_labeler_tb;
   bit        got_valid[CANDIDATES];
   int        closes = 0;
   int        close_cycle = 0;
+
+  int overruns = 0;
+  int overrun_cycle = 0;
+  bit dropping_seen = 0;
+
+  always @(posedge clk) begin
+    if (u_dut.drop_open) begin
+      dropping_seen = 1;
+    end
+    if (frame_overrun) begin
+      overruns++;
+      overrun_cycle = cycle;
+    end
+  end
 
   always @(posedge clk) begin
     if (cand_wr_valid) begin
@@ -731,6 +747,59 @@ module otg_labeler_tb;
     closes = frames_checked;
     random_blocks(64, 32, 60);
     run_frame("after a reset", seq++);
+
+    // Rows back to back at twice the contract rate fill the row queue: the
+    // frame is dropped once, after its last row, and the next one is clean
+    begin
+      int overruns_before;
+      int closes_before;
+      cfg = open_cfg();
+      dense_merge(128, 200, 1000);
+      row_period = 64;
+      overruns_before = overruns;
+      closes_before = closes;
+      frame_cfg <= cfg;
+      drive_frame(-1, 0);
+      repeat (20000) @(posedge clk);
+      if (overruns != overruns_before + 1) begin
+        $error("overrun: %0d drops reported, expected 1", overruns - overruns_before);
+        errors++;
+      end else if (overrun_cycle < last_pair_time) begin
+        $error("overrun: drop reported %0d cycles before the last pair", last_pair_time - overrun_cycle);
+        errors++;
+      end
+      if (closes != closes_before) begin
+        $error("overrun: the dropped frame closed a list");
+        errors++;
+      end
+      $display("overrun: %0d drop reported %0d cycles after the last pair, %0d lists",
+               overruns - overruns_before, overrun_cycle - last_pair_time, closes - closes_before);
+      random_blocks(64, 32, 60);
+      row_period = 2000;
+      run_frame("after an overrun", seq++);
+
+      // Overrun, then the same frame cut: no drop of its own
+      dense_merge(128, 200, 1000);
+      row_period = 64;
+      overruns_before = overruns;
+      closes_before = closes;
+      dropping_seen = 0;
+      frame_cfg <= cfg;
+      drive_frame(150, 3);
+      repeat (20000) @(posedge clk);
+      if (!dropping_seen) begin
+        $error("overrun then cut: no overrun before the cut");
+        errors++;
+      end
+      if (overruns != overruns_before || closes != closes_before) begin
+        $error("overrun then cut: %0d drops, %0d lists, expected none", overruns - overruns_before,
+               closes - closes_before);
+        errors++;
+      end
+      dense_merge(64, 48, 1000);
+      row_period = 2000;
+      run_frame("after an overrun and a cut", seq++);
+    end
 
     // One component above 32,767 pixels
     cfg = open_cfg();

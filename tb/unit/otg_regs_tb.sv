@@ -558,6 +558,9 @@ module otg_regs_tb;
 
   task automatic test_interrupts();
     logic [31:0] data;
+    logic [31:0] all_events;
+
+    all_events = 32'((1 << EVENTS) - 1);
 
     // Every event sets its bit, enabled or not
     for (int i = 0; i < EVENTS; i++) begin
@@ -566,7 +569,7 @@ module otg_regs_tb;
       @(negedge hclk);
       events = '0;
     end
-    expect_word(12'h00C, 32'hFF);
+    expect_word(12'h00C, all_events);
     check(!irq, "irq high with no bit enabled");
 
     // irq follows the enabled bits
@@ -578,33 +581,33 @@ module otg_regs_tb;
 
     // W1C clears only the bits written as 1
     write_word(12'h00C, 32'h0F);
-    expect_word(12'h00C, 32'hF0);
+    expect_word(12'h00C, all_events & ~32'h0F);
     @(negedge hclk);
-    check(irq, "irq low with enabled bit 7 set");
-    write_word(12'h00C, 32'h80);
+    check(irq, "irq low with the last enabled bit set");
+    write_word(12'h00C, 32'(1) << (EVENTS - 1));
     @(negedge hclk);
     check(!irq, "irq high after its bit was cleared");
-    expect_word(12'h00C, 32'h70);
+    expect_word(12'h00C, all_events & ~32'h0F & ~(32'(1) << (EVENTS - 1)));
 
     // An event in the cycle of its own clear leaves the bit set
     write_word(12'h010, 32'h20);
-    pulse_event_in_write(12'h00C, 32'hFF, 8'h20);
+    pulse_event_in_write(12'h00C, all_events, EVENTS'(8'h20));
     read_word(12'h00C, data);
     check(data == 32'h20, $sformatf("event meeting its W1C gave 0x%02h, expected 0x20", data));
     @(negedge hclk);
     check(irq, "irq dropped when an event met its clear");
 
     // An event meeting a clear of other bits is kept, the others clear
-    write_word(12'h00C, 32'hFF);
+    write_word(12'h00C, all_events);
     for (int i = 0; i < EVENTS; i++) begin
       @(negedge hclk);
       events = EVENTS'(1) << i;
       @(negedge hclk);
       events = '0;
     end
-    pulse_event_in_write(12'h00C, 32'h0F, 8'h01);
-    expect_word(12'h00C, 32'hF1);
-    write_word(12'h00C, 32'hFF);
+    pulse_event_in_write(12'h00C, 32'h0F, EVENTS'(8'h01));
+    expect_word(12'h00C, (all_events & ~32'h0F) | 32'h01);
+    write_word(12'h00C, all_events);
     expect_word(12'h00C, 32'h00);
     @(negedge hclk);
     check(!irq, "irq high with no status bit");
