@@ -715,9 +715,11 @@ cycles in all when no set is in progress).
 
 Starting a test clears ``done``, ``pass``, ``aborted`` and the fail bits. At
 the end, ``busy`` falls and ``done`` rises, with ``pass`` set when no macro
-failed. A core reset during a test ends it with ``aborted`` and ``done`` set,
-and the fail bits are then not valid. A write to ``MBIST_CTRL`` while a test
-is busy is ignored as a whole, so the inject fields stay as they were taken.
+failed. Before the first test ends, ``MBIST_FAIL_LO`` and ``MBIST_FAIL_HI``
+read 0, and ``rst_n`` clears the fail bit that each macro's collar keeps. A
+core reset during a test ends it with ``aborted`` and ``done`` set, and the
+fail bits are then not valid. A write to ``MBIST_CTRL`` while a test is busy
+is ignored as a whole, so the inject fields stay as they were taken.
 ``MBIST_DONE`` is raised on the fabric side together with ``done``.
 
 Fail bit ``n`` belongs to macro ``n`` of the self-test map below. With

@@ -46,10 +46,11 @@ module otg_mbist
   state_t state;
 
   // Clock gate, open while a test is requested or running
+  // It stays open for the cycle after the core reset, so that the bus's reset flag falls.
   logic gclk;
   logic clock_enable;
 
-  assign clock_enable = start | ~rst_n | (state != IDLE);
+  assign clock_enable = start | ~rst_n | bist.reset | (state != IDLE);
 
   otg_clock_gate u_clock_gate (
     .clk         (clk),
@@ -189,11 +190,15 @@ module otg_mbist
   // Broadcast bus
   // The run flag fans out to every collar's select register as a multicycle
   // path of 4 cycles, so it changes only in WAIT_SET and DRAIN, each followed
-  // by 4 cycles with no operation on the bus.
+  // by 4 cycles with no operation on the bus. The reset flag carries the core
+  // reset to the collars' fail bits, since the units' own resets are also held
+  // through a test and would clear them.
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       bist <= '0;
+      bist.reset <= 1'b1;
     end else begin
+      bist.reset <= 1'b0;
       if (state == WAIT_SET && !vec_in_set)
         bist.run <= 1'b1;
       else if (state == DRAIN && wait_count == 3'(QUIET_CYCLES - 1))

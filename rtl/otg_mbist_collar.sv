@@ -3,7 +3,8 @@
 // register is set, drives the macro in place of the functional input
 // registers for the operations of its own session and address range. Reads
 // are compared against the background bit from the wrapper's output register,
-// and a mismatch sets a sticky fail bit that is cleared when a run begins.
+// and a mismatch sets a sticky fail bit that is cleared by the core reset and
+// when a run begins.
 module otg_mbist_collar
   import otg_pkg::*;
 #(
@@ -101,8 +102,9 @@ module otg_mbist_collar
   assign mismatch = |(rdata ^ {WIDTH{expect_out}});
 
   // Sticky fail bit, cleared as select rises so that run has one endpoint
+  // The core reset reaches it on the bus, so the bit reads 0 before a first test.
   always_ff @(posedge clk) begin
-    if (select & ~select_last)
+    if (bist.reset | (select & ~select_last))
       fail <= 1'b0;
     else if (compare_out & mismatch)
       fail <= 1'b1;

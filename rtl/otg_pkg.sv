@@ -92,6 +92,7 @@ package otg_pkg;
 
   // Self-test bus, broadcast from the controller to every collar
   typedef struct packed {
+    logic       reset;
     logic       run;
     logic [1:0] session;
     logic       ce;
