@@ -118,12 +118,16 @@ Ports
      - out
      - 16
      -
-     - scan chain outputs, low until the chains are stitched
+     - scan chain outputs, 0 while ``test_mode`` is 0
 
 The AHB-Lite ports are ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
 ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``,
 ``ahb_hwdata[31:0]``, ``ahb_hready`` (input), ``ahb_hreadyout``,
 ``ahb_hresp`` and ``ahb_hrdata[31:0]``.
+
+Each ``scan_out`` bit is the last flop of its chain ANDed with ``test_mode``.
+In functional use it therefore reads 0 from power-up, before and after any
+reset, and it shows the chain only while ``test_mode`` is 1.
 
 Pixel input
 -----------

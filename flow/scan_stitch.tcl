@@ -107,6 +107,11 @@ foreach length $lengths {
 # It is open while hclk is low, so the hclk flop's new value reaches the clk flop half
 # an hclk cycle late and the chain holds at any skew between the two trees.
 set lockup [$db findMaster $lockup_master]
+set scan_gate [$db findMaster AND2x2_ASAP7_75t_L]
+set test_mode_net [[$block findBTerm test_mode] getNet]
+if {$scan_gate eq "NULL" || $test_mode_net eq "NULL"} {
+  error "scan: no output gate master, or test_mode drives nothing"
+}
 set scan_map [open $out_dir/scan_chains.txt w]
 puts $scan_map "# chain position clock instance, from scan_in to scan_out"
 set chain_index 0
@@ -143,7 +148,19 @@ foreach chain $chains {
     puts $scan_map "$chain_index $position $clock [$inst getName]"
   }
 
-  # The RTL ties the scan output low through the port buffer; the chain's end takes its place
+  # Output gate
+  # scan_out is the last flop ANDed with test_mode, so the port reads 0 in functional use
+  # and never shows the unknown state of a flop that has no reset.
+  set gate [odb::dbInst_create $block $scan_gate "scan_out_gate_$chain_index"]
+  [$gate findITerm A] connect $previous_net
+  [$gate findITerm B] connect $test_mode_net
+  set previous_net [odb::dbNet_create $block "scan_out_gate_${chain_index}_y"]
+  [$gate findITerm Y] connect $previous_net
+  lassign [centre [lindex $flops end]] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+
+  # The RTL ties the scan output low through the port buffer; the gate takes its place
   set out_net [[$block findBTerm "scan_out\[$chain_index\]"] getNet]
   set driver ""
   foreach iterm [$out_net getITerms] {
@@ -170,4 +187,4 @@ foreach chain $chains {
   incr chain_index
 }
 close $scan_map
-puts "scan: $lockups lockup latches"
+puts "scan: $lockups lockup latches, $chain_index output gates"

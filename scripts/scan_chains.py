@@ -11,11 +11,14 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|[^=\s]+)\s*=\s*(\\\S+\s|[^;\s]+)\s*;", re.M)
 
-# Cells that a chain passes through: input pin, output pin, inverting
+# Cells that a chain passes through: input pin, output pin, inverting. The AND is the
+# output gate, whose other pin takes test_mode; repair may swap its pins.
 PASS_CELLS = (
     (re.compile(r"^(BUFx|HB\d)"), "A", "Y", False),
     (re.compile(r"^INVx"), "A", "Y", True),
     (re.compile(r"^(DLL|DHL)x"), "D", "Q", False),
+    (re.compile(r"^AND2x"), "A", "Y", False),
+    (re.compile(r"^AND2x"), "B", "Y", False),
 )
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 
@@ -53,7 +56,7 @@ class Netlist:
         return [instance for instance, (master, _) in self.instances.items() if SCAN_FLOP.match(master)]
 
     def follow(self, net):
-        """Scan inputs and scan outputs that a net reaches through buffers, inverters and latches."""
+        """Scan inputs and scan outputs that a net reaches through buffers, inverters, latches and output gates."""
         found = []
         stack = [(net, 0)]
         seen = set()

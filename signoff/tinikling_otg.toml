@@ -44,11 +44,12 @@ name = "fakeregfile_128x64"
 model = ["model/macros/fakeregfile_128x64.v"]
 
 # Scan is stitched after placement
+# Each chain reaches its scan_out port through an AND with test_mode, so with test_mode
+# held at 0 the port reads 0, as the RTL's tie does, and the scan outputs are compared.
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_out*"]
 stage = "layout"
-reason = "flops are swapped to scan flops after the floorplan and stitched by location after global placement"
+reason = "flops are swapped to scan flops after the floorplan and stitched by location after global placement, and each chain ends on an AND with test_mode"
 
 # Power from the sustained workload; -D power_test=mbist -D power_mode=mbist gives the self-test's
 [vars]
