@@ -80,6 +80,27 @@ class Netlist:
                         stack.append((pins[output_pin], inversions + inverting))
         return found
 
+    def output_gate(self, net, chain):
+        """The AND between a chain's last flop and scan_out[chain], and its pin on the chain's side."""
+        stack = [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            stack += self.assigns.get(current, [])
+            for instance, pin in self.loads.get(current, []):
+                master, pins = self.instances[instance]
+                if master.startswith("AND2x") and pin in ("A", "B") and "Y" in pins:
+                    if any(kind == "out" and target == chain for kind, target, _ in self.follow(pins["Y"])):
+                        return instance, pin
+                for pattern, input_pin, output_pin, _ in PASS_CELLS:
+                    if not master.startswith("AND2x") and pattern.match(master) and pin == input_pin \
+                            and output_pin in pins:
+                        stack.append(pins[output_pin])
+        return None, None
+
 
 def trace(netlist, chains):
     """Each chain from scan_in[n] to scan_out[n]: its flops and the inversions on the way."""
@@ -213,6 +234,13 @@ def command_break(args):
                 first, second = flop(*words[1:3]), flop(*words[3:5])
                 edits[first] = {"SI": netlist.instances[second][1]["SI"]}
                 edits[second] = {"SI": netlist.instances[first][1]["SI"]}
+            elif words[0] == "ungate" and len(words) > 1:
+                for chain in words[1:]:
+                    flops = traced[int(chain)]["flops"]
+                    gate, pin = netlist.output_gate(netlist.instances[flops[-1]][1]["QN"], int(chain))
+                    if gate is None:
+                        sys.exit(f"scan: chain {chain} has no output gate")
+                    edits[gate] = {"B" if pin == "A" else "A": "1'b1"}
             else:
                 sys.exit(f"scan: cannot read '{line.strip()}' in {args.case}")
 
