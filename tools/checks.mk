@@ -10,7 +10,7 @@ SCAN_MAP ?=
 
 .PHONY: xcheck xcheck_netlist xcheck_final scan_check equivalence equivalence_place equivalence_final check_cases
 
-# Four-state reset on the RTL and on the synthesized netlist
+# Four-state reset on the RTL, the synthesized netlist and the routed netlist
 xcheck:
 	LANES=$(LANES) THREADS=$(CHECK_THREADS) tools/xcheck.sh rtl
 
@@ -37,6 +37,7 @@ equivalence_final: $(FINAL_DEF)
 # Known bad inputs, each of which must fail its check
 check_cases: $(SYNTH_NETLIST) $(FINAL_DEF)
 	LANES=$(LANES) THREADS=$(CHECK_THREADS) tools/xcheck.sh case tests/cases/xcheck_vector_valid_reset.patch
+	THREADS=$(CHECK_THREADS) tools/xcheck.sh case tests/cases/xcheck_scan_out_ungated.txt $(FINAL_NETLIST)
 	for case in tests/cases/scan_*.txt; do \
 	  THREADS=$(CHECK_THREADS) tools/scan.sh case $$case $(FINAL_NETLIST) $(SCAN_MAP) || exit 1; \
 	done

@@ -2,7 +2,8 @@
 # Four-state reset check of the top in Poppy, on the RTL or on a netlist
 # Usage: tools/xcheck.sh rtl [RTL_DIR]
 #        tools/xcheck.sh netlist NETLIST
-#        tools/xcheck.sh case PATCH        (the check must fail on the patched RTL)
+#        tools/xcheck.sh case PATCH                (the check must fail on the patched RTL)
+#        tools/xcheck.sh case CASE.txt NETLIST     (and on a netlist broken as the case says)
 set -u -o pipefail
 
 kind=${1:-}
@@ -19,7 +20,30 @@ fail() {
 
 command -v poppy > /dev/null || fail "poppy is not on PATH"
 
-# Known bad case
+# Known bad netlist
+# The case file breaks a copy of the netlist, whose run must then fail with the output
+# that the case's first line names unknown.
+if [[ $kind == case && $source == *.txt ]]; then
+  [[ -f $source ]] || fail "no case $source"
+  netlist=${3:-}
+  [[ -s $netlist ]] || fail "netlist $netlist is missing or empty"
+  name=$(basename "$source" .txt)
+  expected=$(sed -n 's/^# fails with \(\S*\) unknown.*/\1/p' "$source" | head -1)
+  [[ -n $expected ]] || fail "$source does not say which output must be unknown"
+  copy=build/checks/xcheck/$name/$name.v
+  mkdir -p "$(dirname "$copy")"
+  python3 scripts/scan_chains.py break "$netlist" "$source" "$copy" > "$(dirname "$copy")/break.log" 2>&1 \
+    || { cat "$(dirname "$copy")/break.log"; fail "$source could not be applied"; }
+  if "$0" netlist "$copy"; then
+    fail "$name passed, so the check misses that fault"
+  fi
+  grep -q "^XCHECK first unknown output: $expected " "build/checks/xcheck/$name/xcheck.log" \
+    || fail "$name failed, but not with $expected unknown"
+  echo "xcheck: $name failed as it must"
+  exit 0
+fi
+
+# Known bad RTL
 # The patched RTL must fail the check with an unknown output.
 if [[ $kind == case ]]; then
   [[ -f $source ]] || fail "no patch $source"
@@ -69,7 +93,7 @@ case $kind in
     options=(-nospecify)
     ;;
   *)
-    fail "usage: tools/xcheck.sh rtl [RTL_DIR] | netlist NETLIST | case PATCH"
+    fail "usage: tools/xcheck.sh rtl [RTL_DIR] | netlist NETLIST | case PATCH | case CASE.txt NETLIST"
     ;;
 esac
 
