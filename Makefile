@@ -172,7 +172,7 @@ check_final: $(FINAL_DEF)
 signoff: $(FINAL_GDS)
 	$(MAKE) views
 	-signoff run signoff/tinikling_otg.toml -j 4 | tee build/signoff.txt
-	$(MAKE) -k check_final clock_report equivalence_final xcheck scan_check check_cases
+	$(MAKE) -k check_final clock_report equivalence_final xcheck xcheck_final scan_check check_cases
 	grep '^SIGNOFF PASS' build/signoff.txt
 
 # Floorplan and scan targets on the placed design

@@ -58,6 +58,7 @@ step "floorplan and scan targets on the routed layout" bash -c 'python3 scripts/
 step "SLVT share of the final netlist" bash -c 'python3 scripts/vt_mix.py build/finish/tinikling_otg.v && ! python3 scripts/vt_mix.py tests/cases/vt_mix_slvt_heavy.v > build/finish/vt_mix_bad.txt'
 step "equivalence of the final netlist with the RTL" make equivalence_final
 step "four-state reset on the RTL" make xcheck
+step "four-state reset on the final netlist" make xcheck_final
 step "scan shift through every chain of the final netlist" make scan_check
 step "own checks fail on their bad inputs" make check_cases
 
