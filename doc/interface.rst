@@ -118,12 +118,16 @@ Ports
      - out
      - 16
      -
-     - scan chain outputs, low until the chains are stitched
+     - scan chain outputs, 0 while ``test_mode`` is 0
 
 The AHB-Lite ports are ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
 ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``,
 ``ahb_hwdata[31:0]``, ``ahb_hready`` (input), ``ahb_hreadyout``,
 ``ahb_hresp`` and ``ahb_hrdata[31:0]``.
+
+Each ``scan_out`` bit is the last flop of its chain ANDed with ``test_mode``.
+In functional use it therefore reads 0 from power-up, before and after any
+reset, and it shows the chain only while ``test_mode`` is 1.
 
 Pixel input
 -----------
@@ -759,9 +763,11 @@ cycles in all when no set is in progress).
 
 Starting a test clears ``done``, ``pass``, ``aborted`` and the fail bits. At
 the end, ``busy`` falls and ``done`` rises, with ``pass`` set when no macro
-failed. A core reset during a test ends it with ``aborted`` and ``done`` set,
-and the fail bits are then not valid. A write to ``MBIST_CTRL`` while a test
-is busy is ignored as a whole, so the inject fields stay as they were taken.
+failed. Before the first test ends, ``MBIST_FAIL_LO`` and ``MBIST_FAIL_HI``
+read 0, and ``rst_n`` clears the fail bit that each macro's collar keeps. A
+core reset during a test ends it with ``aborted`` and ``done`` set, and the
+fail bits are then not valid. A write to ``MBIST_CTRL`` while a test is busy
+is ignored as a whole, so the inject fields stay as they were taken.
 ``MBIST_DONE`` is raised on the fabric side together with ``done``.
 
 Fail bit ``n`` belongs to macro ``n`` of the self-test map below. With

@@ -102,6 +102,7 @@ background_step "sign-off of the routed layout: placement, macros, grid, routing
   signoff_step ci_layout 6 --only placement,macros,grid,routing
 background_step "equivalence of the final netlist with the RTL" make equivalence_final CHECK_THREADS=2
 background_step "scan shift through every chain of the final netlist" make scan_check CHECK_THREADS=2
+background_step "four-state reset on the final netlist" make xcheck_final CHECK_THREADS=2
 step "floorplan and scan targets on the routed layout" bash -c 'python3 scripts/check_floorplan.py build/finish/tinikling_otg.def --final && ! python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def > build/finish/check_bad.txt'
 step "SLVT share of the final netlist" bash -c 'python3 scripts/vt_mix.py build/finish/tinikling_otg.v && ! python3 scripts/vt_mix.py tests/cases/vt_mix_slvt_heavy.v > build/finish/vt_mix_bad.txt'
 step "own checks fail on their bad inputs" make check_cases CHECK_THREADS=2
