@@ -222,10 +222,23 @@ check_final: $(FINAL_DEF)
 	python3 scripts/routed_slack.py build/finish/timing.csv build/eco/drc.rpt
 
 # Every level from the sources to GDS and views, the sign-off command, and the own checks
+# The own checks run beside the sign-off command, which takes most of the time.
+# A release build adds --release to SIGNOFF_FLAGS; CI never records.
+SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?= --record
+OWN_CHECKS := check_final check_views clock_report equivalence_final xcheck xcheck_final scan_check check_cases
+
+.PHONY: own_checks
+own_checks: $(OWN_CHECKS)
+
 signoff: $(FINAL_GDS)
 	$(MAKE) views
-	-signoff run signoff/tinikling_otg.toml -j 4 | tee build/signoff.txt
-	$(MAKE) -k check_final check_views clock_report equivalence_final xcheck xcheck_final scan_check check_cases
+	rm -f build/own_checks.status
+	{ $(MAKE) -k own_checks > build/own_checks.log 2>&1; echo $$? > build/own_checks.status; } & \
+	signoff run signoff/tinikling_otg.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) | tee build/signoff.txt; \
+	wait
+	cat build/own_checks.log
+	@test "$$(cat build/own_checks.status)" = 0 || { echo "own checks failed"; exit 1; }
 	grep '^SIGNOFF PASS' build/signoff.txt
 
 # Floorplan and scan targets on the placed design
