@@ -109,13 +109,13 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$fabric_edge -min 0 $fabric_out
 
   # Scan ports
-  # The chains are idle at speed, with scan_en held at 0, so their ports have no
-  # budget in this mode and are only bounded to one core cycle.
+  # The chains are idle at speed, with scan_en held at 0, so scan_in has no budget
+  # in this mode and is only bounded to one core cycle. Each scan_out is held at 0
+  # by its gate on test_mode, so no path reaches it and it needs no bound.
   set scan_in [get_ports {scan_in[*]}]
   set_input_delay {*}$core_edge 0 $scan_in
   set_output_delay {*}$core_edge 0 $test_out
   set_max_delay $clk_period -ignore_clock_latency -from $scan_in
-  set_max_delay $clk_period -ignore_clock_latency -to $test_out
 
   # Core reset
   # rst_n is asynchronous and enters the reset synchronizer here. Its arrival is
