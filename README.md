@@ -33,7 +33,7 @@ on the self-test run), both on route_5.
 | Scan | 16 chains within 10% | 16 chains of 1,610 to 1,611 flops, shift passes on the routed netlist | `make check_final`, `make scan_check` |
 | Port-register skew | 5% of the period or 30 ps | 13.5 ps (slow), 13.8 ps (fast) on `clk` | `make clock_report` |
 | Equivalence | routed netlist equal to RTL | proved (scan held off) | `make equivalence_final`; sign-off `equiv` and `rtl` |
-| Four-state reset | no unknown control output | passes on the RTL; not run on the routed netlist, whose scan_out flops have no reset | `make xcheck` |
+| Four-state reset | no unknown control output | passes on the RTL and on a routed netlist with scan_out gated by `test_mode`; fails as it must with the gates bypassed | `make xcheck`, `make xcheck_final` |
 | Clock-domain crossings | every crossing listed and of its scheme | 13 of 13 items pass | sign-off `final_whole` |
 | Routing, DRC, LVS | clean | 0 router violations; routing, DRC and LVS pass, with the memories streamed as empty cells (the kit draws none) and taken as black boxes with their LEF pins | route_5; sign-off `final_whole` |
 | Power | from the workload, at 0.741 ns | 272 mW in `func` (215 mW of it in the memories' views), 273 mW in `mbist` | sign-off `final_whole`, `final_power_mbist` |
