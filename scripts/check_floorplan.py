@@ -262,7 +262,10 @@ def check_chains(design, chains, failures, notes):
                 return ("latch", inst)
         for inst, pin in design["nets"].get(net, []):
             master = masters.get(inst, "")
-            if master.startswith(("BUF", "INV")) and pin == "A" and inst not in seen:
+            # The AND gate is the test_mode gate in front of scan_out
+            through = master.startswith(("BUF", "INV")) and pin == "A"
+            through = through or (master.startswith("AND2") and pin in ("A", "B"))
+            if through and inst not in seen:
                 seen.add(inst)
                 found = next_stage(pin_net.get((inst, "Y")), end_port, seen)
                 if found:
