@@ -347,6 +347,9 @@ before the next track is served.
 Association takes at most ``128 * (256 / LANES + 14)`` cycles for 128 tracks
 and 256 candidates, counted from the start of the first track's service to
 the last track's claim. The last pass's count is in ``ASSOC_CYCLES``.
+Every track, the only live track of a pass included, takes at most
+``256 / LANES + 14`` cycles from its state read to its claim, and the longest
+track of the last pass is in ``ASSOC_TRACK_CYCLES``.
 
 Update
 ~~~~~~
@@ -599,6 +602,11 @@ given under the configuration set.
      - RO
      - 0
      - 8:0 candidates in the last list
+   * - 0x0B0
+     - ``ASSOC_TRACK_CYCLES``
+     - RO
+     - 0
+     - longest track of the last pass, from its state read to its claim
    * - 0x100
      - ``MBIST_CTRL``
      - RW

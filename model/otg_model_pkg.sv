@@ -31,6 +31,7 @@ package otg_model_pkg;
   localparam int REG_VECTOR_LATENCY      = 'h0A4;
   localparam int REG_LIVE_TRACKS         = 'h0A8;
   localparam int REG_CANDIDATES          = 'h0AC;
+  localparam int REG_ASSOC_TRACK_CYCLES  = 'h0B0;
   localparam int REG_MBIST_CTRL          = 'h100;
   localparam int REG_MBIST_STATUS        = 'h104;
   localparam int REG_MBIST_FAIL_LO       = 'h108;
@@ -284,6 +285,7 @@ package otg_model_pkg;
     bit           label_overflow;
     bit           candidate_overflow;
     int           components;
+    int           row_merges;
   endclass
 
   // Difference front end: returns the reduced mask, (W/2) x (H/2)
@@ -372,7 +374,7 @@ package otg_model_pkg;
     endfunction
 
     // Roots are always the smaller label, so a component's root is its first label in raster order
-    static function void merge_labels(ref int parent[], input int a, input int b);
+    static function bit merge_labels(ref int parent[], input int a, input int b);
       int root_a;
       int root_b;
       root_a = find_root(parent, a);
@@ -381,6 +383,7 @@ package otg_model_pkg;
         parent[root_b] = root_a;
       else if (root_b < root_a)
         parent[root_a] = root_b;
+      return root_a != root_b;
     endfunction
 
     static function otg_list label(ref bit mask[], input int width, input int height, input otg_config_t cfg);
@@ -399,8 +402,11 @@ package otg_model_pkg;
       list.label_overflow     = 0;
       list.candidate_overflow = 0;
       list.components         = 0;
+      list.row_merges         = 0;
 
-      for (int j = 0; j < height; j++)
+      for (int j = 0; j < height; j++) begin
+        int merges;
+        merges = 0;
         for (int i = 0; i < width; i++) begin
           int neighbours[4];
           int found;
@@ -422,7 +428,7 @@ package otg_model_pkg;
               if (found == 0)
                 chosen = neighbours[n];
               else
-                merge_labels(parent, chosen, neighbours[n]);
+                merges += merge_labels(parent, chosen, neighbours[n]);
               found++;
             end
 
@@ -440,6 +446,9 @@ package otg_model_pkg;
           labels[j * width + i] = chosen;
           features[chosen].add_pixel(i, j);
         end
+        if (merges > list.row_merges)
+          list.row_merges = merges;
+      end
 
       // Components in label order
       for (int l = 1; l <= given; l++) begin

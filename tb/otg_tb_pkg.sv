@@ -202,6 +202,34 @@ package otg_tb_pkg;
     return frame;
   endfunction
 
+  // Groups of arches nested depth deep, side by side across the line, with every group's right legs
+  // joined by one bar in the same reduced row, then diagonal bands to the bottom. Bars, legs and gaps
+  // are 3 pixels on a 6-pixel pitch, the finest that survives the opening and the reduction, so the
+  // reduced mask nests an arch every 3 columns and 3 rows. With a threshold of 1000 a pixel is marked
+  // only inside a bar or a leg.
+  function automatic otg_frame arch_field(int width, int height, int depth);
+    otg_frame frame;
+    int       group_width;
+    int       bar_top;
+    frame       = new(width, height);
+    group_width = 12 * depth - 2;
+    bar_top     = 2 + 6 * depth;
+    for (int x0 = 2; x0 + group_width <= width - 2; x0 += group_width + 4) begin
+      for (int k = 0; k < depth; k++) begin
+        fill_box(frame, x0 + 6 * k, 2 + 6 * k, x0 + group_width - 1 - 6 * k, 4 + 6 * k, 255);
+        fill_box(frame, x0 + 6 * k, 2 + 6 * k, x0 + 6 * k + 2, bar_top + 2, 255);
+        fill_box(frame, x0 + group_width - 3 - 6 * k, 2 + 6 * k, x0 + group_width - 1 - 6 * k, bar_top - 1, 255);
+      end
+      fill_box(frame, x0 + 6 * depth, bar_top, x0 + group_width - 1, bar_top + 2, 255);
+    end
+
+    // Bands 8 pixels apart that move one reduced column to the right in each reduced row
+    for (int t = (bar_top + 6) / 2; 2 * t + 2 < height - 1; t++)
+      for (int x0 = (2 * t) % 8 - 8; x0 < width; x0 += 8)
+        fill_box(frame, x0, 2 * t, x0 + 2, 2 * t + 2, 255);
+    return frame;
+  endfunction
+
   // Blocks of 4 by 4 pixels, each set with the given chance, for irregular shapes with many merges
   function automatic otg_frame block_field(int width, int height, int percent);
     otg_frame frame;

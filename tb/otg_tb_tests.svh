@@ -1,15 +1,29 @@
 // Tests of the top-level testbench, included in otg_tb
 
-  // 256 objects against 128 tracks, frames at exactly the gap
+  // Longest track of the last pass, from its state read to its claim
+  task automatic check_track_cycles(string what, inout int worst);
+    logic [31:0] track_cycles;
+    ahb_read(REG_ASSOC_TRACK_CYCLES, track_cycles);
+    $display("%s: ASSOC_TRACK_CYCLES %0d against %0d", what, track_cycles, 256 / lanes + 14);
+    if (track_cycles == 0 || track_cycles > 256 / lanes + 14)
+      fail($sformatf("%s: ASSOC_TRACK_CYCLES %0d against the bound of %0d", what, track_cycles,
+                     256 / lanes + 14));
+    if (int'(track_cycles) > worst)
+      worst = int'(track_cycles);
+  endtask
+
+  // 256 objects against 128 tracks, frames at exactly the gap, then a pass with one live track
   task automatic test_workload();
     otg_config_t cfg;
     otg_scene    scene;
+    otg_scene    lone;
     logic [31:0] live;
     logic [31:0] candidates;
     logic [31:0] assoc;
     logic [31:0] latency;
     int          assoc_worst;
     int          latency_worst;
+    int          track_worst;
     int          bound;
 
     cfg = small_config(256);
@@ -18,6 +32,7 @@
     scene         = new(256, 256, 16, 6, 256);
     assoc_worst   = 0;
     latency_worst = 0;
+    track_worst   = 0;
 
     // Tracks start on the lower half, so candidates 128 and above are the ones claimed
     for (int n = 0; n < 128; n++)
@@ -44,6 +59,7 @@
                  live, candidates, assoc, latency);
         expect_equal($sformatf("pass %0d LIVE_TRACKS", s), live, 128);
         expect_equal($sformatf("pass %0d CANDIDATES", s), candidates, 256);
+        check_track_cycles($sformatf("pass %0d with 128 tracks", s), track_worst);
         if (s > 0 && int'(assoc) > assoc_worst)
           assoc_worst = int'(assoc);
         if (int'(latency) > latency_worst)
@@ -55,8 +71,26 @@
     scene.hide(33);
     send_frame(scene.render(), later_start(256));
     scene.step();
-
     wait_sets(40000, "workload");
+    wait_hclk(30);
+    check_track_cycles("pass with a third of the objects gone", track_worst);
+
+    // A lone object with no misses allowed leaves one live track, whose pass has no search before it
+    cfg.frame_height = 16;
+    cfg.miss_limit   = 0;
+    configure(cfg);
+    lone = new(128, 16, 16, 6, 1);
+    send_frame(lone.render(), later_start(256));
+    lone.step();
+    wait_sets(30000, "pass that retires all tracks but one");
+    if (last_live_tracks != 1)
+      fail($sformatf("%0d live tracks ahead of the one-track pass", last_live_tracks));
+    send_frame(lone.render(), next_start(128));
+    wait_sets(30000, "one-track pass");
+    wait_hclk(30);
+    check_register(REG_LIVE_TRACKS, 1, "after the one-track pass");
+    check_track_cycles("pass with one live track", track_worst);
+
     check_counters("workload");
     bound = 128 * (256 / lanes + 14);
     if (assoc_worst > bound || assoc_worst == 0)
@@ -64,6 +98,7 @@
     if (latency_worst >= 20000 || latency_worst == 0)
       fail($sformatf("VECTOR_LATENCY %0d against the limit of 20000", latency_worst));
     $display("FIGURE assoc_cycles %0d", assoc_worst);
+    $display("FIGURE assoc_track_cycles %0d", track_worst);
     $display("FIGURE vector_latency_cycles %0d", latency_worst);
   endtask
 
@@ -802,7 +837,7 @@
     check_register(REG_FRAMES_IN, 0, "FRAMES_IN after a write");
     ahb_write(REG_STATUS, 32'hF);
     check_register(REG_STATUS, 32'h4, "STATUS after a write");
-    unused = '{'h014, 'h018, 'h01C, 'h060, 'h07C, 'h0B0, 'h0FC, 'h114, 'h200, 'h800, 'hFFC};
+    unused = '{'h014, 'h018, 'h01C, 'h060, 'h07C, 'h0B4, 'h0FC, 'h114, 'h200, 'h800, 'hFFC};
     foreach (unused[n]) begin
       ahb_write(unused[n], 32'hFFFF_FFFF);
       check_register(unused[n], 0, "unused address");
