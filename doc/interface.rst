@@ -118,12 +118,16 @@ Ports
      - out
      - 16
      -
-     - scan chain outputs, low until the chains are stitched
+     - scan chain outputs, 0 while ``test_mode`` is 0
 
 The AHB-Lite ports are ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
 ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``,
 ``ahb_hwdata[31:0]``, ``ahb_hready`` (input), ``ahb_hreadyout``,
 ``ahb_hresp`` and ``ahb_hrdata[31:0]``.
+
+Each ``scan_out`` bit is the last flop of its chain ANDed with ``test_mode``.
+In functional use it therefore reads 0 from power-up, before and after any
+reset, and it shows the chain only while ``test_mode`` is 1.
 
 Pixel input
 -----------
@@ -262,6 +266,35 @@ A label overflow or candidate overflow counts once per frame in
 ``LABEL_OVERFLOWS`` or ``CANDIDATE_OVERFLOWS`` and raises the matching
 interrupt. The list closes within ``G - 64`` cycles of the frame's last beat.
 
+Labeler overrun
+~~~~~~~~~~~~~~~
+
+The labeler keeps the reduced rows that it has not labelled yet in a row
+queue of 66 words of 64 reduced pixels, with a descriptor for each finished
+row, so that a row whose equivalences take longer than its row time is paid
+for from the rows behind it. The plan bounds that work for every frame that
+keeps to the input rules, with one open case: lines from about 4,600 pixels
+on, where one reduced row closes about ``W/12`` nested arches at once and
+dense rows follow.
+
+The labeler overruns when a row word finds the queue full, or a finished row
+finds all 68 descriptors in use. The queue's input buffer passes each word
+on in the cycle after it arrives, so it cannot overrun. The frame is then
+dropped:
+
+- its labels, features and candidates so far are discarded, and so are its
+  later reduced rows up to the end of its last line,
+- it closes no list, so it counts in neither ``LABEL_OVERFLOWS``,
+  ``CANDIDATE_OVERFLOWS`` nor ``LISTS_DROPPED``, and the tracks are not
+  changed, but it still counts in the frame interval,
+- it sends one null record with the drop flag, in its place in the frame
+  order, at the latest ``G - 64`` cycles after its last beat,
+- it counts once in ``FRAMES_DROPPED`` and raises ``LABELER_OVERRUN``.
+
+The next frame starts with none of the dropped frame's state, as the first
+frame after a reset would. A frame that overruns and is then cut at the input
+is dropped once, as a cut, and raises ``INPUT_DROP`` only.
+
 List hand-over
 ~~~~~~~~~~~~~~
 
@@ -347,9 +380,13 @@ before the next track is served.
 Association takes at most ``128 * (256 / LANES + 14)`` cycles for 128 tracks
 and 256 candidates, counted from the start of the first track's service to
 the last track's claim. The last pass's count is in ``ASSOC_CYCLES``.
-Every track, the only live track of a pass included, takes at most
-``256 / LANES + 14`` cycles from its state read to its claim, and the longest
-track of the last pass is in ``ASSOC_TRACK_CYCLES``.
+
+Each track takes at most ``256 / LANES + 14`` cycles from the cycle its state
+is read to the cycle of its claim, both counted, whether it is alone in the
+pass or one of 128. The longest track of the last pass is in
+``ASSOC_TRACK_CYCLES``. A pass of one track therefore reads
+``ASSOC_CYCLES + 1`` there, because ``ASSOC_CYCLES`` does not count the read
+cycle.
 
 Update
 ~~~~~~
@@ -551,7 +588,7 @@ given under the configuration set.
      - ``FRAMES_DROPPED``
      - RO
      - 0
-     - frames dropped at the input (early start, cut)
+     - frames dropped before their list: at the input (early start, cut) or by a labeler overrun
    * - 0x088
      - ``LISTS_DROPPED``
      - RO
@@ -606,7 +643,7 @@ given under the configuration set.
      - ``ASSOC_TRACK_CYCLES``
      - RO
      - 0
-     - longest track of the last pass, from its state read to its claim
+     - 9:0 longest track of the last pass, from its state read to its claim
    * - 0x100
      - ``MBIST_CTRL``
      - RW
@@ -668,6 +705,9 @@ Interrupt events
    * - 7
      - ``EXTRA_BEATS``
      - a beat was discarded outside a frame
+   * - 8
+     - ``LABELER_OVERRUN``
+     - a frame was dropped for a labeler overrun
 
 An event sets its status bit in ``IRQ_STATUS`` a few ``hclk`` cycles after it
 happens in the core. The status bit stays set until software writes 1 to it.
@@ -723,9 +763,11 @@ cycles in all when no set is in progress).
 
 Starting a test clears ``done``, ``pass``, ``aborted`` and the fail bits. At
 the end, ``busy`` falls and ``done`` rises, with ``pass`` set when no macro
-failed. A core reset during a test ends it with ``aborted`` and ``done`` set,
-and the fail bits are then not valid. A write to ``MBIST_CTRL`` while a test
-is busy is ignored as a whole, so the inject fields stay as they were taken.
+failed. Before the first test ends, ``MBIST_FAIL_LO`` and ``MBIST_FAIL_HI``
+read 0, and ``rst_n`` clears the fail bit that each macro's collar keeps. A
+core reset during a test ends it with ``aborted`` and ``done`` set, and the
+fail bits are then not valid. A write to ``MBIST_CTRL`` while a test is busy
+is ignored as a whole, so the inject fields stay as they were taken.
 ``MBIST_DONE`` is raised on the fabric side together with ``done``.
 
 Fail bit ``n`` belongs to macro ``n`` of the self-test map below. With
@@ -819,5 +861,7 @@ Where requests meet
      - new list dropped, null record with the drop flag in its place
    * - start of frame inside the gap
      - dropped, null record with the drop flag
+   * - labeler overrun, then the same frame cut at the input
+     - dropped once, counted as a cut, ``INPUT_DROP`` only
    * - ``rst_n`` during a self-test
      - test ends as aborted, ``done`` set

@@ -106,6 +106,8 @@ Labeler to candidate store
      - the list is complete: ``list_count`` (0 to 256) records, ``list_cfg`` and ``list_seq`` of its frame
    * - ``label_overflow``, ``cand_overflow``
      - pulses with ``list_close`` when the frame ran out of labels or had more than 256 candidates
+   * - ``frame_overrun``
+     - the frame overran the labeler and is dropped with no list, pulsed once its last reduced row has come
 
 The candidate store decides at ``list_close``. If the previous list was
 released, the new list is accepted (``list_accepted``), the two halves swap,
@@ -119,13 +121,17 @@ cycles later. ``list_release`` from the track unit frees the accepted list.
 Association
 -----------
 
-The track unit sends one track at a time on ``req_*`` (slot, ``qx``, ``qy``,
-area), with a valid and ready handshake. ``otg_assoc`` answers on
+The track unit sends one track at a time on ``req_valid``, ``req_ready`` and
+``req_track`` (slot), in the cycle in which it reads the track's state. The
+association takes ``req_qx``, ``req_qy`` and ``req_area`` exactly five cycles
+after the handshake, when the prediction is out. ``otg_assoc`` answers on
 ``resp_*`` with the slot, a hit flag and the claimed candidate, and sets the
-candidate's bit in ``claimed`` before it takes the next request. ``claimed``
-clears at ``pass_start``. Lane ``l`` of ``LANES`` owns banks ``b`` with
-``b mod LANES = l`` and streams its candidates one a cycle. The lanes and the
-tree each have a clock gate, open only during a pass.
+candidate's bit in ``claimed`` at the answer. The next request can be taken
+in the cycle before the answer, and its stream starts two cycles after it,
+once the claim is set. ``claimed`` clears at ``pass_start``. Lane ``l`` of
+``LANES`` owns banks ``b`` with ``b mod LANES = l`` and streams its
+candidates one a cycle. The lanes and the tree each have a clock gate, open
+only during a pass.
 
 Track unit to vector output
 ---------------------------
@@ -138,7 +144,8 @@ last record is taken it pulses ``list_release``. It also gives
 ``live_tracks`` and ``track_overflow``.
 
 ``otg_vecout`` keeps the frame order. Each ``sof_taken`` adds a frame that
-waits for its outcome. Outcomes come in frame order: ``frame_cut`` or
+waits for its outcome. Outcomes come in frame order: ``frame_cut``,
+``frame_overrun`` (joined with ``frame_cut`` at the top level) or
 ``list_dropped`` make it a null record with the drop flag, and
 ``list_accepted`` makes it wait for the track unit's set. Each
 ``sof_dropped`` adds a null record with the drop flag. When ``frame_cut`` and

@@ -83,6 +83,7 @@ package otg_pkg;
     logic [31:0] sets_out;
     logic [31:0] extra_beats;
     logic [31:0] assoc_cycles;
+    logic [9:0]  assoc_track_cycles;
     logic [31:0] vector_latency;
     logic [7:0]  live_tracks;
     logic [8:0]  candidates;
@@ -92,6 +93,7 @@ package otg_pkg;
 
   // Self-test bus, broadcast from the controller to every collar
   typedef struct packed {
+    logic       reset;
     logic       run;
     logic [1:0] session;
     logic       ce;
@@ -121,6 +123,7 @@ package otg_pkg;
   localparam int EV_TRACK_OVERFLOW = 5;
   localparam int EV_MBIST_DONE = 6;
   localparam int EV_EXTRA_BEATS = 7;
-  localparam int EVENTS = 8;
+  localparam int EV_LABELER_OVERRUN = 8;
+  localparam int EVENTS = 9;
 
 endpackage
