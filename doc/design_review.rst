@@ -172,10 +172,16 @@ Found while writing the specification
        ``W/2``-cycle slot many times over.
      - high
      - Lines start at 128 pixels, and the scan engine works on runs, one run
-       end or overlap a cycle. One case is still open: at ``W = 7680`` a row
-       that closes 638 nested arches, followed by dense rows, overruns the
-       row queue.
-     - labeler unit testbench (the open case fails there and is listed)
+       end or overlap a cycle. The row-end repointing keeps the last label it
+       wrote and its root, so a chain of absorbed labels costs one read a
+       label, and the row that closes 638 nested arches at ``W = 7680``,
+       followed by dense rows, now peaks at 55 of the 66 queue words (115
+       before). By the plan's estimate a dense row right after such a row can
+       still overrun at long lines, and an overrun now drops the frame with a
+       null record and ``LABELER_OVERRUN``. This change to the labeler's
+       worst case has not been reviewed again yet.
+     - labeler unit testbench (the arches cases and an overrun at twice the
+       contract rate)
    * - P4
      - A pass with a single live track takes ``256/LANES + 16`` cycles for
        that track, because its state read cannot overlap an earlier search.

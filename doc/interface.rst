@@ -269,9 +269,9 @@ The labeler keeps the reduced rows that it has not labelled yet in a row
 queue of 66 words of 64 reduced pixels, with a descriptor for each finished
 row, so that a row whose equivalences take longer than its row time is paid
 for from the rows behind it. The plan bounds that work for every frame that
-keeps to the input rules, with one open case: lines from about 4,600 pixels
-on, where one reduced row closes about ``W/12`` nested arches at once and
-dense rows follow.
+keeps to the input rules, with one open case: long lines (from about 2,400
+pixels by the plan's estimate), where one reduced row closes about ``W/12``
+nested arches at once and the next reduced row is dense.
 
 The labeler overruns when a row word finds the queue full, or a finished row
 finds all 68 descriptors in use. The queue's input buffer passes each word

@@ -125,20 +125,38 @@ gap at least 1, so a row has at most ``(R+1)/3`` runs. With ``n`` runs in the
 row, ``m`` labelled runs above it and ``e`` runs that open a label and then
 merge, the steps are at most ``n + m + e <= 2(R+1)/3``, the bound being met
 when every run merges. A row also costs at most 16 fixed cycles (row end and
-refill of the previous-row path), one cycle per merge, about 16 per absorbed
-label repointed at the row end, and up to 18 per lookup that misses the
-small cache of absorbed labels::
+refill of the previous-row path), one cycle per merge, about 7 or 16 per
+absorbed label repointed at the row end (``D7`` and ``D16`` below), and up to
+18 per lookup that misses the small cache of absorbed labels::
 
-   T_row <= 2(R+1)/3 + 16 + M + 16 D + 18 X
+   T_row <= 2(R+1)/3 + 16 + M + 7 D7 + 16 D16 + 18 X
 
 With no merges the slack per row is ``R/3 - 17`` cycles: 5 at ``W = 128``,
 68 at 512 and 1,263 at 7,680. Merges are paid from the row queue, which holds
 about 4,200 cycles of input at any ``W``, and there are at most 1,023 merges
-in a frame. The bound is not met for one pattern: a row that closes about
-``R/6`` nested arches at once needs about ``2.7R`` cycles of repointing, which
-exceeds slack and queue from about ``W = 4600``. The labeler's unit test keeps
-that case (``W = 7680``, 638 arches, then dense rows) as a failing case, and it
-stands in the open items.
+in a frame.
+
+The repointing walks the row's absorbed labels from the last one absorbed
+back to the first. A label's parent is either a root or a label absorbed
+after it, which the walk has already pointed at its root. The walk keeps the
+last label it wrote and that label's root, so a label whose parent is that
+label costs one read and one write (about 7 cycles, ``D7``), and only the
+others need a second read (about 16, ``D16``). In a chain, where one run
+closes many arches and each absorbed label points at the next, every label
+but the first is of the cheap kind. For example, a row that closes about
+``R/6`` nested arches at once costs about ``7R/6`` cycles of repointing
+instead of ``2.7R``. The labeler's unit test has that case at ``W = 7680``
+(638 arches, then dense rows): the row queue peaks at 55 of its 66 words, and
+at 27 for ``W = 4096``, where the walk with two reads a label needed 115 and
+59.
+
+One pattern is still not bounded by the queue: the same closing row followed
+at once by a dense row, which looks up each absorbed label again (``X`` about
+``R/6``). By the bound the two rows then need about ``4.3R`` to ``5.5R``
+cycles against ``2R`` plus the queue, so from about ``W = 2400`` to ``3600``
+on such a frame can overrun the row queue and is dropped, as the interface
+specification's labeler overrun section describes. This is an estimate from
+the bound. The unit test does not have that case yet.
 
 After the last row the list build takes at most about 4,200 cycles (point
 every first label at its root, then walk the labels in order through the

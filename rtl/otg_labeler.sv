@@ -1537,6 +1537,9 @@ module otg_labeler
   logic [9:0] compress_parent;
   logic [9:0] compress_next;
   logic [9:0] compress_target;
+  logic       compress_last_valid;
+  logic [9:0] compress_last;
+  logic [9:0] compress_last_root;
   logic       compress_root;
 
   assign compress_root = flag_group[compress_parent[4:0]];
@@ -1931,6 +1934,7 @@ module otg_labeler
             list_half    <= 1'b0;
             prev_runs    <= '0;
             stack_depth  <= '0;
+            compress_last_valid <= 1'b0;
             root_flag    <= '1;
             first_flag   <= '0;
             cache_valid  <= '0;
@@ -2000,6 +2004,7 @@ module otg_labeler
             case (compress_state)
               COMPRESS_READ: begin
                 if (stack_depth == '0) begin
+                  compress_last_valid <= 1'b0;
                   if (last_row) begin
                     walk            <= '0;
                     walk_flag_valid <= 1'b0;
@@ -2022,7 +2027,14 @@ module otg_labeler
                 if (ret_valid) begin
                   compress_parent <= ret_word.link;
                   compress_next   <= ret_word.area[9:0];
-                  compress_state  <= COMPRESS_FLAG;
+                  compress_target <= compress_last_root;
+                  // A parent absorbed later in the row was compressed just
+                  // before, so its root is at hand and needs no second read.
+                  if (compress_last_valid && ret_word.link == compress_last) begin
+                    compress_state <= COMPRESS_WRITE;
+                  end else begin
+                    compress_state <= COMPRESS_FLAG;
+                  end
                 end
               end
               COMPRESS_FLAG: begin
@@ -2045,6 +2057,9 @@ module otg_labeler
               end
               COMPRESS_WRITE: begin
                 if (compress_op) begin
+                  compress_last_valid <= 1'b1;
+                  compress_last       <= stack_head;
+                  compress_last_root  <= compress_target;
                   stack_head     <= compress_next;
                   stack_depth    <= stack_depth - 11'd1;
                   compress_state <= COMPRESS_READ;
