@@ -47,6 +47,8 @@ package otg_model_pkg;
   localparam int EVENT_TRACK_OVERFLOW     = 5;
   localparam int EVENT_MBIST_DONE         = 6;
   localparam int EVENT_EXTRA_BEATS        = 7;
+  localparam int EVENT_LABELER_OVERRUN    = 8;
+  localparam int EVENTS_MASK              = 'h1FF;
 
   // Sizes
   localparam int TRACKS        = 128;
@@ -483,6 +485,12 @@ package otg_model_pkg;
         list.candidates.push_back(component);
       end
       return list;
+    endfunction
+
+    // The labeler's one open case: from about 4,600 pixels a line, a reduced row that closes about W/12
+    // nested arches at once. Such a frame either comes out whole or overruns and is dropped.
+    static function bit may_overrun(otg_list list, int width);
+      return width >= 4600 && list.row_merges >= width / 16;
     endfunction
 
     static function otg_list process(otg_frame frame, otg_config_t cfg);

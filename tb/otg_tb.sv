@@ -152,6 +152,7 @@ module otg_tb;
   otg_started_frame set_frame;
   int               sets_seen;
   int               records_seen;
+  int               overruns_seen;
 
   // Expected counters, and their copy at the end of the last set
   int count_frames_in;
@@ -237,6 +238,7 @@ module otg_tb;
     set_frame             = null;
     sets_seen             = 0;
     records_seen          = 0;
+    overruns_seen         = 0;
     driver_abort          = 0;
     pixel_stall_allowed   = 1;
     pixel_stalls          = 0;
@@ -410,6 +412,14 @@ module otg_tb;
         count_label_overflows     += list.label_overflow;
         count_candidate_overflows += list.candidate_overflow;
       end
+      expected_set.push_back('{data: null_record(1), first: 1, last: 1});
+      return;
+    end
+
+    // A labeler overrun drops the frame before its list, and leaves the tracks as they were
+    if (data == null_record(1) && otg_labeler_model::may_overrun(list, set_frame.frame.width)) begin
+      overruns_seen++;
+      count_frames_dropped++;
       expected_set.push_back('{data: null_record(1), first: 1, last: 1});
       return;
     end

@@ -371,7 +371,7 @@
     check_register(REG_MBIST_FAIL_LO, 0, "MBIST_FAIL_LO after hresetn");
     check_register(REG_MBIST_CYCLES, 0, "MBIST_CYCLES after hresetn");
     wait_background();
-    check_irq_bits(0, 32'hFE, "no phantom event after hresetn");
+    check_irq_bits(0, EVENTS_MASK & ~32'h1, "no phantom event after hresetn");
     vector_ready_percent = 100;
 
     // No phantom self-test: tready stays high and no MBIST_DONE arrives
@@ -384,7 +384,7 @@
       end
     end
     check_register(REG_MBIST_STATUS, 0, "MBIST_STATUS long after hresetn");
-    check_irq_bits(0, 32'hFE, "no phantom event long after hresetn");
+    check_irq_bits(0, EVENTS_MASK & ~32'h1, "no phantom event long after hresetn");
     wait_sets(30000, "frames across hresetn");
 
     // The set was copied with reset values, so the test's own set is written again
@@ -542,7 +542,7 @@
       check_register(REG_DIFF_THRESHOLD, 512, "DIFF_THRESHOLD after hresetn");
       ahb_read(REG_STATUS, data);
       expect_equal($sformatf("STATUS after hresetn %0d cycles into a commit", d), data[3:0], 4'b0100);
-      check_irq_bits(0, 32'hFF, $sformatf("hresetn %0d cycles into a commit", d));
+      check_irq_bits(0, EVENTS_MASK, $sformatf("hresetn %0d cycles into a commit", d));
     end
     configure(cfg);
 
@@ -551,7 +551,7 @@
     wait_hclk(20);
     check_irq_bits(32'h80, 32'h80, "first extra beat");
     ahb_write(REG_IRQ_STATUS, 32'h80);
-    check_irq_bits(0, 32'hFF, "after clearing the first extra beat");
+    check_irq_bits(0, EVENTS_MASK, "after clearing the first extra beat");
     for (int which = 0; which < 2; which++)
       for (int d = 0; d <= 24; d++) begin
         int delay;
@@ -572,7 +572,7 @@
         if (data[7])
           ahb_write(REG_IRQ_STATUS, 32'h80);
         wait_hclk(30);
-        check_irq_bits(0, 32'hFF, $sformatf("phantom event after %s %0d cycles into an event",
+        check_irq_bits(0, EVENTS_MASK, $sformatf("phantom event after %s %0d cycles into an event",
                                             which == 0 ? "rst_n" : "hresetn", delay));
       end
     send_frame(scene.render(), -1);
@@ -698,6 +698,27 @@
     check_counters("overflow");
     if (copy_counts[3] != 1 || copy_counts[4] != 2 || copy_counts[5] == 0)
       fail("the overflow frames did not overflow as planned");
+
+    // The labeler's open case on an 8K line: groups of nested arches that all close in one reduced row,
+    // then dense bands. The frame comes out whole or is dropped for an overrun, and the frame after it
+    // must come out as from a clean start either way.
+    ahb_write(REG_IRQ_STATUS, EVENTS_MASK);
+    cfg.frame_height   = 84;
+    cfg.diff_threshold = 1000;
+    configure(cfg);
+    overruns_seen = 0;
+    send_frame(arch_field(7680, 84, 10), later_start(256));
+    if (!otg_labeler_model::may_overrun(otg_labeler_model::process(frames[frames.size() - 1].frame, cfg), 7680))
+      fail("the arch frame is not the labeler's open case");
+    cfg = small_config(152);
+    cfg.gate = 32;
+    configure(cfg);
+    send_frame(dot_field(256, 152, 200), next_start(7680));
+    wait_sets(60000, "arch frame and the frame after it");
+    $display("overflow: the arch frame %s", overruns_seen != 0 ? "overran and was dropped" : "came out whole");
+    check_irq_bits(overruns_seen != 0 ? 32'h1 << EVENT_LABELER_OVERRUN : 0, 32'h1 << EVENT_LABELER_OVERRUN,
+                   "after the arch frame");
+    check_counters("after the arch frame");
   endtask
 
   // Early starts, the start at exactly G, cut frames and extra beats
@@ -869,7 +890,7 @@
     ahb_write(REG_IRQ_STATUS, 32'h7F);
     check_irq_bits(32'h80, 32'hFF, "after writing 1 to other bits");
     ahb_write(REG_IRQ_STATUS, 32'h80);
-    check_irq_bits(0, 32'hFF, "after clearing");
+    check_irq_bits(0, EVENTS_MASK, "after clearing");
     wait_hclk(2);
     expect_equal("irq after clearing", irq, 0);
 
