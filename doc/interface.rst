@@ -184,6 +184,9 @@ frame) are discarded and counted in ``EXTRA_BEATS``.
 
 Each drop counts once in ``FRAMES_DROPPED`` and raises ``INPUT_DROP``.
 
+A frame that starts after a drop is labelled as if it were the first frame
+after a reset, whatever row the dropped frame had reached.
+
 Front-end processing
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -477,6 +480,12 @@ quarter-pixels of the full frame. Every other field of a null record is 0.
 the last record of its set, for the last set sent. It must stay below 20,000
 with the output never stalled.
 
+The null record of a frame dropped at the input is offered within 6 cycles
+of the beat that dropped it (the early start of frame, or the beat that cut
+the frame), when no earlier frame still waits for its set and
+``m_axis_vec_tready`` stays high. The converter can therefore count a drop
+long before the next frame's set is due.
+
 Registers
 ---------
 
@@ -746,6 +755,20 @@ from the core to the fabric side at the end of every set and at the end of
 every self-test. A read returns the last copy, so a value may be one set old,
 and the reads stay defined while the core is in reset. After ``hresetn`` the
 copy reads 0 until the next set ends.
+
+Memories and power
+------------------
+
+The 39 macros are enabled only in cycles that read or write them, and a
+write is never also a read. Each wrapper loads its output register only in
+the cycle after a read and holds it until the next read, because the macro's
+read data is defined only in that cycle. The testbench's macro models
+scramble their output after a write and in every idle cycle, so that logic
+using read data at any other time fails in simulation.
+
+Outside a self-test the self-test controller's clock is gated off, except in
+the cycle after a core reset, so the controller draws no clock power in
+functional use. This saves power only and cannot be seen at the ports.
 
 Memory self-test
 ----------------

@@ -153,6 +153,8 @@ module otg_tb;
   int               sets_seen;
   int               records_seen;
   int               overruns_seen;
+  int               null_latency_worst;
+  int               null_latency_late;
 
   // Expected counters, and their copy at the end of the last set
   int count_frames_in;
@@ -239,6 +241,8 @@ module otg_tb;
     sets_seen             = 0;
     records_seen          = 0;
     overruns_seen         = 0;
+    null_latency_worst    = 0;
+    null_latency_late     = 0;
     driver_abort          = 0;
     pixel_stall_allowed   = 1;
     pixel_stalls          = 0;
@@ -349,8 +353,10 @@ module otg_tb;
     if (event_out.frame_cut) begin
       count_frames_dropped++;
       frame_cut_cycle = cycle;
-      if (open_frame != null)
+      if (open_frame != null) begin
         open_frame.input_dropped = 1;
+        time_drop(open_frame, frames.size() == 1);
+      end
       open_frame = null;
     end
     if (event_out.sof_taken || event_out.sof_dropped) begin
@@ -363,6 +369,7 @@ module otg_tb;
       if (event_out.sof_dropped) begin
         started.input_dropped = 1;
         count_frames_dropped++;
+        time_drop(started, frames.size() == 0);
       end else begin
         started.outcome = next_outcome;
         open_frame      = started;
@@ -376,6 +383,21 @@ module otg_tb;
     if (event_out.extra_beat)
       count_extra_beats++;
   endfunction
+
+  // A drop is timed when its null record has the port to itself: nothing queued ahead and the port ready
+  function automatic void time_drop(otg_started_frame frame, bit first_in_line);
+    frame.drop_cycle = cycle;
+    frame.drop_timed = first_in_line && !in_set && !m_axis_vec_tvalid && !vector_stall && !stall_after_set &&
+                       vector_ready_percent >= 100;
+  endfunction
+
+  always @(posedge clk)
+    if (rst_n && frames.size() != 0 && !in_set && frames[0].drop_timed && !m_axis_vec_tvalid &&
+        cycle - frames[0].drop_cycle > NULL_LATENCY) begin
+      fail($sformatf("frame %0d: no null record %0d cycles after its drop", frames[0].number, NULL_LATENCY));
+      frames[0].drop_timed = 0;
+      null_latency_late++;
+    end
 
   function automatic void start_set(bit [95:0] data);
     otg_list list;
@@ -391,6 +413,8 @@ module otg_tb;
       return;
     end
     set_frame = frames.pop_front();
+    if (set_frame.drop_timed && cycle - set_frame.drop_cycle > null_latency_worst)
+      null_latency_worst = int'(cycle - set_frame.drop_cycle);
     if (set_frame.clear_tracks)
       tracker.clear();
 
@@ -952,7 +976,8 @@ module otg_tb;
     wait_clk(20);
     failures += ahb_failures;
     if (failures == 0) begin
-      $display("test %s: %0d sets checked, %0d clk cycles", test_name, sets_seen, cycle);
+      $display("test %s: %0d sets checked, %0d clk cycles, null records within %0d cycles of their drop", test_name,
+               sets_seen, cycle, null_latency_worst);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL test %s: %0d failures, %0d stalled pixel beats", test_name, failures, pixel_stalls);

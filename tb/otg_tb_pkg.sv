@@ -40,6 +40,8 @@ package otg_tb_pkg;
     bit           input_dropped;
     bit           clear_tracks;
     bit           aborted;
+    longint       drop_cycle;
+    bit           drop_timed;
 
     function new(int number, otg_frame frame, otg_config_t cfg);
       this.number   = number;
@@ -49,6 +51,8 @@ package otg_tb_pkg;
       input_dropped = 0;
       clear_tracks  = 0;
       aborted       = 0;
+      drop_cycle    = 0;
+      drop_timed    = 0;
     endfunction
   endclass
 

@@ -75,20 +75,24 @@
     wait_hclk(30);
     check_track_cycles("pass with a third of the objects gone", track_worst);
 
-    // A lone object with no misses allowed leaves one live track, whose pass has no search before it
+    // A lone object with no misses allowed leaves one live track, which then meets a full list alone, with
+    // no search before it to hide its state read
     cfg.frame_height = 16;
     cfg.miss_limit   = 0;
     configure(cfg);
     lone = new(128, 16, 16, 6, 1);
     send_frame(lone.render(), later_start(256));
-    lone.step();
+    cfg.frame_height = 256;
+    configure(cfg);
     wait_sets(30000, "pass that retires all tracks but one");
     if (last_live_tracks != 1)
       fail($sformatf("%0d live tracks ahead of the one-track pass", last_live_tracks));
-    send_frame(lone.render(), next_start(128));
-    wait_sets(30000, "one-track pass");
+    for (int n = 0; n < scene.count; n++)
+      scene.hidden[n] = 0;
+    send_frame(scene.render(), next_start(128));
+    wait_sets(40000, "one-track pass");
     wait_hclk(30);
-    check_register(REG_LIVE_TRACKS, 1, "after the one-track pass");
+    check_register(REG_CANDIDATES, 256, "list of the one-track pass");
     check_track_cycles("pass with one live track", track_worst);
 
     check_counters("workload");
@@ -703,11 +707,11 @@
     // then dense bands. The frame comes out whole or is dropped for an overrun, and the frame after it
     // must come out as from a clean start either way.
     ahb_write(REG_IRQ_STATUS, EVENTS_MASK);
-    cfg.frame_height   = 84;
+    cfg.frame_height   = 44;
     cfg.diff_threshold = 1000;
     configure(cfg);
     overruns_seen = 0;
-    send_frame(arch_field(7680, 84, 10), later_start(256));
+    send_frame(arch_field(7680, 44, 5), later_start(256));
     if (!otg_labeler_model::may_overrun(otg_labeler_model::process(frames[frames.size() - 1].frame, cfg), 7680))
       fail("the arch frame is not the labeler's open case");
     cfg = small_config(152);

@@ -17,13 +17,15 @@ module fakeram_256x64 (
 
   reg [63:0] mem [0:255];
 
-  // A write replaces the word; a read in the same cycle returns the old one
+  // A write replaces the word. Read data is defined only in the cycle after a read: after a write or an
+  // idle cycle the output is scrambled, so that logic which samples it then fails in simulation.
   always @(posedge clk) begin
-    if (ce_in) begin
-      if (we_in)
-        mem[addr_in] <= wd_in;
+    if (ce_in && we_in)
+      mem[addr_in] <= wd_in;
+    if (ce_in && !we_in)
       rd_out <= mem[addr_in];
-    end
+    else
+      rd_out <= ~{rd_out[62:0], rd_out[63]};
   end
 
 endmodule

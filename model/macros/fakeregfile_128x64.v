@@ -29,10 +29,13 @@ module fakeregfile_128x64 (
       mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
   end
 
-  // Read port: a read of the word being written returns the old word
+  // Read port: a read of the word being written returns the old word. Without a read the output is
+  // scrambled, since read data is defined only in the cycle after a read.
   always @(posedge rclk) begin
     if (ren_in)
       rdata_out <= mem[raddr_in];
+    else
+      rdata_out <= ~{rdata_out[62:0], rdata_out[63]};
   end
 
 endmodule
