@@ -223,7 +223,7 @@ check_final: $(FINAL_DEF)
 
 # Every level from the sources to GDS and views, the sign-off command, and the own checks
 # The own checks run beside the sign-off command, which takes most of the time.
-# A release build adds --release to SIGNOFF_FLAGS; CI never records.
+# The sign-off command refuses --release together with --record, so a release run is one of its own after this.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?= --record
 OWN_CHECKS := check_final check_views clock_report equivalence_final xcheck xcheck_final scan_check check_cases
