@@ -33,10 +33,11 @@ picture: doc/layout.png
 # Content stamps
 # A stage's stamp holds the sums of its inputs and is rewritten only when they change,
 # so a stage is redone for new content and never for a new date alone.
+# Each make writes its own temporary file, because the own checks run side by side.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo "$(2)"; md5sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { echo "$(2)"; md5sum $(1); } > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; fi
 endef
 
 build/synth/inputs.md5: FORCE
