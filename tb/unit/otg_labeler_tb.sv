@@ -624,6 +624,124 @@ module otg_labeler_tb;
              row_cycles_max, row_cycles_count, width);
   endtask
 
+  // Masks that the front end can send: every set pixel lies in a 2 x 2 block
+  // of set pixels, because the opening leaves 3 x 3 blocks and the reduction
+  // ORs 2 x 2 groups of them
+  function automatic bit block_set(input int i, input int j);
+    if (i < 0 || j < 0 || i + 1 >= width || j + 1 >= height) begin
+      return 0;
+    end
+    return mask[j * width + i] && mask[j * width + i + 1]
+        && mask[(j + 1) * width + i] && mask[(j + 1) * width + i + 1];
+  endfunction
+
+  function automatic bit reduced_legal();
+    for (int j = 0; j < height; j++) begin
+      for (int i = 0; i < width; i++) begin
+        if (mask[j * width + i] && !block_set(i - 1, j - 1) && !block_set(i, j - 1)
+            && !block_set(i - 1, j) && !block_set(i, j)) begin
+          return 0;
+        end
+      end
+    end
+    return 1;
+  endfunction
+
+  // Nested arches in 2 x 2 blocks, three rows apart, closed by a bar on the
+  // right over two rows. The left legs go on below the bar, so the second
+  // closing row looks up every label absorbed in the first. With a column at
+  // the left edge, that row first absorbs the outer arch into the column, and
+  // every lookup then needs two reads.
+  task automatic legal_arches(input int w, input int h, input bit edge_column);
+    int offset;
+    int depth;
+    int closing;
+    new_mask(w, h);
+    offset  = edge_column ? 3 : 0;
+    depth   = (w - offset - 2) / 6;
+    closing = 3 * depth;
+    for (int k = 0; k < depth; k++) begin
+      box(offset + 3 * k, 3 * k, w - 3 * k - 1, 3 * k + 1);
+      box(offset + 3 * k, 3 * k, offset + 3 * k + 1, closing + 1);
+      box(w - 3 * k - 2, 3 * k, w - 3 * k - 1, closing - 1);
+    end
+    box(offset + 3 * depth + 1, closing, w - 1, closing + 1);
+    if (edge_column) begin
+      box(0, 0, 1, closing + 1);
+      box(0, closing + 1, offset + 1, closing + 2);
+    end
+
+    // Dense pairs of rows after
+    for (int j = closing + 2; j + 1 < h; j += 2) begin
+      for (int i = 0; i < w; i++) begin
+        mask[j * width + i]       = (i + (j - closing - 2) / 2) % 3 != 2;
+        mask[(j + 1) * width + i] = mask[j * width + i];
+      end
+    end
+    trim_single_runs();
+    if (edge_column) begin
+      box(0, closing + 2, offset + 1, closing + 3);
+    end
+  endtask
+
+  // One frame at the contract rate. A legal mask must close its list with no
+  // overrun. Any other mask may instead be dropped, once and with no list.
+  task automatic run_closing(input string name, input int seq);
+    bit legal;
+    bit dropped;
+    int overruns_before;
+    int closes_before;
+    int timeout;
+
+    legal = reduced_legal();
+    reference();
+    clear_records();
+    row_period = width;
+    clear_row_stats();
+    overruns_before = overruns;
+    closes_before   = closes;
+    frame_seq <= 16'(seq);
+    frame_cfg <= cfg;
+    busy_cycles = 0;
+    drive_frame(-1, 0);
+    frame_cfg <= '0;
+    frame_seq <= '0;
+    timeout = 0;
+    while (closes == closes_before && overruns == overruns_before && timeout < 2000000) begin
+      @(posedge clk);
+      timeout++;
+    end
+    @(posedge clk);
+    dropped = overruns != overruns_before;
+    $display("%s: W %0d, %0s, %0s", name, 2 * width, legal ? "legal mask" : "not a legal reduced mask",
+             dropped ? $sformatf("row queue overrun at %0d words, dropped", u_dut.QUEUE_WORDS)
+                     : $sformatf("queue peak %0d of %0d words, kept", max_queue_words, u_dut.QUEUE_WORDS));
+
+    // Failures are counted instead of stopping the run, so that every width
+    // is measured. The summary at the end then fails the testbench.
+    if (!dropped && closes == closes_before) begin
+      $display("%s: FAILED, neither closed a list nor was dropped", name);
+      errors++;
+    end else if (dropped) begin
+      repeat (20000) @(posedge clk);
+      if (legal) begin
+        $display("%s: FAILED, legal frame dropped by a row queue overrun at %0d words", name, u_dut.QUEUE_WORDS);
+        errors++;
+      end
+      if (overruns != overruns_before + 1 || closes != closes_before) begin
+        $display("%s: FAILED, %0d drops and %0d lists, expected one drop", name, overruns - overruns_before,
+                 closes - closes_before);
+        errors++;
+      end
+    end else begin
+      check_list(name, seq);
+      if (close_cycle - last_pair_time > 2 * width + 16256) begin
+        $display("%s: FAILED, list closed %0d cycles after the last pair", name, close_cycle - last_pair_time);
+        errors++;
+      end
+    end
+  endtask
+
   function automatic otg_cfg_t random_cfg();
     otg_cfg_t c;
     c = otg_cfg_t'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
@@ -644,6 +762,7 @@ module otg_labeler_tb;
 
   int contract_widths[] = '{128, 256, 512, 2048, 7680};
   int deep_widths[] = '{512, 1024, 2048, 4096, 7680};
+  int closing_widths[] = '{2048, 2304, 3072, 4096, 7680};
 
   initial begin
     int seq;
@@ -867,6 +986,31 @@ module otg_labeler_tb;
       trim_single_runs();
       run_contract($sformatf("deep nested arches with dense rows after W %0d", 2 * w), seq++);
     end
+
+    // The closing row followed at once by a row that looks up each absorbed
+    // label: first in the single-row shapes above, then as the front end can
+    // send it
+    foreach (closing_widths[k]) begin
+      int w;
+      int depth;
+      w = closing_widths[k] / 2;
+      depth = (w - 2) / 6;
+      nested_arches(w, 2 * depth + 10);
+      for (int j = 2 * depth + 2; j < height; j++) begin
+        for (int i = 0; i < w; i++) begin
+          mask[j * width + i] = dense_pixel(i, j);
+        end
+      end
+      trim_single_runs();
+      run_closing($sformatf("arches closed before a dense row W %0d", 2 * w), seq++);
+      legal_arches(w, 3 * ((w - 5) / 6) + 12, 1'b0);
+      run_closing($sformatf("legal arches, one read a lookup, W %0d", 2 * w), seq++);
+      legal_arches(w, 3 * ((w - 5) / 6) + 12, 1'b1);
+      run_closing($sformatf("legal arches, two reads a lookup, W %0d", 2 * w), seq++);
+    end
+    random_blocks(64, 32, 60);
+    row_period = 2000;
+    run_frame("after the closing rows", seq++);
 
     $display("%0d frames, %0d errors", frames_checked, errors);
     if (errors != 0) begin
