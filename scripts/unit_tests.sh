@@ -27,7 +27,7 @@ run() {
     echo "pass $name"
     passed=$((passed + 1))
   elif grep -qx "unit_$name" <<< "$pending"; then
-    echo "open $name (listed in signoff/pending): $(grep -m1 -E '%Error|FAIL|overrun' "$dir/run.log" "$dir/build.log" | head -1)"
+    echo "open $name (listed in signoff/pending): $( { grep -h -m1 'FAILED' "$dir/run.log"; grep -h -m1 -E '%Error|FAIL|overrun' "$dir/run.log" "$dir/build.log"; } | head -1)"
     open=$((open + 1))
   else
     echo "FAIL $name: see $dir"
