@@ -144,6 +144,9 @@ Second review
 Found while writing the specification
 -------------------------------------
 
+P7 to P9 were found later, when the labeler's row budget was reviewed again
+after the change in P3.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 38 8 30 18
@@ -176,12 +179,12 @@ Found while writing the specification
        wrote and its root, so a chain of absorbed labels costs one read a
        label, and the row that closes 638 nested arches at ``W = 7680``,
        followed by dense rows, now peaks at 55 of the 66 queue words (115
-       before). By the plan's estimate a dense row right after such a row can
-       still overrun at long lines, and an overrun now drops the frame with a
-       null record and ``LABELER_OVERRUN``. This change to the labeler's
-       worst case has not been reviewed again yet.
-     - labeler unit testbench (the arches cases and an overrun at twice the
-       contract rate)
+       before), in shapes that the front end cannot send (P8). An overrun
+       drops the frame with a null record and ``LABELER_OVERRUN``. A legal
+       frame whose next row looks up every absorbed label still overruns
+       from ``W = 2304`` (P7).
+     - labeler unit testbench (the arches cases, the closing-row cases and
+       an overrun at twice the contract rate)
    * - P4
      - A pass with a single live track takes ``256/LANES + 16`` cycles for
        that track, because its state read cannot overlap an earlier search.
@@ -210,3 +213,49 @@ Found while writing the specification
      - The register table gives the field as bits 15:0, saturating at 65,535,
        which is four times the self-test slot.
      - ``mbist`` (a self-test held behind a stalled vector port)
+   * - P7
+     - The plan's open case, measured in legal masks. About ``W/12`` nested
+       arches built from 2x2 blocks are closed by a bar over two rows while
+       their left legs go on, so the second closing row looks up every label
+       absorbed in the first. At the contract rate the row queue fills and the
+       frame is dropped at ``W = 2304`` when each lookup needs two reads (the
+       outer arch is absorbed into a column at the left edge first) and at
+       ``W = 3072``, 4096 and 7680 with one read. At ``W = 2048`` the queue
+       peaks at 63 of 66 words with two reads and 49 with one, and at 2,304
+       at 56 with one. A run at 2,560
+       and 2,816 outside the testbench puts the onset with one read between
+       them (64 words, then a drop). The plan's estimate was 2,400 to 3,600.
+     - high
+     - Open. The row queue fills (a word arrives with all 66 in use) from
+       ``W = 2304``, so from about 2,300 pixels a legal frame can be lost.
+     - labeler unit testbench (legal arches cases), failing and listed as an
+       open sign-off item
+   * - P8
+     - The testbench's densest shapes are not masks that the front end can
+       send. After the 3x3 opening and the 2x2 OR every set reduced pixel
+       lies in a 2x2 block of set pixels, but the dense pattern (runs of 2,
+       shifted by one in each row) contains no such block and the arches
+       have bars one row high. Legal masks cannot repeat that pattern, yet
+       they can make each lookup take two reads, which the older shapes
+       never do, so those shapes are not the worst legal case. At
+       ``W = 2048`` the plan's shape peaks at 51 words against 63 for the
+       legal one, and it is first dropped at 2,816 against 2,304.
+     - medium
+     - The closing-row cases check every mask against the 2x2 rule. A legal
+       mask must close its list with the queue never overrun, and any other
+       mask may instead be dropped once with no list. The older cases are
+       kept as stress beyond the input rules.
+     - labeler unit testbench (closing-row cases, which report each mask as
+       legal or not)
+   * - P9
+     - The row queue does not hold about 4,200 cycles of input at every
+       ``W``. Each reduced row starts a new 64-pixel word, so a row just over
+       a multiple of 64 wastes most of a word. At ``W = 136`` (68 reduced
+       pixels) a row takes two words and the 66 words hold 33 rows, which is
+       2,244 cycles. The full 4,224 cycles hold only where ``W`` is a
+       multiple of 128.
+     - low
+     - Open, at 2,244 cycles for the worst ``W``. No measured case at short
+       lines uses more than one word (the full-height arches at ``W = 128``
+       and 256), so no overrun is known from it.
+     - not covered (no case at a line length off a multiple of 128)
