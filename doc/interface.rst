@@ -276,9 +276,10 @@ The labeler keeps the reduced rows that it has not labelled yet in a row
 queue of 66 words of 64 reduced pixels, with a descriptor for each finished
 row, so that a row whose equivalences take longer than its row time is paid
 for from the rows behind it. The plan bounds that work for every frame that
-keeps to the input rules, with one open case: long lines (from about 2,400
-pixels by the plan's estimate), where one reduced row closes about ``W/12``
-nested arches at once and the next reduced row is dense.
+keeps to the input rules, with one open case: lines from 2,304 pixels,
+where one reduced row closes about ``W/12`` nested arches at once and the
+next reduced row looks up every absorbed label again. Such a frame overruns
+and is dropped as described below.
 
 The labeler overruns when a row word finds the queue full, or a finished row
 finds all 68 descriptors in use. The queue's input buffer passes each word

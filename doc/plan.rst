@@ -153,10 +153,13 @@ at 27 for ``W = 4096``, where the walk with two reads a label needed 115 and
 One pattern is still not bounded by the queue: the same closing row followed
 at once by a dense row, which looks up each absorbed label again (``X`` about
 ``R/6``). By the bound the two rows then need about ``4.3R`` to ``5.5R``
-cycles against ``2R`` plus the queue, so from about ``W = 2400`` to ``3600``
-on such a frame can overrun the row queue and is dropped, as the interface
-specification's labeler overrun section describes. This is an estimate from
-the bound. The unit test does not have that case yet.
+cycles against ``2R`` plus the queue. The unit test now has legal masks of
+that shape (nested arches of 2x2 blocks, as the front end's opening leaves
+them): at the contract rate the frame overruns and is dropped from
+``W = 2304`` when each lookup needs two reads, and from ``W = 3072`` when it
+needs one, while ``W = 2048`` peaks at 63 of 66 words. The bound is slightly
+optimistic there. This is an open case (review finding P7) and the labeler's
+unit test keeps it as a failing case.
 
 After the last row the list build takes at most about 4,200 cycles (point
 every first label at its root, then walk the labels in order through the
