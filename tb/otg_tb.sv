@@ -413,6 +413,9 @@ module otg_tb;
       return;
     end
     set_frame = frames.pop_front();
+    if (set_frame.drop_timed && cycle - set_frame.drop_cycle > NULL_LATENCY)
+      fail($sformatf("frame %0d: null record %0d cycles after its drop", set_frame.number,
+                     cycle - set_frame.drop_cycle));
     if (set_frame.drop_timed && cycle - set_frame.drop_cycle > null_latency_worst)
       null_latency_worst = int'(cycle - set_frame.drop_cycle);
     if (set_frame.clear_tracks)
@@ -751,7 +754,7 @@ module otg_tb;
 
   // A start cycle of 0 or more is the cycle in which the first beat must be accepted
   task automatic drive_beats(ref beat_t beats[$], input otg_frame frame, input longint start_cycle,
-                             input int gap_period = 0);
+                             input int gap_period = 0, input int pause_period = 0);
     int line;
     line         = 0;
     driver_abort = 0;
@@ -778,6 +781,14 @@ module otg_tb;
         fail($sformatf("frame start taken in cycle %0d, not %0d", cycle, start_cycle));
       if (driver_abort)
         break;
+
+      // Beat n inside a line, every pause_period beats, is followed by up to two idle cycles
+      if (pause_period > 0 && n % pause_period == pause_period - 1 && !beats[n].last) begin
+        #SKEW;
+        s_axis_pix_tvalid = 0;
+        repeat ((n / pause_period) % 3)
+          @(posedge clk);
+      end
 
       // Line n is followed by n mod gap_period idle cycles
       if (gap_period > 0 && beats[n].last) begin
@@ -810,10 +821,10 @@ module otg_tb;
     drive_beats(beats, frame, start_cycle);
   endtask
 
-  task automatic send_frame_with_gaps(otg_frame frame, longint start_cycle, int gap_period);
+  task automatic send_frame_with_gaps(otg_frame frame, longint start_cycle, int gap_period, int pause_period = 0);
     beat_t beats[$];
     frame_beats(frame, beats);
-    drive_beats(beats, frame, start_cycle, gap_period);
+    drive_beats(beats, frame, start_cycle, gap_period, pause_period);
   endtask
 
   function automatic longint next_start(int width);

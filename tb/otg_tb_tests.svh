@@ -1057,13 +1057,14 @@
 
     // Lines of 250 beats with 0 to 2 idle cycles between them, so that writes of the line store's
     // upper rows meet reads of their macro and wait. The bar over the rows a misplaced write would
-    // land in is faint, so that its 3x3 sums pass the threshold only with all three lines right.
+    // land in is faint, so that its 3x3 sums pass the threshold only with all three lines right. The
+    // second frame also pauses inside its lines, so the line store's read data must wait for the input.
     wide = new(1000, 16, 16, 6, 62);
     for (int f = 0; f < 2; f++) begin
       otg_frame frame;
       frame = wide.render();
       fill_box(frame, 476, 0, 491, 15, 60);
-      send_frame_with_gaps(frame, f == 0 ? next_start(128) : next_start(1000), 3);
+      send_frame_with_gaps(frame, f == 0 ? next_start(128) : next_start(1000), 3, f == 1 ? 7 : 0);
       wide.step();
     end
     wait_sets(30000, "wide frames with idle cycles");
