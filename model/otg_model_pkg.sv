@@ -488,10 +488,10 @@ package otg_model_pkg;
       return list;
     endfunction
 
-    // The labeler's one open case: from about 2,400 pixels a line, a reduced row that closes about W/12
+    // The labeler's one open case: from 2,304 pixels a line, a reduced row that closes about W/12
     // nested arches at once. Such a frame either comes out whole or overruns and is dropped.
     static function bit may_overrun(otg_list list, int width);
-      return width >= 2400 && list.row_merges >= width / 16;
+      return width >= 2304 && list.row_merges >= width / 16;
     endfunction
 
     static function otg_list process(otg_frame frame, otg_config_t cfg);
