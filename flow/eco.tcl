@@ -43,9 +43,9 @@ foreach name [dict keys $slow_drivers] {
 }
 puts "clock drivers sized up: [dict size $slow_drivers]"
 
-# Slews are repaired to 10% inside the Liberty limit, because the sign-off command's own
-# extraction read 13 pins up to 4 ps over 320 ps where this one read them just inside.
-repair_design -slew_margin 10
+# Slews are repaired to 25% inside the Liberty limit, because the sign-off command's own
+# extraction read 13 pins up to 4 ps over 320 ps where this one read them more than 10% inside.
+repair_design -slew_margin 25
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
