@@ -4,10 +4,12 @@ tinikling-otg 1.0 release notes
 Release 1.0 hands tinikling-otg to chip integration. It is the object-tracking
 candidate generator of the 8K frame-rate converter, one flat ASAP7 block at
 1.35 GHz with 39 SRAM macros, memory self-test and 16 scan chains, built with
-two association lanes from the RTL frozen at commit ef63f56. The block is
-routed and has all its hand-off views, but it is not signed off. The sign-off
-command's whole run leaves the mutant score open, and one case of the
-labeler's unit test fails. Both are described below.
+two association lanes. The release layout is route_6, built by ``make
+signoff`` from a clean checkout of commit fdfee49, with the slew repair of
+commit 6178ecd rerun on it (route_7). The block is routed and has all its
+hand-off views, but it is not signed off: the closing sign-off run ended
+SIGNOFF FAIL with the mutant score open and 13 pins over the slew limit, and
+one labeler case fails its unit test. All three are described below.
 
 Contents
 --------
@@ -33,12 +35,12 @@ Contents
      - routed layout
    * - ``tinikling_otg_func.sdc``, ``_mbist.sdc``, ``_shift.sdc``
      - constraints of each mode, with every name expanded
+   * - ``tinikling_otg_scan.csv``
+     - scan map: chain, position and flop, traced in the routed netlist
+   * - ``tinikling_otg_mbist.csv``
+     - self-test map: macro index, instance, collar, session and fail bit
    * - ``MANIFEST.txt``
      - size and SHA-256 of each file above
-
-The scan instance map (``scan_chains.txt``, every flop with its chain and
-position from ``scan_in`` to ``scan_out``) is written by the placement stage
-and stays beside the placed database.
 
 The documents are the interface specification, the plan, the unit interfaces,
 the design review, the self-test map (the memory instance map with each
@@ -51,93 +53,78 @@ the flow and the sign-off configuration with its limits and open items.
 What was run
 ------------
 
-The release figures so far come from run route_5 and its sign-off runs.
-
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Run
      - Outcome
-   * - Flow through routing, repair and finish
-     - route_5
-     - setup WNS +23.9 ps and hold WNS +8.8 ps over the three modes at both
-       corners, no router violations, 64.9% utilization
-   * - Whole sign-off run
-     - ``final_whole``, on route_5
-     - SIGNOFF OPEN, 27 checks passed, mutant score open (23 of 30 caught,
-       26 needed)
-   * - Power and IR drop on the self-test run
-     - ``final_power_mbist``, on route_5
-     - passed, 273.3 mW, 1.46% on VDD and 2.21% on VSS
-   * - Own checks: outline, threshold-voltage mix, routed slack, clock report,
-       equivalence, four-state reset, scan shift
-     - route_5
-     - passed
-   * - Test command on a fresh clone, unit testbenches included
-     - commit c6ec0ca
-     - 21 of 21 steps passed in 51 minutes, against the 30 minutes aimed at,
-       with the labeler's case below listed as open
+   * - Flow from a clean checkout, by ``make signoff``
+     - route_6, commit fdfee49
+     - setup WNS +25.7 ps and hold WNS +8.9 ps over three modes at both
+       corners, no router violations, 65.0% utilization
+   * - Whole sign-off run with ``--record``
+     - ``closing``, on route_6
+     - SIGNOFF FAIL, 26 checks passed, electrical failed (13 pins up to
+       323.8 ps against 320 ps), mutants open (23 of 30); 270.7 mW and IR
+       drop 1.44% VDD, 2.20% VSS in ``func``
+   * - Own checks beside it
+     - route_6
+     - passed: outline and scan targets, threshold-voltage mix, routed slack,
+       views against the layout, clock report, equivalence, four-state reset
+       on the RTL and the routed netlist, scan shift, bad cases
+   * - Mutant check on the final testbench
+     - ``mutants_final``, commit 66a44d9
+     - 25 of 30 caught (26 needed), 15 of 20 in control
+   * - Slew repair rerun on the routed database, then electrical, slack,
+       routing and LVS, and DRC with two more window draws
+     - route_7, commit 6178ecd
+     - see the runs record
+   * - Test command on a fresh clone
+     - commit 1840162
+     - 22 of 22 steps in 56 minutes beside a whole sign-off run
 
 What was not run
 ----------------
 
-``make signoff`` has not been run from a clean checkout yet. Its parts ran
-one by one on the route_5 build: the flow from the same sources, the sign-off
-command's whole run and the own checks.
-
-Several checks ran with a reduced scope:
-
-- DRC ran on 131 of the die's 651 windows, as the sign-off command draws
-  them. Its 253,411 markers lie in 17 rules that stock blocks break too.
-- The kit has no layout of its memories and no LVS deck. The GDS carries
-  the memories as empty cells, and LVS took them as black boxes with their
-  LEF pins and traced metal and vias to the cells' pins without extracting
-  devices.
-- The kit has no antenna rules, so no antenna check ran.
-- Equivalence was proved with ``scan_en`` and ``test_mode`` held at 0, and
-  ``scan_out`` was not compared. In the sign-off command's RTL check, 24 of
-  80,570 compare points in the labeler's multipliers rest on 20,000 random
-  cycles instead of a proof.
-- The four-state reset check ran on the RTL only, because the routed
-  netlist's last scan flops have no reset.
-- The crossing check did not search the shift mode, and it takes the
+- The release bars (``signoff run --release``). The sign-off command takes
+  them only in a run of its own after the recording run, and there was no
+  time for a second whole run. With open items it would fail.
+- A whole sign-off run on route_7, and power and IR drop of the self-test
+  run on route_6 or route_7 (1.46% on VDD and 2.21% on VSS on route_5).
+- DRC reads a sample of the die's windows (131 of 651 in each draw).
+- The kit has no layout of its memories and no antenna rules. The GDS holds
+  the memories as empty cells, and LVS takes them as black boxes with their
+  LEF pins.
+- Equivalence is proved with ``scan_en`` and ``test_mode`` held at 0.
+- The crossing check does not search the shift mode, and it takes the
   ``hresetn`` crossing as listed with its reason.
 - The sign-off command does not prove the multicycle path of the self-test
-  run flag. The self-test controller's unit testbench checks the four quiet
+  run flag. The self-test controller's unit testbench checks the quiet
   cycles that it rests on.
 
 Known limits
 ------------
 
-The mutant score is 23 of 30 against the 26 needed. Six of the seven
-surviving mutants were read as changing no port, and one only delays null
-records, whose latency the specification leaves free.
+The mutant score is 25 of 30 against the 26 needed. The five survivors change
+no port: three memory wrappers load their output register in cycles that are
+not reads, the self-test clock gate is held open, and the labeler's list half
+is not reset at a frame start.
 
-The labeler keeps up with the input except for one pattern. At W = 7680, a
-row that closes 638 nested arches followed by dense rows overruns its row
-queue (a peak of 115 of its 66 words). The labeler's unit test keeps this
-case, and it fails. The plan derives the bound, which such rows exceed from
-about W = 4600.
+The labeler drops legal frames from W = 2304 whose one reduced row closes
+about W/12 nested arches and whose next row looks every absorbed label up
+again (review finding P7). Such a frame is dropped with a null record,
+counted in ``FRAMES_DROPPED`` and flagged by ``LABELER_OVERRUN``, and the
+next frame is labelled whole. The labeler's unit test keeps the case and
+fails.
 
-The block has two lanes, the legal value nearest the planned size, and
-``final_whole`` counts 108,243 cells after synthesis. In its testbench run
-``workload``, association takes 17,669 cycles of the 18,176 allowed, and the
-last vector leaves 19,004 cycles after the list closes, against 20,000.
+In the testbench's ``workload`` run, association takes 17,665 cycles of the
+18,176 allowed, a track takes at most 140 of 142 cycles from its state read to
+its claim, and the last vector leaves 19,000 cycles after the list closes,
+against 20,000.
 
 Power, IR drop and every path through a memory are estimates, because the
-memories have typical-only views. Power also leaves out glitches, since its
-activity comes from a simulation without cell delays. The IR figures hold
-only if the chip puts its first VDD bump 12.5 um from the block's south-west
-corner on a 50 um pitch, as the integration notes explain.
-
-Figures from the release run
-----------------------------
-
-These figures are filled in from the run that builds release 1.0:
-
-- Commit and layout run: *to be filled from the release run*
-- Verdict of ``make signoff``: *to be filled from the release run*
-- Setup and hold WNS of the sign-off command: *to be filled from the release run*
-- Power in ``func`` and ``mbist``: *to be filled from the release run*
-- IR drop in ``func`` and ``mbist``, per rail: *to be filled from the release run*
+memories have typical-only views. The sign-off command adds the
+specification's per-macro power to the memories' Liberty power. The IR
+figures hold only if the chip puts its first VDD bump 12.5 um from the
+block's south-west corner on a 50 um pitch, as the integration notes explain.

@@ -7,55 +7,61 @@ motion vector per object and output phase into the converter's vector field.
 It is one flat ASAP7 block at 1.35 GHz with 39 SRAM macros, memory BIST and
 scan.
 
-![routed layout](doc/layout.png)
+<img src="doc/layout.png" alt="routed layout of route_6" width="360">
 
-## Targets and results
+## Release 1.0
 
-The block is routed, has a GDS and hand-off views, and the RTL is frozen
-(commit ef63f56). It is not signed off. The whole run of the sign-off command
-on this layout, `final_whole`, ends SIGNOFF OPEN with 27 checks passed and the
-mutant score open, and the open items stand in `signoff/pending`. The layout figures come from run route_5 of the
-runs table (`runs/runs.csv`), built from the RTL of commit ef63f56 with the
-flow of commit acfbe6c. The sign-off figures come from `final_whole` (every
-check, power and IR drop in `func`) and `final_power_mbist` (power and IR drop
-on the self-test run), both on route_5.
+Release 1.0 is the layout route_6, built from a clean checkout of commit
+fdfee49 by one `make signoff` (flow, GDS, views, the sign-off command's whole
+run `closing` recorded in `runs/signoff.csv`, and every own check), with the
+slew repair of commit 6178ecd applied afterwards to the same layout. The
+block is **not signed off**. The closing run ended SIGNOFF FAIL on two items:
 
-| Target | Required | Measured | Source |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.741 ns in `func` and `mbist`, every mode and corner | setup WNS +23.9 ps, hold WNS +8.8 ps; sign-off slack passes in all 66 items (3 modes, 2 corners), setup +26.9 ps and hold +8.1 ps by its own extraction | route_5; sign-off `final_whole` |
-| Placed trial timing | setup WNS no worse than -37 ps | +29.3 ps in `func` and `mbist` | route_5, placement stage |
-| Association, 128 tracks x 256 candidates | <= 128 x (256/L + 14) = 18,176 at L = 2 | 17,669 cycles | testbench `workload` |
-| List close to last vector | <= 20,000 cycles | 19,004 cycles | testbench `workload` |
-| MBIST, 39 macros, March C- | <= 16,000 cycles | 7,693 cycles, injected faults named | testbench `mbist` |
-| Size | about 85,000 cells, `LANES` 2 to 8 | 108,282 cells after synthesis, 128,415 routed (fillers and taps aside) at `LANES = 2` | route_5; by unit in `runs/lanes.rst` |
-| Utilization | 66% in 3:2, outline fixed at freeze | 64.9% routed (38,427 um2), core 298.08 x 198.72 um | `make check_final` |
-| SLVT share | <= 25% | 6.9% of the routed netlist | `make check_final` |
-| Scan | 16 chains within 10% | 16 chains of 1,610 to 1,611 flops, shift passes on the routed netlist | `make check_final`, `make scan_check` |
-| Port-register skew | 5% of the period or 30 ps | 13.5 ps (slow), 13.8 ps (fast) on `clk` | `make clock_report` |
-| Equivalence | routed netlist equal to RTL | proved (scan held off) | `make equivalence_final`; sign-off `equiv` and `rtl` |
-| Four-state reset | no unknown control output | passes on the RTL and on a routed netlist with scan_out gated by `test_mode`; fails as it must with the gates bypassed | `make xcheck`, `make xcheck_final` |
-| Clock-domain crossings | every crossing listed and of its scheme | 13 of 13 items pass | sign-off `final_whole` |
-| Routing, DRC, LVS | clean | 0 router violations; routing, DRC and LVS pass, with the memories streamed as empty cells (the kit draws none) and taken as black boxes with their LEF pins | route_5; sign-off `final_whole` |
-| Power | from the workload, at 0.741 ns | 272 mW in `func` (215 mW of it in the memories' views), 273 mW in `mbist` | sign-off `final_whole`, `final_power_mbist` |
-| Static IR drop | <= 3% per rail in `func` and `mbist` | `func` 1.44% VDD, 2.21% VSS; `mbist` 1.46% VDD, 2.21% VSS | sign-off `final_whole`, `final_power_mbist` |
-| Mutants | 26 of 30, 14 of 20 in control | 23 of 30 (listed), 15 of 20 in control | sign-off `final_whole` |
-| Coverage | 90% of lines and branches | 99.2% of lines, 98.5% of branches | sign-off `final_whole` |
-| Gate-level testbench | every run on the synthesized and final netlists | 24 of 24 items pass | sign-off `final_whole` |
+- Mutants: 25 of 30 caught (26 needed) with the final testbench (run
+  `mutants_final`, commit 66a44d9; 23 of 30 in the closing run itself). The
+  five survivors change no port: three memory wrappers load their output
+  register in cycles that are not reads, the self-test clock gate is held
+  open, and the labeler's list half is not reset at a frame start.
+- Electrical: 13 pins of one net read 323.8 ps of slew at SS against 320 ps.
+  The repair stage now repairs slews to 25% inside the limit; RESULT_ELECTRICAL
+- The labeler's unit test fails on legal frames from W = 2304 that close
+  about W/12 nested arches in one row and look every absorbed label up again
+  in the next. Such a frame is dropped with a null record, counted and
+  flagged (review finding P7).
 
-The labeler keeps up with the input except in one case, which its unit test
-keeps as a failing case: at W = 7680 a row that closes 638 nested arches
-followed by dense rows overruns its row queue. The block is one level, so the
-sign-off command's timing is its flat timing.
+The release bars (`signoff run --release`) were not run: the sign-off command
+takes them only in a run of its own after a recording run, and with items
+open they fail. Every open item stands in `signoff/pending` with its figure.
+The runs record `runs/closure.rst` has the commands, times and verdict lines.
 
-The memories count in power and IR drop at their Liberty power (about 3.8 mW
-each at this clock, whatever their size) plus the specification's per-macro
-figure, which the sign-off command adds on top. That gives 215 mW for the 39
-memories, against the 61 mW that the specification's figures sum to.
+| Target | Required | Measured (route_6, closing run) |
+|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 0.741 ns, every mode and corner | setup WNS +25.7 ps, hold WNS +8.9 ps; sign-off slack 66 of 66 items |
+| Association, 128 tracks x 256 candidates | <= 128 x (256/L + 14) = 18,176 | 17,665 cycles |
+| One track, state read to claim | <= 256/L + 14 = 142 | 140 cycles (one live track and 128) |
+| List close to last vector | <= 20,000 cycles | 19,000 cycles |
+| MBIST, 39 macros, March C- | <= 16,000 cycles | 7,693 cycles |
+| Outline | die <= 61,400 um2 | 302.40 x 203.04 um (61,399 um2) |
+| Size | about 85,000 cells | 129,050 routed cells at `LANES = 2` (fillers and taps aside) |
+| Utilization | 66% in 3:2 | 65.0% (38,510 um2) |
+| SLVT share | <= 25% | 7.2% |
+| Scan | 16 chains within 10% | 1,612 to 1,613 flops, shift passes, `scan_out` gated by `test_mode` |
+| Port-register skew | 5% of the period | 24.1 ps (slow), 22.8 ps (fast) |
+| Equivalence | routed netlist equal to RTL | proved; sign-off `equiv` and `rtl` pass |
+| Four-state reset | no unknown output | passes on the RTL and on the routed netlist |
+| Crossings, structure, SDC, clocks, exceptions | clean | pass |
+| Routing, DRC, LVS | clean | 0 router violations; pass (DRC on 131 of 651 windows, more in `runs/closure.rst`) |
+| Power | from the workload | 270.7 mW in `func` at TT |
+| Static IR drop | <= 3% per rail | `func` 1.44% VDD, 2.20% VSS; `mbist` not rerun (1.46% and 2.21% on route_5) |
+| Coverage | 90% of lines and branches | pass |
+| Gate-level testbench | every run on both netlists | 24 of 24 |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 15 of 20 (listed) |
+| Hand-off views | abstract agrees with the layout | `make check_views` passes: Liberty ports within 5 ps or 2% of flat timing, LEF pins equal to the DEF |
 
-`make signoff` has not been run from a clean checkout end to end. Its parts
-were: the flow from the same sources (CI runs it through the repair stage),
-the sign-off command's whole run and the own checks, each on the route_5
-build.
+The memories count in power at their Liberty power plus the specification's
+per-macro figure, which the sign-off command adds on top (about 215 mW of
+the total at route_5), against the 61 mW that the specification's figures
+sum to.
 
 ## Documents
 
@@ -65,7 +71,9 @@ build.
 | `doc/plan.rst` | sizes, budgets, clocking, floorplan, clock trees, flow and the RTL freeze |
 | `doc/units.rst` | signals between units |
 | `doc/design_review.rst` | review findings and what covers each |
-| `doc/mbist_map.rst` | self-test instance map |
+| `doc/mbist_map.rst` | self-test instance map, generated from the map view |
+| `doc/integration.rst` | outline, pins, grid, clocks, resets, test, power and port budgets for the chip |
+| `doc/release_notes.rst` | what release 1.0 holds, what was run and its known limits |
 | `runs/` | the runs table and records |
 | `tools/README.rst` | the tools, their versions and which runs each step |
 
@@ -84,10 +92,14 @@ tools named in `tools/README.rst`, KLayout's Python module (`$PYTHON_EXE`), and
 the ASAP7 kit in `$FLOW_HOME/platforms/asap7`. `build/` should be a link to a
 folder outside the checkout.
 
-A trial of the test command on a fresh clone of the route_5 flow (commit
-c6ec0ca) passed all 21 steps in 51 minutes, against the 30 minutes aimed at.
-Its routed slack equals route_5's (setup +23.9 ps, hold +8.8 ps).
+The test command runs its independent steps side by side, with the flow's
+thread count fixed at 8. A trial on a fresh clone of commit 1840162 passed
+all 22 steps in 56 minutes while a whole sign-off run used 10 of the 15
+cores; an earlier trial with less beside it took 37 minutes (two steps
+failed there on a race of two makes over a stage stamp, since fixed).
 
 `make gds` builds the layout to GDS, `make views` the hand-off views (GDS, LEF,
 Liberty for each corner, netlist, SPEF, DEF and SDC of each mode), and
-`make signoff` everything, the sign-off command and the own checks.
+`make signoff` everything, the sign-off command (recording its figures)
+and the own checks beside it, and `make check_views` compares the views with
+the layout.
