@@ -79,7 +79,8 @@ What was run
    * - Slew repair rerun on the routed database, then electrical, slack,
        routing and LVS, and DRC with two more window draws
      - route_7, commit 6178ecd
-     - see the runs record
+     - electrical still fails on the same 13 pins; slack 66 of 66, routing
+       and LVS pass; the two DRC draws did not finish
    * - Test command on a fresh clone
      - commit 1840162
      - 22 of 22 steps in 56 minutes beside a whole sign-off run

@@ -102,7 +102,11 @@ mode, the worst 323.8 ps against 320 ps, at the input of ``rebuffer12326``
 (an ``INVx1`` driving twelve loads). The repair stage's own extraction read
 that net more than 10% inside the limit, so a repair to a 10% margin changed
 nothing; at 25% it buffered three nets (commit 6178ecd). The repaired
-layout, route_6 with that repair stage rerun, ELECTRICAL_AFTER
+layout, route_6 with that repair stage rerun (route_7), still failed on the
+same 13 pins in a run of electrical, slack, routing and LVS (``r7_layout``:
+slack 66 of 66, routing and LVS pass), because the three nets buffered were
+not this one. The net's driver has to be sized up by name or by a rule that
+reads the sign-off extraction; it stands in the open items.
 
 Mutants
 -------
@@ -116,7 +120,9 @@ alone on commit 66a44d9 (``mutants_final``) caught 25 of 30 (26 needed) and
 DRC windows
 -----------
 
-DRC_SEEDS
+Two more draws of the DRC windows (``--seed 2`` and ``--seed 3``) were
+started on route_7 at 17:42 UTC and had not finished when the
+session ended, so the windows checked remain the closing run's 131 of 651.
 
 Test command
 ------------

@@ -23,7 +23,10 @@ block is **not signed off**. The closing run ended SIGNOFF FAIL on two items:
   register in cycles that are not reads, the self-test clock gate is held
   open, and the labeler's list half is not reset at a frame start.
 - Electrical: 13 pins of one net read 323.8 ps of slew at SS against 320 ps.
-  The repair stage now repairs slews to 25% inside the limit; RESULT_ELECTRICAL
+  The repair stage now repairs slews to 25% inside the limit, but its own
+  extraction reads that net further inside, and a rerun on the same layout
+  (route_7) still failed on the same 13 pins. Listed; the fix is to size up
+  that net's driver in the repair stage.
 - The labeler's unit test fails on legal frames from W = 2304 that close
   about W/12 nested arches in one row and look every absorbed label up again
   in the next. Such a frame is dropped with a null record, counted and
