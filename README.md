@@ -12,10 +12,13 @@ scan.
 ## Release 1.0
 
 Release 1.0 is the layout route_6, built from a clean checkout of commit
-fdfee49 by one `make signoff` (flow, GDS, views, the sign-off command's whole
-run `closing` recorded in `runs/signoff.csv`, and every own check), with the
-slew repair of commit 6178ecd applied afterwards to the same layout. The
-block is **not signed off**. The closing run ended SIGNOFF FAIL on two items:
+fdfee49 by `make signoff` (flow, GDS, views, the sign-off command's whole
+run `closing` recorded in `runs/signoff.csv`, and every own check; the first
+invocation was stopped when the command refused `--release` with `--record`,
+and the second found the build up to date). The repair stage of commit
+6178ecd was rerun afterwards on the same layout (route_7). The block is **not
+signed off**. The closing run ended SIGNOFF FAIL on two items, and one own
+test fails:
 
 - Mutants: 25 of 30 caught (26 needed) with the final testbench (run
   `mutants_final`, commit 66a44d9; 23 of 30 in the closing run itself). The
