@@ -43,9 +43,25 @@ foreach name [dict keys $slow_drivers] {
 }
 puts "clock drivers sized up: [dict size $slow_drivers]"
 
-# Slews are repaired to 25% inside the Liberty limit, because the sign-off command's own
-# extraction read 13 pins up to 4 ps over 320 ps where this one read them more than 10% inside.
+# Slews are repaired to 25% inside the Liberty limit.
+# test_mode and scan_en are constant by case analysis in every mode, so no scene gives
+# their trees a slew and the repair passes them by, while the sign-off electrical check
+# reads slews on them too: 13 pins of one test_mode net, behind an INVx1, read 323.8 ps
+# there against 320 ps. The case analysis on the two ports is lifted for the slew repair
+# and set again after it, with the values that constraints/tinikling_otg.sdc gives
+# (1 in shift, 0 in func and mbist).
+set test_controls [get_ports {test_mode scan_en}]
+foreach mode {func mbist shift} {
+  set_mode $mode
+  unset_case_analysis $test_controls
+}
+set_mode func
 repair_design -slew_margin 25
+foreach mode {func mbist shift} {
+  set_mode $mode
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] $test_controls
+}
+set_mode func
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -57,7 +73,18 @@ foreach scene {func_slow func_fast mbist_slow mbist_fast shift_slow shift_fast} 
   puts [format "timing eco %s: setup WNS %.1f ps, hold WNS %.1f ps" $scene \
     [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
 }
+# Electrical limits with the test controls free too, as the slew repair saw them
+foreach mode {func mbist shift} {
+  set_mode $mode
+  unset_case_analysis $test_controls
+}
+set_mode func
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.txt
+foreach mode {func mbist shift} {
+  set_mode $mode
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] $test_controls
+}
+set_mode func
 
 write_db $out_dir/$design.odb
 write_def $out_dir/$design.def
