@@ -24,24 +24,24 @@ sdc = ["constraints/shift.sdc"]
 # Macros: the kit's views, with our own simulation models
 [[macro]]
 name = "fakeram_256x64"
-model = ["model/macros/fakeram_256x64.v"]
+model = ["model/macros/fakeram_256x64.v", "model/macros/otg_macro_idle_pkg.v"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["model/macros/fakeram7_256x32.v"]
+model = ["model/macros/fakeram7_256x32.v", "model/macros/otg_macro_idle_pkg.v"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["model/macros/fakeram_256x128.v"]
+model = ["model/macros/fakeram_256x128.v", "model/macros/otg_macro_idle_pkg.v"]
 
 [[macro]]
 name = "fakeram_32x46"
-model = ["model/macros/fakeram_32x46.v"]
+model = ["model/macros/fakeram_32x46.v", "model/macros/otg_macro_idle_pkg.v"]
 
 # The kit's model of this register file has other ports than its LEF and Liberty
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["model/macros/fakeregfile_128x64.v"]
+model = ["model/macros/fakeregfile_128x64.v", "model/macros/otg_macro_idle_pkg.v"]
 
 # Scan is stitched after placement
 # Each chain reaches its scan_out port through an AND with test_mode, so with test_mode

@@ -28,4 +28,13 @@ module fakeram_256x128 (
       rd_out <= ~{rd_out[126:0], rd_out[127]};
   end
 
+  // While the block is idle, every input holds
+  reg [137:0] last_inputs;
+
+  always @(posedge clk) begin
+    if (otg_macro_idle::block_idle && {ce_in, we_in, addr_in, wd_in} !== last_inputs)
+      $error("%m: input changed while the block is idle");
+    last_inputs <= {ce_in, we_in, addr_in, wd_in};
+  end
+
 endmodule
