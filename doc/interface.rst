@@ -767,6 +767,12 @@ read data is defined only in that cycle. The testbench's macro models
 scramble their output after a write and in every idle cycle, so that logic
 using read data at any other time fails in simulation.
 
+An idle block also holds every macro input still. The block is idle while
+both resets are released, no self-test is requested or running, no pixel beat
+or vector record is offered and every started frame has sent its set. From 64
+cycles into such a stretch until it ends, no input of any macro changes, so
+the macros draw no switching power in the vertical blanking.
+
 Outside a self-test the self-test controller's clock is gated off, except in
 the cycle after a core reset, so the controller draws no clock power in
 functional use. This saves power only and cannot be seen at the ports.

@@ -59,6 +59,7 @@ package otg_model_pkg;
   localparam int GUARD_LONGEST = 2 * LINE_MAX + 16384;
   localparam int NULL_ID       = 255;
   localparam int NULL_LATENCY  = 6;
+  localparam int IDLE_SETTLE   = 64;
 
   localparam int POSITION_MAX = (1 << 18) - 1;
   localparam int VELOCITY_MIN = -(1 << 15);

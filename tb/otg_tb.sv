@@ -181,6 +181,9 @@ module otg_tb;
   bit ahb_background_running;
   int ahb_background_reads;
   int drivers_running;
+  bit self_test_open;
+  int idle_cycles;
+  int idle_checked;
 
   function automatic void fail(string message);
     failures++;
@@ -254,6 +257,9 @@ module otg_tb;
     ahb_background_running = 0;
     ahb_background_reads  = 0;
     drivers_running       = 0;
+    self_test_open        = 0;
+    idle_cycles           = 0;
+    idle_checked          = 0;
     clear_counts();
     foreach (copy_counts[n])
       copy_counts[n] = 0;
@@ -383,6 +389,21 @@ module otg_tb;
     if (event_out.extra_beat)
       count_extra_beats++;
   endfunction
+
+  // Idle block: no reset, no self-test, no beat or record offered, and every started frame has sent its set.
+  // The macro models check that their inputs hold from IDLE_SETTLE cycles into such a stretch.
+  always @(posedge clk) begin
+    bit idle_now;
+    idle_now = rst_n && hresetn && !self_test_open && !s_axis_pix_tvalid && !m_axis_vec_tvalid &&
+               frames.size() == 0 && !in_set && open_frame == null;
+    if (!idle_now)
+      idle_cycles <= 0;
+    else if (idle_cycles < IDLE_SETTLE)
+      idle_cycles <= idle_cycles + 1;
+    otg_macro_idle::block_idle <= idle_now && idle_cycles >= IDLE_SETTLE;
+    if (idle_now && idle_cycles >= IDLE_SETTLE)
+      idle_checked++;
+  end
 
   // A drop is timed when its null record has the port to itself: nothing queued ahead and the port ready
   function automatic void time_drop(otg_started_frame frame, bit first_in_line);
@@ -874,6 +895,7 @@ module otg_tb;
   // Self-test
   task automatic start_mbist(logic [31:0] value);
     pixel_stall_allowed = 1;
+    self_test_open      = 1;
     ahb_write(REG_MBIST_CTRL, value);
   endtask
 
@@ -890,6 +912,8 @@ module otg_tb;
     end while (!status[1] && polls < 400);
     if (!status[1])
       fail("self-test not done after 16,000 hclk cycles");
+    else
+      self_test_open = 0;
     ahb_read(REG_MBIST_FAIL_LO, data);
     fail_bits[31:0] = data;
     ahb_read(REG_MBIST_FAIL_HI, data);
@@ -909,6 +933,8 @@ module otg_tb;
     end while (!status[1] && polls < 400);
     if (!status[1])
       fail("self-test not done after 16,000 hclk cycles");
+    else
+      self_test_open = 0;
   endtask
 
   // Common start: both resets, then the identity
@@ -989,6 +1015,7 @@ module otg_tb;
     if (failures == 0) begin
       $display("test %s: %0d sets checked, %0d clk cycles, null records within %0d cycles of their drop", test_name,
                sets_seen, cycle, null_latency_worst);
+      $display("test %s: macro inputs held over %0d idle cycles", test_name, idle_checked);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL test %s: %0d failures, %0d stalled pixel beats", test_name, failures, pixel_stalls);
