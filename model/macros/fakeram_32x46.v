@@ -28,12 +28,12 @@ module fakeram_32x46 (
       rd_out <= ~{rd_out[44:0], rd_out[45]};
   end
 
-  // While the block is idle, every input holds
+  // Pins hold while the block is idle
   reg [52:0] last_inputs;
 
   always @(posedge clk) begin
     if (otg_macro_idle::block_idle && {ce_in, we_in, addr_in, wd_in} !== last_inputs)
-      $error("%m: input changed while the block is idle");
+      $error("%m: a pin changed while the block is idle");
     last_inputs <= {ce_in, we_in, addr_in, wd_in};
   end
 

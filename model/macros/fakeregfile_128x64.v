@@ -38,12 +38,12 @@ module fakeregfile_128x64 (
       rdata_out <= ~{rdata_out[62:0], rdata_out[63]};
   end
 
-  // While the block is idle, every input holds
+  // Pins hold while the block is idle
   reg [143:0] last_inputs;
 
   always @(posedge rclk) begin
     if (otg_macro_idle::block_idle && {wen_in, ren_in, raddr_in, waddr_in, wdata_in, wmask_in} !== last_inputs)
-      $error("%m: input changed while the block is idle");
+      $error("%m: a pin changed while the block is idle");
     last_inputs <= {wen_in, ren_in, raddr_in, waddr_in, wdata_in, wmask_in};
   end
 
