@@ -18,3 +18,4 @@ route_4,finish,2,ef63f56,12.7,0.0,8.7,12.7,0.0,0,0,38217,64.5,126502,25817,16,"R
 route_5,finish,2,ef63f56,23.9,0.0,8.8,23.9,0.0,0,0,38427,64.9,128415,25817,16,"M8 and M9 2 um at 6 um, M7 at 5.4 um, M6 0.576 um, M5 at 1.08 um over the memories; second lane banks one bump pitch east of the first; placed WNS +29.3 ps; sign-off runs final_whole and final_power_mbist"
 route_6,finish,2,fdfee49,25.7,0.0,8.9,25.7,0.0,0,0,38510,65.0,129050,25856,16,"closing build from a clean checkout by make signoff: labeler overrun drop and cheaper row-end repointing, state read at the association request, ASSOC_TRACK_CYCLES, scan_out gated by test_mode, collar fail bits reset; placed WNS +17.3 ps"
 route_7,eco,2,6178ecd,25.7,0.0,8.9,25.7,0.0,0,0,38511,65.0,129053,25856,16,"route_6 with the repair stage rerun at a 25% slew margin: three nets buffered; sign-off electrical still fails on the same 13 pins; slack, routing and LVS pass; two DRC draws unfinished"
+route_8,eco,2,6b827f1,25.7,0.0,8.9,25.7,0.0,0,0,38511,65.0,129060,25856,16,"closing build from a clean checkout by make signoff (run closing_2): route_6 with the slew repair run with test_mode and scan_en free, 19 nets repaired; DEF equal to the trial build r8; sign-off electrical passes every slew item"
