@@ -4,12 +4,11 @@ tinikling-otg 1.0 release notes
 Release 1.0 hands tinikling-otg to chip integration. It is the object-tracking
 candidate generator of the 8K frame-rate converter, one flat ASAP7 block at
 1.35 GHz with 39 SRAM macros, memory self-test and 16 scan chains, built with
-two association lanes. The release layout is route_6, built by ``make
-signoff`` from a clean checkout of commit fdfee49, with the slew repair of
-commit 6178ecd rerun on it (route_7). The block is routed and has all its
-hand-off views, but it is not signed off: the closing sign-off run ended
-SIGNOFF FAIL with the mutant score open and 13 pins over the slew limit, and
-one labeler case fails its unit test. All three are described below.
+two association lanes. The release layout is route_8, built by ``make
+signoff`` from a clean checkout of commit 6b827f1. The release bars
+passed on that build (run ``release``, SIGNOFF PASS), so the block is signed
+off by the sign-off command. One own unit test stays open, a labeler case
+described under known limits.
 
 Contents
 --------
@@ -60,40 +59,39 @@ What was run
      - Run
      - Outcome
    * - Flow from a clean checkout, by ``make signoff``
-     - route_6, commit fdfee49
+     - route_8, commit 6b827f1
      - setup WNS +25.7 ps and hold WNS +8.9 ps over three modes at both
-       corners, no router violations, 65.0% utilization
+       corners, no router violations, 65.0% utilization; DEF identical to a
+       trial build of the same commit
    * - Whole sign-off run with ``--record``
-     - ``closing``, on route_6
-     - SIGNOFF FAIL, 26 checks passed, electrical failed (13 pins up to
-       323.8 ps against 320 ps), mutants open (23 of 30); 270.7 mW and IR
-       drop 1.44% VDD, 2.20% VSS in ``func``
+     - ``closing_2``, on route_8
+     - SIGNOFF FAIL, 26 checks passed; electrical failed only on its stale
+       open-item row, mutants open (25 of 30 with that commit's testbench);
+       271.7 mW and IR drop 1.44% VDD, 2.21% VSS in ``func``
    * - Own checks beside it
-     - route_6
+     - route_8
      - passed: outline and scan targets, threshold-voltage mix, routed slack,
        views against the layout, clock report, equivalence, four-state reset
        on the RTL and the routed netlist, scan shift, bad cases
-   * - Mutant check on the final testbench
-     - ``mutants_final``, commit 66a44d9
-     - 25 of 30 caught (26 needed), 15 of 20 in control
-   * - Slew repair rerun on the routed database, then electrical, slack,
-       routing and LVS, and DRC with two more window draws
-     - route_7, commit 6178ecd
-     - electrical still fails on the same 13 pins; slack 66 of 66, routing
-       and LVS pass; the two DRC draws did not finish
-   * - Test command on a fresh clone
-     - commit 1840162
-     - 22 of 22 steps in 56 minutes beside a whole sign-off run
+   * - Release bars, ``--release``
+     - ``release``, on route_8, commit cf93d5a
+     - SIGNOFF PASS, 29 checks passed, five not applicable; mutants 26 of 30
+       and 15 of 20 in control; every figure within 2% of the record
+   * - Power and IR drop of the self-test run
+     - ``power_mbist``, on route_8
+     - 274.4 mW, 1.47% VDD, 2.22% VSS
+   * - DRC with two more window draws (``--seed 2`` and ``--seed 3``)
+     - on route_8
+     - pass, 131 windows each
+   * - Test command in CI on a clean checkout
+     - commit e8af187
+     - passed in 29 minutes
 
 What was not run
 ----------------
 
-- The release bars (``signoff run --release``). The sign-off command takes
-  them only in a run of its own after the recording run, and there was no
-  time for a second whole run. With open items it would fail.
-- A whole sign-off run on route_7, and power and IR drop of the self-test
-  run on route_6 or route_7 (1.46% on VDD and 2.21% on VSS on route_5).
-- DRC reads a sample of the die's windows (131 of 651 in each draw).
+- DRC reads a sample of the die's windows (131 of 651 in each of three
+  draws, which overlap).
 - The kit has no layout of its memories and no antenna rules. The GDS holds
   the memories as empty cells, and LVS takes them as black boxes with their
   LEF pins.
@@ -103,14 +101,18 @@ What was not run
 - The sign-off command does not prove the multicycle path of the self-test
   run flag. The self-test controller's unit testbench checks the quiet
   cycles that it rests on.
+- The idle macro-pin check runs only in the top-level testbench, and so in
+  the gate-level runs, not in the unit testbenches.
 
 Known limits
 ------------
 
-The mutant score is 25 of 30 against the 26 needed. The five survivors change
-no port: three memory wrappers load their output register in cycles that are
-not reads, the self-test clock gate is held open, and the labeler's list half
-is not reset at a frame start.
+The mutant check catches 26 of 30 (26 needed) with the idle macro-pin check.
+The four survivors change no port and no macro pin. Two memory wrappers
+reload their output register, or take one word after each write, at times
+whose data nothing uses, the self-test clock gate is held open (clock power
+only), and the labeler's list half is not reset at a frame start, which swaps
+the two list halves for the whole frame.
 
 The labeler drops legal frames from W = 2304 whose one reduced row closes
 about W/12 nested arches and whose next row looks every absorbed label up
