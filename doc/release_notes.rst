@@ -77,6 +77,10 @@ What was run
      - ``release``, on route_8, commit cf93d5a
      - SIGNOFF PASS, 29 checks passed, five not applicable; mutants 26 of 30
        and 15 of 20 in control; every figure within 2% of the record
+   * - ``make signoff`` again from a clean checkout
+     - ``closing_3``, commit 873a785
+     - the same DEF; SIGNOFF PASS, 28 checks passed, own checks pass, in 99
+       minutes
    * - Power and IR drop of the self-test run
      - ``power_mbist``, on route_8
      - 274.4 mW, 1.47% VDD, 2.22% VSS

@@ -165,6 +165,25 @@ idle macro-pin check had also passed on r8 beforehand (``gs_idle``, bench and
 gatesim), and so had the four-state checks, the scan shift and the unit
 testbenches with the new macro models (the labeler's open case aside).
 
+Second make signoff (closing_3)
+-------------------------------
+
+``make signoff SIGNOFF_CORES=12`` ran once more from a clean checkout of
+commit 873a785, with ``build/`` linked to an empty folder, beside no other
+run. The flow gave a DEF identical to route_8's. The whole target took
+99 minutes and exited 0. The own checks beside it passed, the recorded
+figures came out equal to ``runs/signoff.csv``, and the sign-off command
+ended::
+
+   PASS  electrical   19 of 19 items passed, 1622 s
+   PASS  slack        66 of 66 items passed, 1642 s
+   PASS  drc          3 of 3 items passed, 4479 s
+   PASS  gatesim      24 of 24 items passed, 4696 s
+   PASS  mutants      2 of 2 items passed, 5052 s
+           86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+           75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+   SIGNOFF PASS tinikling_otg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 Self-test power and IR drop
 ---------------------------
 

@@ -20,8 +20,10 @@ commit cf93d5a.
 The release run ended **SIGNOFF PASS**: 29 checks passed and five had
 nothing to judge, the mutant check caught 26 of 30 (15 of 20 in control),
 and every figure lay within 2% of the record. The block is signed off by the
-sign-off command. The recording run `closing_2` before it ended SIGNOFF FAIL
-on two items that the release commit settles. Electrical failed only on its
+sign-off command. A second `make signoff` from a clean checkout of commit
+873a785 (run `closing_3`) ended SIGNOFF PASS too, with its own checks
+passing. The first recording run `closing_2` ended SIGNOFF FAIL on two
+items that the release commit settles. Electrical failed only on its
 open-item row, which the slew fix had made stale, and the mutant check, run
 with the testbench of commit 6b827f1, caught 25 of 30; the idle macro-pin
 check added since catches a 26th.
