@@ -150,16 +150,100 @@ instead of ``2.7R``. The labeler's unit test has that case at ``W = 7680``
 at 27 for ``W = 4096``, where the walk with two reads a label needed 115 and
 59.
 
-One pattern is still not bounded by the queue: the same closing row followed
-at once by a dense row, which looks up each absorbed label again (``X`` about
-``R/6``). By the bound the two rows then need about ``4.3R`` to ``5.5R``
-cycles against ``2R`` plus the queue. The unit test now has legal masks of
-that shape (nested arches of 2x2 blocks, as the front end's opening leaves
-them): at the contract rate the frame overruns and is dropped from
-``W = 2304`` when each lookup needs two reads, and from ``W = 3072`` when it
-needs one, while ``W = 2048`` peaks at 63 of 66 words. The bound is slightly
-optimistic there. This is an open case (review finding P7) and the labeler's
-unit test keeps it as a failing case.
+The closing row followed at once by a row that looks up each absorbed
+label was the one pattern that the queue did not cover (review finding P7).
+In legal masks it is about ``K = (R - 2)/6`` nested arches of 2x2 blocks,
+closed by a bar over two rows while their left legs go on. The first closing
+row ``c`` takes each leg (``K`` steps), then the bar meets the ``K`` right
+legs (``K`` steps and ``K - 1`` merges, each one a dead front) and the row end
+repoints ``K - 1`` labels. Row ``c + 1`` then meets each leg again, and each
+leg's label is one that row ``c`` absorbed.
+
+Cycle counts are read off the RTL. An operation given to the feature unit in
+cycle ``t`` is answered in ``t + 6`` (one cycle into its queue, four in its
+pipeline with the macro read, one in the labeler's return register), and the
+unit takes one operation a cycle. A repointing step with one read takes 8
+cycles (read, wait, write) and with a second read 16. A lookup in the scan
+stops the engine from the cycle that finds a label that is not a root to the
+step that uses it: 12 cycles with one read, 19 with two, 3 when the four-entry
+cache holds the label.
+
+**Release 1.0** (the lookup in row ``c + 1``): with one read a lookup the two
+rows take about ``3K + 8K + 2K + 12K = 25K`` cycles and with two reads about
+``32K``. They have ``2R = 12K`` cycles of input plus the queue, ``4,224``
+cycles, so the queue runs out at about ``K = 325`` with one read and ``K =
+211`` with two, that is from ``W = 3,900`` and ``W = 2,540``. The rows of
+dense legal pairs that follow give almost nothing back, and the measured
+onsets are lower (2,560 to 2,816 with one read, 2,304 with two, P7), so these
+sums leave out some cost that the unit test sees. The measured peaks at
+``W = 2048`` and 2,304 are 14 to 17 words (900 to 1,100 cycles) above them.
+
+**Second attempt: the row's list is translated at its end.** The row-end
+repointing already finds the root of each label that the row absorbed as a
+dead front, and a label in the row's list can die only that way, because
+every label in the list was a root and touched in this row when it was
+written, and a merge that keeps the row's group absorbs only an untouched
+label. After the repointing the labeler therefore reads the row's list back,
+replaces each label that is not a root by its feature word's link (one read,
+now the root), and writes each word back before the next row reads it. The
+reads go one a cycle into the feature unit, whose answers come in order, so
+the pass takes about ``n + 16`` cycles for a row of ``n`` runs, and row
+``c + 1`` finds only roots. The pass runs only when ``16 D >= n`` for ``D``
+dead fronts in the row, where the lookups that it saves would cost about as
+much as the pass; otherwise the next row looks up the few dead labels as
+before. Storage added: one bit a feature operation in flight (16), a word
+being assembled, and counters, some 150 flops.
+
+With one read a lookup row ``c`` takes ``3K + 8K + (K + 16)`` and row
+``c + 1`` about ``2K``, ``14K`` in all. With two reads, which come from the
+outer arch being absorbed into a column at the left edge in row ``c + 1``,
+the list now holds that arch's label on every leg, which then hits the cache
+(3 cycles a leg): ``17K``. Against ``12K + 4,224``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - W
+     - K
+     - budget ``12K + 4224``
+     - 1.0, one read ``25K``
+     - 1.0, two reads ``32K``
+     - translated, one read ``14K``
+     - translated, two reads ``17K``
+   * - 2,304
+     - 191
+     - 6,516
+     - 4,775
+     - 6,112
+     - 2,674
+     - 3,247
+   * - 3,072
+     - 255
+     - 7,284
+     - 6,375
+     - 8,160
+     - 3,570
+     - 4,335
+   * - 4,096
+     - 340
+     - 8,304
+     - 8,500
+     - 10,880
+     - 4,760
+     - 5,780
+   * - 7,680
+     - 639
+     - 11,892
+     - 15,975
+     - 20,448
+     - 8,946
+     - 10,863
+
+By these sums the translated list keeps both cases inside the budget at
+every width up to 7,680, with about 1,000 cycles (16 queue words) to spare in
+the worst one. That is about what the sums missed for release 1.0, so the
+two-read case at ``W = 7680`` is the one to watch in the labeler's unit test
+at the contract rate.
 
 After the last row the list build takes at most about 4,200 cycles (point
 every first label at its root, then walk the labels in order through the
