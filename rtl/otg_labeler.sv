@@ -5,8 +5,10 @@
 // run or one overlap a cycle. A merge keeps the group that is already on the row
 // (masks are planar, so a previous-row label is at most two links from its
 // root), and features travel as deltas to an in-order read-modify-write unit on
-// the feature words. After the last row the roots are walked in label order,
-// filtered, divided and written to the store.
+// the feature words. A row that absorbed many labels of its own list has that
+// list translated to roots at its end, so the next row finds no dead label.
+// After the last row the roots are walked in label order, filtered, divided and
+// written to the store.
 module otg_labeler
   import otg_pkg::*;
 (
@@ -421,6 +423,7 @@ module otg_labeler
     PH_SCAN,
     PH_ROW_END,
     PH_COMPRESS,
+    PH_TRANSLATE,
     PH_ORDER,
     PH_EMIT,
     PH_DRAIN,
@@ -456,7 +459,8 @@ module otg_labeler
   logic        list_done;
 
   assign scanning  = phase == PH_SCAN;
-  assign rows_open = phase == PH_ROW_START || phase == PH_SCAN || phase == PH_ROW_END || phase == PH_COMPRESS;
+  assign rows_open = phase == PH_ROW_START || phase == PH_SCAN || phase == PH_ROW_END || phase == PH_COMPRESS
+                  || phase == PH_TRANSLATE;
   assign cur_clear = abort || phase == PH_FRAME_INIT;
 
   // The current-row path runs up to one row ahead of the engine. The
@@ -464,6 +468,31 @@ module otg_labeler
   assign row_restart    = phase == PH_ROW_END && !row_restarted && mask_done && list_done && desc_count != '0;
   assign prev_restart   = phase == PH_ROW_START || (row_restart && !desc_last[0]);
   assign list_half_next = row_restart ? !list_half : list_half;
+
+  // List translation at the row end
+  localparam int TRANSLATE_FLIGHT = 16;
+
+  logic        translate_hold;
+  logic        translate_pop;
+  logic        translate_take;
+  logic        translate_op;
+  logic        translate_done;
+  logic [59:0] translate_word;
+  logic [2:0]  translate_left;
+  logic [10:0] translate_remaining;
+  logic [10:0] translate_returned;
+  logic        translate_check_valid;
+  logic [9:0]  translate_check_label;
+  logic [TRANSLATE_FLIGHT-1:0] translate_root;
+  logic [4:0]  translate_flight;
+  logic [9:0]  translate_value;
+  logic [59:0] translate_acc;
+  logic [2:0]  translate_slot;
+  logic        translate_out_valid;
+  logic [63:0] translate_out_word;
+  logic [1:0]  translate_out_macro;
+  logic [7:0]  translate_out_addr;
+  logic        translate_grant;
 
   // Flags per label
   logic [LABELS-1:0] root_flag;
@@ -528,6 +557,7 @@ module otg_labeler
                     && (stream_count[s] + stream_flight[s]) < 3'(STREAM_DEPTH);
     end
     stream_req[0]   = stream_req[0] && queue_words != '0;
+    stream_req[2]   = stream_req[2] && !(translate_hold && phase != PH_TRANSLATE);
     stream_macro[0] = queue_rd_macro;
     stream_addr[0]  = QUEUE_BASE + 8'(queue_rd_row);
     stream_macro[1] = stream_next_macro[1];
@@ -552,6 +582,10 @@ module otg_labeler
     list_grant = list_out_valid && !busy[list_out_macro];
     if (list_grant) begin
       busy[list_out_macro] = 1'b1;
+    end
+    translate_grant = translate_out_valid && !busy[translate_out_macro];
+    if (translate_grant) begin
+      busy[translate_out_macro] = 1'b1;
     end
     for (int s = 0; s < STREAMS; s++) begin
       stream_grant[s] = stream_req[s] && !busy[stream_macro[s]];
@@ -582,6 +616,11 @@ module otg_labeler
         row_we[m]    = 1'b1;
         row_addr[m]  = list_out_addr;
         row_wdata[m] = list_out_word;
+      end else if (rst_n && translate_grant && translate_out_macro == 2'(m)) begin
+        row_ce[m]    = 1'b1;
+        row_we[m]    = 1'b1;
+        row_addr[m]  = translate_out_addr;
+        row_wdata[m] = translate_out_word;
       end else begin
         for (int s = 0; s < STREAMS; s++) begin
           if (rst_n && stream_grant[s] && stream_macro[s] == 2'(m)) begin
@@ -671,6 +710,12 @@ module otg_labeler
         stream_popped[s] <= '0;
       end
     end
+    if (translate_done) begin
+      stream_count[2]  <= '0;
+      stream_flight[2] <= '0;
+      stream_issued[2] <= '0;
+      stream_popped[2] <= '0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -689,6 +734,10 @@ module otg_labeler
             stream_next_macro[s] <= stream_next_macro[s] + 2'd1;
           end
         end
+      end
+      if (translate_done) begin
+        stream_next_macro[2] <= 2'd0;
+        stream_next_addr[2]  <= list_half ? LIST_BASE_0 : LIST_BASE_1;
       end
     end
   end
@@ -904,10 +953,11 @@ module otg_labeler
   logic [9:0]  label_head;
 
   assign label_head    = label_word[9:0];
-  assign stream_pop[2] = stream_count[2] != '0 && (label_left == '0 || (label_take && label_left == 3'd1));
+  assign stream_pop[2] = translate_hold ? translate_pop
+                       : stream_count[2] != '0 && (label_left == '0 || (label_take && label_left == 3'd1));
 
   always_ff @(posedge clk) begin
-    if (!rst_n || prev_clear) begin
+    if (!rst_n || prev_clear || translate_hold) begin
       label_left <= '0;
     end else if (stream_pop[2]) begin
       label_word <= stream_word[2][0][59:0];
@@ -1355,6 +1405,10 @@ module otg_labeler
       op_valid = 1'b1;
       op_kind  = OP_READ;
       op_label = slow_op_label;
+    end else if (translate_op) begin
+      op_valid = 1'b1;
+      op_kind  = OP_READ;
+      op_label = translate_check_label;
     end else if (row_flush_op) begin
       op_valid = 1'b1;
       op_kind  = acc_fresh ? OP_WRITE : OP_ADD;
@@ -1388,6 +1442,36 @@ module otg_labeler
         slow_op       = 1'b1;
         slow_op_label = slow_link;
       end
+    end
+  end
+
+  // List translation: every label of the list is read in order, and one that
+  // is not a root takes its link, which the row-end repointing has just set to
+  // its root. A root keeps its own label, because its link is its first label.
+  logic [59:0] translate_merged;
+
+  assign translate_take  = translate_left != '0 && (!translate_check_valid || translate_op);
+  assign translate_pop   = phase == PH_TRANSLATE && stream_count[2] != '0 && translate_remaining != '0
+                        && (translate_left == '0 || (translate_take && translate_left == 3'd1));
+  assign translate_op    = phase == PH_TRANSLATE && translate_check_valid && ops_free
+                        && translate_flight != 5'(TRANSLATE_FLIGHT);
+  assign translate_value = translate_root[0] ? ret_label : ret_word.link;
+  assign translate_done  = phase == PH_TRANSLATE && translate_returned == prev_runs && !translate_out_valid;
+
+  always_comb begin
+    translate_merged = translate_acc;
+    for (int k = 0; k < 6; k++) begin
+      if (translate_slot == 3'(k)) begin
+        translate_merged[10 * k +: 10] = translate_value;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && phase == PH_TRANSLATE) begin
+      assert (!(ret_valid && (translate_slot == 3'd5 || translate_returned + 11'd1 == prev_runs)
+                && translate_out_valid && !translate_grant))
+        else $error("labeler list translation word overwritten");
     end
   end
 
@@ -1706,6 +1790,8 @@ module otg_labeler
       list_finish    <= 1'b0;
       absorb_pending <= 1'b0;
       touch_pending  <= 1'b0;
+      translate_hold <= 1'b0;
+      translate_out_valid <= 1'b0;
     end else begin
       list_close     <= 1'b0;
       label_overflow <= 1'b0;
@@ -1907,6 +1993,8 @@ module otg_labeler
         acc_valid     <= 1'b0;
         mask_finish   <= 1'b0;
         list_finish   <= 1'b0;
+        translate_hold <= 1'b0;
+        translate_out_valid <= 1'b0;
       end else begin
         case (phase)
 
@@ -1940,6 +2028,7 @@ module otg_labeler
             cache_valid  <= '0;
             cache_victim <= '0;
             acc_valid    <= 1'b0;
+            translate_hold <= 1'b0;
             phase        <= PH_ROW_START;
           end
 
@@ -1966,6 +2055,9 @@ module otg_labeler
               labels_out <= 1'b1;
             end
             if (row_done) begin
+              // The pass pays where the next row would look up a dead label
+              // for about every 16 runs
+              translate_hold <= stack_depth != '0 && {stack_depth, 4'd0} >= {4'd0, cur_runs};
               p_head.valid  <= 1'b0;
               mask_finish   <= 1'b1;
               list_finish   <= 1'b1;
@@ -2009,7 +2101,19 @@ module otg_labeler
                     walk            <= '0;
                     walk_flag_valid <= 1'b0;
                     walk_flight     <= '0;
+                    translate_hold  <= 1'b0;
                     phase           <= PH_ORDER;
+                  end else if (translate_hold) begin
+                    translate_left        <= '0;
+                    translate_remaining   <= prev_runs;
+                    translate_returned    <= '0;
+                    translate_check_valid <= 1'b0;
+                    translate_flight      <= '0;
+                    translate_slot        <= '0;
+                    translate_out_valid   <= 1'b0;
+                    translate_out_macro   <= 2'd0;
+                    translate_out_addr    <= list_half ? LIST_BASE_0 : LIST_BASE_1;
+                    phase                 <= PH_TRANSLATE;
                   end else begin
                     touched_flag <= '0;
                     group_valid  <= 1'b0;
@@ -2069,6 +2173,67 @@ module otg_labeler
                 compress_state <= COMPRESS_READ;
               end
             endcase
+          end
+
+          // The row's list back to roots, word by word in place
+          PH_TRANSLATE: begin
+            translate_flight <= translate_flight + 5'(translate_op) - 5'(ret_valid);
+            for (int k = 0; k < TRANSLATE_FLIGHT; k++) begin
+              if (ret_valid && k < TRANSLATE_FLIGHT - 1) begin
+                translate_root[k] <= translate_root[k + 1];
+              end
+              if (translate_op && 5'(k) == translate_flight - 5'(ret_valid)) begin
+                translate_root[k] <= flag_group[translate_check_label[4:0]];
+              end
+            end
+
+            if (translate_pop) begin
+              translate_word      <= stream_word[2][0][59:0];
+              translate_left      <= (translate_remaining > 11'd6) ? 3'd6 : 3'(translate_remaining);
+              translate_remaining <= (translate_remaining > 11'd6) ? translate_remaining - 11'd6 : '0;
+            end else if (translate_take) begin
+              translate_word <= {10'd0, translate_word[59:10]};
+              translate_left <= translate_left - 3'd1;
+            end
+            if (translate_take) begin
+              translate_check_valid <= 1'b1;
+              translate_check_label <= translate_word[9:0];
+              flag_group            <= root_flag[32 * translate_word[9:5] +: 32];
+            end else if (translate_op) begin
+              translate_check_valid <= 1'b0;
+            end
+
+            if (translate_grant) begin
+              translate_out_valid <= 1'b0;
+              if (translate_out_macro == 2'd2) begin
+                translate_out_macro <= 2'd0;
+                translate_out_addr  <= translate_out_addr + 8'd1;
+              end else begin
+                translate_out_macro <= translate_out_macro + 2'd1;
+              end
+            end
+            if (ret_valid) begin
+              translate_acc      <= translate_merged;
+              translate_returned <= translate_returned + 11'd1;
+              if (translate_slot == 3'd5 || translate_returned + 11'd1 == prev_runs) begin
+                translate_slot      <= '0;
+                translate_out_valid <= 1'b1;
+                translate_out_word  <= {4'd0, translate_merged};
+              end else begin
+                translate_slot <= translate_slot + 3'd1;
+              end
+            end
+
+            if (translate_done) begin
+              translate_hold   <= 1'b0;
+              touched_flag     <= '0;
+              group_valid      <= 1'b0;
+              run_partial      <= 1'b0;
+              partial_select   <= '0;
+              p_next_raw.valid <= 1'b0;
+              p_head           <= '0;
+              phase            <= PH_SCAN;
+            end
           end
 
           // Each root's word is copied to its first label
