@@ -6,7 +6,8 @@
 // (masks are planar, so a previous-row label is at most two links from its
 // root), and features travel as deltas to an in-order read-modify-write unit on
 // the feature words. A row that absorbed many labels of its own list has that
-// list translated to roots at its end, so the next row finds no dead label.
+// list translated to roots at its end, so the next row finds no dead label; a
+// chain of absorbed labels in list order is resolved there without the walk.
 // After the last row the roots are walked in label order, filtered, divided and
 // written to the store.
 module otg_labeler
@@ -477,6 +478,14 @@ module otg_labeler
   logic        translate_take;
   logic        translate_op;
   logic        translate_done;
+  logic        translate_retry;
+  logic        translate_rewind;
+  logic        translate_walked;
+  logic        translate_abandon;
+  logic        translate_miss;
+  logic        memo_valid;
+  logic [9:0]  memo_label;
+  logic [9:0]  memo_value;
   logic [59:0] translate_word;
   logic [2:0]  translate_left;
   logic [10:0] translate_remaining;
@@ -557,7 +566,7 @@ module otg_labeler
                     && (stream_count[s] + stream_flight[s]) < 3'(STREAM_DEPTH);
     end
     stream_req[0]   = stream_req[0] && queue_words != '0;
-    stream_req[2]   = stream_req[2] && !(translate_hold && phase != PH_TRANSLATE);
+    stream_req[2]   = stream_req[2] && !(translate_hold && (phase != PH_TRANSLATE || translate_abandon));
     stream_macro[0] = queue_rd_macro;
     stream_addr[0]  = QUEUE_BASE + 8'(queue_rd_row);
     stream_macro[1] = stream_next_macro[1];
@@ -710,7 +719,7 @@ module otg_labeler
         stream_popped[s] <= '0;
       end
     end
-    if (translate_done) begin
+    if (translate_rewind) begin
       stream_count[2]  <= '0;
       stream_flight[2] <= '0;
       stream_issued[2] <= '0;
@@ -735,7 +744,7 @@ module otg_labeler
           end
         end
       end
-      if (translate_done) begin
+      if (translate_rewind) begin
         stream_next_macro[2] <= 2'd0;
         stream_next_addr[2]  <= list_half ? LIST_BASE_0 : LIST_BASE_1;
       end
@@ -1453,10 +1462,28 @@ module otg_labeler
   assign translate_take  = translate_left != '0 && (!translate_check_valid || translate_op);
   assign translate_pop   = phase == PH_TRANSLATE && stream_count[2] != '0 && translate_remaining != '0
                         && (translate_left == '0 || (translate_take && translate_left == 3'd1));
-  assign translate_op    = phase == PH_TRANSLATE && translate_check_valid && ops_free
+  assign translate_op    = phase == PH_TRANSLATE && translate_check_valid && ops_free && !translate_abandon
                         && translate_flight != 5'(TRANSLATE_FLIGHT);
-  assign translate_value = translate_root[0] ? ret_label : ret_word.link;
-  assign translate_done  = phase == PH_TRANSLATE && translate_returned == prev_runs && !translate_out_valid;
+  assign translate_done  = phase == PH_TRANSLATE && !translate_abandon && translate_returned == prev_runs
+                        && !translate_out_valid;
+
+  // Before the walk, a dead label resolves only through the label just before
+  // it in the list; any other parent abandons the pass for the walk and a
+  // second pass.
+  always_comb begin
+    translate_value = ret_word.link;
+    translate_miss  = 1'b0;
+    if (translate_root[0]) begin
+      translate_value = ret_label;
+    end else if (!translate_walked) begin
+      translate_value = memo_value;
+      translate_miss  = !(memo_valid && ret_word.link == memo_label);
+    end
+  end
+
+  assign translate_retry  = phase == PH_TRANSLATE && translate_abandon && translate_flight == '0
+                         && stream_flight[2] == '0 && !translate_out_valid;
+  assign translate_rewind = translate_done || translate_retry;
 
   always_comb begin
     translate_merged = translate_acc;
@@ -1469,7 +1496,7 @@ module otg_labeler
 
   always_ff @(posedge clk) begin
     if (rst_n && phase == PH_TRANSLATE) begin
-      assert (!(ret_valid && (translate_slot == 3'd5 || translate_returned + 11'd1 == prev_runs)
+      assert (!(ret_valid && !translate_abandon && (translate_slot == 3'd5 || translate_returned + 11'd1 == prev_runs)
                 && translate_out_valid && !translate_grant))
         else $error("labeler list translation word overwritten");
     end
@@ -1792,6 +1819,7 @@ module otg_labeler
       touch_pending  <= 1'b0;
       translate_hold <= 1'b0;
       translate_out_valid <= 1'b0;
+      translate_walked <= 1'b0;
     end else begin
       list_close     <= 1'b0;
       label_overflow <= 1'b0;
@@ -1995,6 +2023,7 @@ module otg_labeler
         list_finish   <= 1'b0;
         translate_hold <= 1'b0;
         translate_out_valid <= 1'b0;
+        translate_walked <= 1'b0;
       end else begin
         case (phase)
 
@@ -2029,6 +2058,7 @@ module otg_labeler
             cache_victim <= '0;
             acc_valid    <= 1'b0;
             translate_hold <= 1'b0;
+            translate_walked <= 1'b0;
             phase        <= PH_ROW_START;
           end
 
@@ -2088,6 +2118,21 @@ module otg_labeler
             if (row_flushed && row_restarted) begin
               compress_state <= COMPRESS_READ;
               phase          <= PH_COMPRESS;
+              if (translate_hold && !last_row) begin
+                translate_left        <= '0;
+                translate_remaining   <= prev_runs;
+                translate_returned    <= '0;
+                translate_check_valid <= 1'b0;
+                translate_flight      <= '0;
+                translate_slot        <= '0;
+                translate_out_valid   <= 1'b0;
+                translate_out_macro   <= 2'd0;
+                translate_out_addr    <= list_half ? LIST_BASE_0 : LIST_BASE_1;
+                translate_abandon     <= 1'b0;
+                translate_walked      <= 1'b0;
+                memo_valid            <= 1'b0;
+                phase                 <= PH_TRANSLATE;
+              end
             end
           end
 
@@ -2113,6 +2158,8 @@ module otg_labeler
                     translate_out_valid   <= 1'b0;
                     translate_out_macro   <= 2'd0;
                     translate_out_addr    <= list_half ? LIST_BASE_0 : LIST_BASE_1;
+                    translate_abandon     <= 1'b0;
+                    memo_valid            <= 1'b0;
                     phase                 <= PH_TRANSLATE;
                   end else begin
                     touched_flag <= '0;
@@ -2212,19 +2259,39 @@ module otg_labeler
                 translate_out_macro <= translate_out_macro + 2'd1;
               end
             end
-            if (ret_valid) begin
-              translate_acc      <= translate_merged;
-              translate_returned <= translate_returned + 11'd1;
-              if (translate_slot == 3'd5 || translate_returned + 11'd1 == prev_runs) begin
-                translate_slot      <= '0;
-                translate_out_valid <= 1'b1;
-                translate_out_word  <= {4'd0, translate_merged};
+            if (ret_valid && !translate_abandon) begin
+              if (translate_miss) begin
+                translate_abandon <= 1'b1;
               end else begin
-                translate_slot <= translate_slot + 3'd1;
+                memo_valid         <= 1'b1;
+                memo_label         <= ret_label;
+                memo_value         <= translate_value;
+                translate_acc      <= translate_merged;
+                translate_returned <= translate_returned + 11'd1;
+                if (translate_slot == 3'd5 || translate_returned + 11'd1 == prev_runs) begin
+                  translate_slot      <= '0;
+                  translate_out_valid <= 1'b1;
+                  translate_out_word  <= {4'd0, translate_merged};
+                end else begin
+                  translate_slot <= translate_slot + 3'd1;
+                end
               end
             end
 
+            // Abandoned: the walk first, then a pass that takes each link as it is
+            if (translate_retry) begin
+              translate_walked <= 1'b1;
+              compress_state   <= COMPRESS_READ;
+              phase            <= PH_COMPRESS;
+            end
+
+            // Resolved without the walk, so the row's dead fronts are dropped
+            if (translate_done && !translate_walked) begin
+              stack_depth <= '0;
+            end
+
             if (translate_done) begin
+              translate_walked <= 1'b0;
               translate_hold   <= 1'b0;
               touched_flag     <= '0;
               group_valid      <= 1'b0;
