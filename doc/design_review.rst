@@ -259,3 +259,107 @@ after the change in P3.
        lines uses more than one word (the full-height arches at ``W = 128``
        and 256), so no overrun is known from it.
      - not covered (no case at a line length off a multiple of 128)
+
+Review of the labeler's closing rows
+------------------------------------
+
+The labeler's row end was changed after RTL freeze to remove the overrun of
+P7. Its section of the plan (Labeler worst case, with the list translated at
+the row end) was reviewed as the plan was, from the requirements and the plan
+alone, by working the cases below through it: the arches of P7, the mirror of
+those arches, a frame with the most merges, the widths of P9, the list build
+within the input gap and an overrun at twice the contract rate. The figures in
+the fix column are from the labeler's unit testbench at the contract rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - With the pass after the repointing walk, the closing row of the
+       arches overruns by itself at ``W = 7680``. The plan checked only the
+       pair of rows and counted a leg as one step, and the walk alone needs
+       ``8K = 5,112`` cycles against the 4,224 that the queue holds.
+     - high
+     - Measured as stated: the second attempt overran at 7,680 in the
+       walk. The third attempt resolves the chain in the pass, in list order,
+       and drops the walk when every label resolves. Legal arches now close at
+       every width up to 7,680 (peak 17 of 66 words with one read a lookup,
+       41 with two). The plan checks each row alone.
+     - labeler unit testbench (legal arches cases, 2,048 to 7,680)
+   * - L2
+     - The mirror image of the arches (the bar under the left legs, the
+       right legs going on) absorbs labels that are still untouched, so no
+       label is dead at the row end and no pass runs. The right legs then look
+       up each absorbed label in the same row, 12 cycles each past the
+       four-entry cache.
+     - high
+     - Open. The unit testbench drops the legal frame from ``W = 4608``
+       (4,096 peaks at 62 of 66 words). A fix would issue these lookups ahead
+       of the scan, one a cycle, as the pass does at the row end.
+     - labeler unit testbench (mirrored legal arches), failing and listed as
+       an open sign-off item
+   * - L3
+     - A row whose one dead label is carried by many runs (a comb of about
+       1,270 teeth at ``W = 7680`` that joins inside an arch) has ``D = 1``
+       and does not start the pass. The next row then pays a cache hit of 3
+       cycles for each entry, about 3,800 cycles, and two such rows in a row
+       overrun.
+     - high
+     - Open, found by working the case through the plan. A fix would count
+       the dead entries of the list instead of the dead labels, or resolve a
+       cache hit as the previous run is loaded.
+     - not covered by a case
+   * - L4
+     - A comb of 1,024 teeth closed by one bar at ``W = 7680``, taken as one
+       repointing of 16 cycles for each absorbed tooth.
+     - low
+     - No change. The bar absorbs untouched teeth into its own group, and
+       such a merge pushes nothing for the walk, so it costs 3 cycles a
+       tooth. The comb peaks at 1 word from 4,608 to 7,680. The plan now
+       says which merges make dead fronts.
+     - labeler unit testbench (comb cases)
+   * - L5
+     - The queue holds 2,178 cycles at ``W = 132``, 2,244 at 136 and 4,044
+       at 2,184, not 4,224 (P9).
+     - medium
+     - The legal worst masks at ``W = 136`` and 2,184 close at the contract
+       rate. The overrun counts words, so a 67th word is flagged at any
+       width.
+     - labeler unit testbench (P9 cases)
+   * - L6
+     - The pass threshold leaves out the pass's own fixed cycles, and the row
+       formula had no term for the pass and used 7 and 18 cycles where the
+       RTL takes 8 and 19.
+     - low
+     - The plan gives the RTL figures and the pass's cost. The threshold is
+       kept, because a pass that is not needed costs at most ``n + 16``.
+     - labeler unit testbench (dense and stacked cases at ``W = 128``)
+   * - L7
+     - A pass on the frame's last row would be wasted, and the end-of-frame
+       sum left out the last row's own row end.
+     - low
+     - The pass runs only on a row that another row follows. The list closes
+       within ``2W + 16,256`` cycles of the last pair in every contract case.
+     - labeler unit testbench (closing time of every contract case)
+   * - L8
+     - An overrun while a pass runs could go unflagged if the pass's writes
+       blocked the queue, if late feature reads reached the next frame, or if
+       the next row read a word before it was rewritten.
+     - medium
+     - Queue writes keep the first claim on the label-row macros, the next
+       row's list reads start only when the pass ends, and an abort waits
+       for the feature unit to drain before the next frame.
+     - labeler unit testbench (overrun at twice the contract rate, then a
+       clean frame)
+   * - L9
+     - The plan did not say which label survives a merge or how the list is
+       kept, and gave ``K = 340`` at ``W = 4096``.
+     - low
+     - The plan states both and uses ``K = 341``.
+     - none needed

@@ -125,26 +125,34 @@ gap at least 1, so a row has at most ``(R+1)/3`` runs. With ``n`` runs in the
 row, ``m`` labelled runs above it and ``e`` runs that open a label and then
 merge, the steps are at most ``n + m + e <= 2(R+1)/3``, the bound being met
 when every run merges. A row also costs at most 16 fixed cycles (row end and
-refill of the previous-row path), one cycle per merge, about 7 or 16 per
-absorbed label repointed at the row end (``D7`` and ``D16`` below), and up to
-18 per lookup that misses the small cache of absorbed labels::
+refill of the previous-row path), up to three cycles per merge (three
+extracts in flight), 8 or 16 per absorbed label repointed at the row end
+(``D8`` and ``D16`` below), up to ``n + 16`` for the list pass (``P`` is 1 when
+it runs), and 12 or 19 per lookup that misses the small cache of absorbed
+labels::
 
-   T_row <= 2(R+1)/3 + 16 + M + 7 D7 + 16 D16 + 18 X
+   T_row <= 2(R+1)/3 + 16 + 3M + 8 D8 + 16 D16 + P (n + 16) + 19 X
 
 With no merges the slack per row is ``R/3 - 17`` cycles: 5 at ``W = 128``,
 68 at 512 and 1,263 at 7,680. Merges are paid from the row queue, which holds
-about 4,200 cycles of input at any ``W``, and there are at most 1,023 merges
-in a frame.
+4,224 cycles of input where ``W`` is a multiple of 128 and less at other
+widths, because each row starts a new word (2,244 at ``W = 136``), and there are at most 1,023 merges
+in a frame. Each row's list holds one label a run, six to a 64-bit word of
+the label-row memories. When a run's group meets a label above that no run
+of this row has taken yet, that label is absorbed into the group. When the
+label above has been taken already, the group is absorbed into it instead and
+becomes a dead front, which the row end repoints. So the only labels of the
+row's own list that can be dead at its end are its dead fronts.
 
 The repointing walks the row's absorbed labels from the last one absorbed
 back to the first. A label's parent is either a root or a label absorbed
 after it, which the walk has already pointed at its root. The walk keeps the
 last label it wrote and that label's root, so a label whose parent is that
-label costs one read and one write (about 7 cycles, ``D7``), and only the
-others need a second read (about 16, ``D16``). In a chain, where one run
+label costs one read and one write (8 cycles, ``D8``), and only the
+others need a second read (16, ``D16``). In a chain, where one run
 closes many arches and each absorbed label points at the next, every label
 but the first is of the cheap kind. For example, a row that closes about
-``R/6`` nested arches at once costs about ``7R/6`` cycles of repointing
+``R/6`` nested arches at once costs about ``8R/6`` cycles of repointing
 instead of ``2.7R``. The labeler's unit test has that case at ``W = 7680``
 (638 arches, then dense rows): the row queue peaks at 55 of its 66 words, and
 at 27 for ``W = 4096``, where the walk with two reads a label needed 115 and
@@ -225,12 +233,12 @@ the list now holds that arch's label on every leg, which then hits the cache
      - 3,570
      - 4,335
    * - 4,096
-     - 340
-     - 8,304
-     - 8,500
-     - 10,880
-     - 4,760
-     - 5,780
+     - 341
+     - 8,316
+     - 8,525
+     - 10,912
+     - 4,774
+     - 5,797
    * - 7,680
      - 639
      - 11,892
@@ -244,6 +252,89 @@ every width up to 7,680, with about 1,000 cycles (16 queue words) to spare in
 the worst one. That is about what the sums missed for release 1.0, so the
 two-read case at ``W = 7680`` is the one to watch in the labeler's unit test
 at the contract rate.
+
+The unit test at the contract rate measured this second attempt. Legal
+arches now close up to ``W = 4096`` with one and with two reads a lookup (peak
+59 of 66 words at 4,096), but ``W = 7680`` still overruns, and not in row
+``c + 1``. A trace of row ``c`` at 7,680 shows why: its scan ends 1,884 cycles
+behind its input, because the bar's 638 merges take 3 cycles each (three
+extracts in flight, each answered 9 cycles later), and the walk then takes
+4,189 cycles for 523 labels, 8 a label, when the queue overruns. The walk
+alone needs ``8K = 5,112`` cycles against the queue's 4,224, so the sums above
+missed that a row's own row-end work must fit in the queue, not only the pair
+of rows.
+
+**Third attempt: the pass resolves a chain without the walk.** In the closing
+row the bar absorbs each arch into the next outer one, so the list holds the
+legs in order ``A0, A1, ..., A(K-1)`` and each ``Ai``'s parent is ``A(i-1)``,
+the label just before it in the list. The pass therefore runs before the
+walk. It keeps the last label it resolved and that label's root, and a dead
+label whose parent is that label takes the same root. Every other parent
+abandons the pass: the walk then runs as before and a second pass takes each
+link as the root. When the first pass succeeds, the row's dead fronts are
+dropped without the walk, because no list entry names them any more and a
+lookup reads only labels of the previous row's list.
+
+Row ``c`` then costs its steps, ``3K`` for the merges and ``K + 16`` for the
+pass, about ``5K`` beyond its input at most, and the walk's ``8K`` is gone.
+At ``W = 7680`` that is about 3,200 cycles against the queue's 4,224, and the
+measured peaks are below it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - W
+     - 1.0, one read
+     - 1.0, two reads
+     - second attempt, both
+     - third attempt, one read
+     - third attempt, two reads
+   * - 2,048
+     - 49
+     - 63
+     - 27
+     - 2
+     - 8
+   * - 2,304
+     - 56
+     - dropped
+     - 31
+     - 2
+     - 9
+   * - 3,072
+     - dropped
+     - dropped
+     - 43
+     - 4
+     - 14
+   * - 4,096
+     - dropped
+     - dropped
+     - 59
+     - 7
+     - 20
+   * - 7,680
+     - dropped
+     - dropped
+     - dropped
+     - 17
+     - 41
+
+The figures are peak queue words of 66 in the labeler's unit test at the
+contract rate. In the two-read case the legs of row ``c + 1`` hit the cache
+once the outer arch has gone into the edge column, 3 cycles a leg, which is
+most of the difference. A pass that is abandoned costs at most ``n + 16``
+cycles on top of the second attempt's row end, and it is abandoned only where
+a dead label's parent is not the label before it in the list.
+
+Three cases of the same family are still open after the review of this
+section (review findings L2 to L4). The mirror image of the arches, with the
+bar under the left legs and the right legs going on, absorbs labels that are
+still untouched, so nothing is dead at the row end and the right legs look up
+each absorbed label in the same row, 12 cycles each past the four-entry cache.
+It overruns at ``W = 7680`` in the unit test. A row whose one dead label is
+carried by many runs does not start the pass (``16 D < n``), and the next row
+then pays a cache hit for each of them.
 
 After the last row the list build takes at most about 4,200 cycles (point
 every first label at its root, then walk the labels in order through the
