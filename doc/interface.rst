@@ -773,9 +773,20 @@ or vector record is offered and every started frame has sent its set. From 64
 cycles into such a stretch until it ends, no input of any macro changes, so
 the macros draw no switching power in the vertical blanking.
 
-Outside a self-test the self-test controller's clock is gated off, except in
-the cycle after a core reset, so the controller draws no clock power in
-functional use. This saves power only and cannot be seen at the ports.
+The self-test controller runs on a gated copy of ``clk``. The gate passes a
+rising edge of ``clk`` only when one of these holds in the cycle before it:
+
+- the core reset is asserted, or was asserted at the previous edge,
+- the core takes a self-test request, or a test is in progress, up to the
+  edge after the one that ends it,
+- ``test_mode`` is 1.
+
+Every other edge is gated off, so the controller draws no clock power in
+functional use. After ``rst_n`` rises the gate passes three edges, two while
+the reset synchronizer releases and one that clears the controller's reset
+flag to the collars, and then stays closed until a test request is taken. A
+completed test gets ``MBIST_CYCLES`` + 2 edges, counting the edge that takes
+the request and the one after the end. The gate saves power only and cannot be seen at the ports.
 
 Memory self-test
 ----------------
