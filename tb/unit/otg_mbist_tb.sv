@@ -212,6 +212,54 @@ module otg_mbist_tb;
     run_last = bist.run;
   end
 
+  // Gated clock of the controller
+  // The gate must pass exactly the edges that follow a cycle in reset, the first
+  // cycle after it, a start, a test up to the edge after done, or test_mode high.
+  int gated_edges = 0;
+  int gated_edges_seen = 0;
+  int stray_edges = 0;
+  int missed_edges = 0;
+  int closed_cycles = 0;
+  time first_stray = 0;
+  bit reset_before_last = 1'b1;
+  bit testing = 1'b0;
+  bit finishing = 1'b0;
+
+  always @(posedge u_mbist.gclk)
+    gated_edges++;
+
+  always @(posedge clk) begin
+    bit in_reset;
+    bit started;
+    bit may_pass;
+    bit passed;
+
+    in_reset = !rst_n;
+    started = start;
+    may_pass = in_reset || reset_before_last || started || test_mode || testing;
+    reset_before_last = in_reset;
+
+    // Read the count once the edge has settled
+    #1;
+    passed = gated_edges != gated_edges_seen;
+    gated_edges_seen = gated_edges;
+    if (passed && !may_pass) begin
+      if (stray_edges == 0)
+        first_stray = $time;
+      stray_edges++;
+    end
+    if (!passed && may_pass)
+      missed_edges++;
+    if (!may_pass)
+      closed_cycles++;
+
+    if (in_reset || finishing)
+      testing = 1'b0;
+    else if (started)
+      testing = 1'b1;
+    finishing = done;
+  end
+
   // Operations that reach each macro
   int macro_ops [5];
 
@@ -353,11 +401,13 @@ module otg_mbist_tb;
     int hold_rise;
     int abort_count;
     int done_count;
+    int edges_before;
 
     foreach (macro_ops[i])
       macro_ops[i] = 0;
 
     @(negedge clk);
+    edges_before = gated_edges;
     start = 1'b1;
     inject = use_inject;
     inject_macro = 6'(macro_index);
@@ -411,6 +461,10 @@ module otg_mbist_tb;
       #1;
       check(!done && !func_hold && !vec_hold, "done or a hold after the end of the test");
     end
+
+    // The gate passes the start edge, every cycle counted and the edge after done
+    check(gated_edges - edges_before == int'(cycles) + 2,
+          $sformatf("self-test clock gave %0d edges in a test of %0d cycles", gated_edges - edges_before, cycles));
     $display("self-test inject=%0d macro=%0d: %0d cycles, fail %h", use_inject, macro_index, cycles, fail);
   endtask
 
@@ -419,6 +473,9 @@ module otg_mbist_tb;
     @(negedge clk);
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
+
+    // Idle after the reset, with the self-test clock gated off
+    repeat (200) @(negedge clk);
 
     wrapper_checks();
 
@@ -457,8 +514,16 @@ module otg_mbist_tb;
     check(!u_sram_256x64.u_collar.select, "collar still selected after reset");
     rst_n = 1'b1;
 
-    // Functional access again after the self-test
+    // Functional access again after the self-test, then idle
     wrapper_checks();
+    repeat (200) @(negedge clk);
+
+    // Gated clock over the whole run
+    check(closed_cycles >= 400, $sformatf("only %0d cycles in which the self-test clock must stay off", closed_cycles));
+    check(stray_edges == 0, $sformatf("self-test clock ran in %0d cycles outside a reset or a test, the first at %0t",
+                                      stray_edges, first_stray));
+    check(missed_edges == 0, $sformatf("self-test clock stopped in %0d cycles of a reset or a test", missed_edges));
+    $display("self-test clock: %0d edges, %0d cycles checked off", gated_edges, closed_cycles);
 
     if (errors == 0)
       $display("PASS otg_mbist_tb");
