@@ -10,7 +10,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--top", required=True)
-    parser.add_argument("--port", action="append", required=True)
+    parser.add_argument("--port", action="append", default=[])
     parser.add_argument("--drop-cells", default=r"(TAPCELL|FILLER|FILLERxp5|DECAPx\d+)_ASAP7_75t_\w+",
                         help="masters of cells without function, as a regular expression")
     parser.add_argument("--tie-scan-inputs", action="store_true",
