@@ -43,3 +43,4 @@ check_cases: $(SYNTH_NETLIST) $(FINAL_DEF)
 	done
 	LANES=$(LANES) THREADS=$(CHECK_THREADS) tools/eqcheck/run.sh case tests/cases/equivalence_irq_enable.patch $(SYNTH_NETLIST)
 	LANES=$(LANES) THREADS=$(CHECK_THREADS) tools/eqcheck/run.sh case tests/cases/equivalence_swapped_data.txt $(FINAL_NETLIST)
+	LANES=$(LANES) THREADS=$(CHECK_THREADS) tools/eqcheck/run.sh case tests/cases/equivalence_scan_out_ungated.txt $(FINAL_NETLIST)

@@ -109,10 +109,11 @@ liberty_list=$(printf "'%s', " "${liberty[@]}")
 liberty_list=${liberty_list%, }
 
 # Copy of a netlist for the proof
-# The scan outputs are not compared, scan inputs are dead with scan_en at 0, and taps
-# and fill have no function.
+# Scan inputs are dead with scan_en at 0, and taps and fill have no function. The scan
+# outputs are compared, since with test_mode at 0 each chain's output gate holds its
+# port at 0, as the RTL's tie does.
 netlist_copy() {
-  python3 scripts/scan_strip_ports.py "$1" "$2" --top tinikling_otg --port scan_out --tie-scan-inputs \
+  python3 scripts/scan_strip_ports.py "$1" "$2" --top tinikling_otg --tie-scan-inputs \
     > "$2.log" 2>&1 || { cat "$2.log"; fail "a copy of $1 could not be written"; }
 }
 
@@ -146,7 +147,7 @@ prove() {
   esac
 }
 
-# Reference, without the scan outputs
+# Reference
 mkdir -p "$work/rtl/in"
 sources=("$rtl_dir/otg_pkg.sv")
 for file in "$rtl_dir"/*.sv; do
@@ -155,7 +156,7 @@ done
 (
   cd "$work/rtl"
   gatesyn ref --top tinikling_otg -G "LANES=$lanes" $(printf -- '--lib %s ' "${liberty[@]}") \
-    --remove-port scan_out --threads "$threads" -o in/ref.v --findings in/findings.txt \
+    --threads "$threads" -o in/ref.v --findings in/findings.txt \
     $(printf "$root/%s " "${sources[@]}")
 ) > "$work/rtl/ref.log" 2>&1 || { tail -20 "$work/rtl/ref.log"; fail "the reference could not be written"; }
 grep -q '^stop' "$work/rtl/in/findings.txt" \
