@@ -90,7 +90,9 @@ run otg_vecout_tb otg_vecout_tb
 run otg_regs_tb otg_regs_tb
 run otg_cdc_tb otg_cdc_tb
 run otg_mbist_tb otg_mbist_tb
+run otg_mbist_clock_tb otg_mbist_clock_tb model/otg_model_pkg.sv
 check_case tests/cases/unit_mbist_clock_gate_open.patch otg_mbist_tb
+check_case tests/cases/unit_mbist_clock_gate_open.patch otg_mbist_clock_tb model/otg_model_pkg.sv
 
 echo "unit tests: $passed passed, $open open, $failed failed"
 [ "$failed" -eq 0 ]
