@@ -783,10 +783,13 @@ rising edge of ``clk`` only when one of these holds in the cycle before it:
 
 Every other edge is gated off, so the controller draws no clock power in
 functional use. After ``rst_n`` rises the gate passes three edges, two while
-the reset synchronizer releases and one that clears the controller's reset
-flag to the collars, and then stays closed until a test request is taken. A
-completed test gets ``MBIST_CYCLES`` + 2 edges, counting the edge that takes
-the request and the one after the end. The gate saves power only and cannot be seen at the ports.
+the core's reset synchronizer releases and one that clears the controller's
+reset flag to the collars, and then stays closed until a test request is
+taken. A rise of ``rst_n`` within a flop's recovery time of an edge can add
+one edge, since the synchronizer may then release a cycle later. A completed
+test gets ``MBIST_CYCLES`` + 2 edges, counting the edge that takes the request
+and the one after the end. The gate saves power only and cannot be seen at the
+ports.
 
 Memory self-test
 ----------------
