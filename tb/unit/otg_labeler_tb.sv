@@ -684,6 +684,35 @@ module otg_labeler_tb;
     end
   endtask
 
+  // Legal dense pairs of rows down the whole frame, each pair shifted by one
+  // column, so that every run of a pair's first row meets two runs above
+  task automatic legal_dense_pairs(input int w, input int h);
+    new_mask(w, h);
+    for (int j = 0; j + 1 < h; j += 2) begin
+      for (int i = 0; i < w; i++) begin
+        mask[j * width + i]       = (i + j / 2) % 3 != 2;
+        mask[(j + 1) * width + i] = mask[j * width + i];
+      end
+    end
+    trim_single_runs();
+  endtask
+
+  // Blocks of legal arches, each as legal_arches builds it for the line, down
+  // the whole frame with a blank row between them
+  task automatic stacked_legal_arches(input int w, input int h, input bit edge_column);
+    int block;
+    bit shape[];
+    block = 3 * ((w - 5) / 6) + 12;
+    legal_arches(w, block, edge_column);
+    shape = mask;
+    new_mask(w, h);
+    for (int top = 0; top + block <= h; top += block + 1) begin
+      for (int k = 0; k < w * block; k++) begin
+        mask[top * w + k] = shape[k];
+      end
+    end
+  endtask
+
   // One frame at the contract rate. A legal mask must close its list with no
   // overrun. Any other mask may instead be dropped, once and with no list.
   task automatic run_closing(input string name, input int seq);
@@ -763,6 +792,7 @@ module otg_labeler_tb;
   int contract_widths[] = '{128, 256, 512, 2048, 7680};
   int deep_widths[] = '{512, 1024, 2048, 4096, 7680};
   int closing_widths[] = '{2048, 2304, 3072, 4096, 7680};
+  int short_word_widths[] = '{136, 2056, 2184};
 
   initial begin
     int seq;
@@ -1008,6 +1038,26 @@ module otg_labeler_tb;
       legal_arches(w, 3 * ((w - 5) / 6) + 12, 1'b1);
       run_closing($sformatf("legal arches, two reads a lookup, W %0d", 2 * w), seq++);
     end
+
+    // Lines just over a multiple of 128, whose reduced rows leave most of their
+    // last queue word empty. At W = 136 a row takes two words, so the queue
+    // holds 33 rows, and the full-height frames repeat the costliest legal rows
+    // as often as the height allows.
+    foreach (short_word_widths[k]) begin
+      int w;
+      w = short_word_widths[k] / 2;
+      legal_arches(w, 3 * ((w - 5) / 6) + 12, 1'b0);
+      run_closing($sformatf("short last word, legal arches, one read a lookup, W %0d", 2 * w), seq++);
+      legal_arches(w, 3 * ((w - 5) / 6) + 12, 1'b1);
+      run_closing($sformatf("short last word, legal arches, two reads a lookup, W %0d", 2 * w), seq++);
+    end
+    legal_dense_pairs(68, 2160);
+    run_closing("short last word, full-height legal dense pairs, W 136", seq++);
+    stacked_legal_arches(68, 2160, 1'b0);
+    run_closing("short last word, full-height stacked legal arches, one read a lookup, W 136", seq++);
+    stacked_legal_arches(68, 2160, 1'b1);
+    run_closing("short last word, full-height stacked legal arches, two reads a lookup, W 136", seq++);
+
     random_blocks(64, 32, 60);
     row_period = 2000;
     run_frame("after the closing rows", seq++);
