@@ -138,6 +138,7 @@ module otg_tb;
   otg_started_frame open_frame;
   otg_frame         driving_frame;
   otg_outcome_t     next_outcome;
+  otg_list          next_list;
   bit               clear_tracks_next;
   int               frame_number;
   longint           frame_end_cycle;
@@ -232,6 +233,7 @@ module otg_tb;
     open_frame            = null;
     driving_frame         = null;
     next_outcome          = OUTCOME_TAKEN;
+    next_list             = null;
     clear_tracks_next     = 0;
     frame_number          = 0;
     frame_end_cycle       = 0;
@@ -378,6 +380,7 @@ module otg_tb;
         time_drop(started, frames.size() == 0);
       end else begin
         started.outcome = next_outcome;
+        started.list    = next_list;
         open_frame      = started;
       end
       frames.push_back(started);
@@ -453,7 +456,18 @@ module otg_tb;
       return;
     end
 
-    list = otg_labeler_model::process(set_frame.frame, set_frame.cfg);
+    // A test may give the list that the model worked out for the frame beforehand, to save the model's time
+    list = set_frame.list != null ? set_frame.list : otg_labeler_model::process(set_frame.frame, set_frame.cfg);
+
+    // A frame that must keep its list fails on a drop, which is then counted as the block counts it
+    if (set_frame.outcome == OUTCOME_KEPT && data == null_record(1)) begin
+      fail($sformatf("frame %0d: dropped with a null record, although it keeps to the input rules", set_frame.number));
+      overruns_seen++;
+      count_frames_dropped++;
+      expected_set.push_back('{data: null_record(1), first: 1, last: 1});
+      return;
+    end
+
     if (set_frame.outcome == OUTCOME_EITHER && data == null_record(1)) begin
       if (!set_frame.aborted) begin
         count_lists_dropped++;
@@ -1007,6 +1021,7 @@ module otg_tb;
       "input_rules":  test_input_rules();
       "config":       test_config();
       "review":       test_review();
+      "arches":       test_arches();
       default:        fail($sformatf("no test named %s", test_name));
     endcase
 

@@ -5,7 +5,8 @@ package otg_tb_pkg;
   typedef enum int {
     OUTCOME_TAKEN,
     OUTCOME_DROPPED,
-    OUTCOME_EITHER
+    OUTCOME_EITHER,
+    OUTCOME_KEPT
   } otg_outcome_t;
 
   // Seeded generator, so a run repeats whatever the simulator does with its own seed
@@ -37,6 +38,7 @@ package otg_tb_pkg;
     otg_frame     frame;
     otg_config_t  cfg;
     otg_outcome_t outcome;
+    otg_list      list;
     bit           input_dropped;
     bit           clear_tracks;
     bit           aborted;
@@ -48,6 +50,7 @@ package otg_tb_pkg;
       this.frame    = frame;
       this.cfg      = cfg;
       outcome       = OUTCOME_TAKEN;
+      list          = null;
       input_dropped = 0;
       clear_tracks  = 0;
       aborted       = 0;
@@ -231,6 +234,74 @@ package otg_tb_pkg;
     for (int t = (bar_top + 6) / 2; 2 * t + 2 < height - 1; t++)
       for (int x0 = (2 * t) % 8 - 8; x0 < width; x0 += 8)
         fill_box(frame, x0, 2 * t, x0 + 2, 2 * t + 2, 255);
+    return frame;
+  endfunction
+
+  // Reduced-mask box, clipped to the mask
+  function automatic void mask_box(ref bit mask[], input int width, input int height, input int i0, input int j0,
+                                   input int i1, input int j1);
+    for (int j = j0; j <= j1; j++)
+      for (int i = i0; i <= i1; i++)
+        if (i >= 0 && i < width && j >= 0 && j < height)
+          mask[j * width + i] = 1;
+  endfunction
+
+  // The labeler unit testbench's legal arches, built the same way: nested arches of 2x2 blocks three
+  // rows apart, closed by a bar over two rows on the right while the left legs go on, then dense pairs
+  // of rows. The edge column makes the second closing row absorb the outer arch into it first, so every
+  // lookup in that row needs two reads.
+  function automatic void legal_arch_mask(ref bit mask[], input int width, input int height, input bit edge_column);
+    int offset;
+    int depth;
+    int closing;
+    mask    = new[width * height];
+    offset  = edge_column ? 3 : 0;
+    depth   = (width - offset - 2) / 6;
+    closing = 3 * depth;
+    for (int k = 0; k < depth; k++) begin
+      mask_box(mask, width, height, offset + 3 * k, 3 * k, width - 3 * k - 1, 3 * k + 1);
+      mask_box(mask, width, height, offset + 3 * k, 3 * k, offset + 3 * k + 1, closing + 1);
+      mask_box(mask, width, height, width - 3 * k - 2, 3 * k, width - 3 * k - 1, closing - 1);
+    end
+    mask_box(mask, width, height, offset + 3 * depth + 1, closing, width - 1, closing + 1);
+    if (edge_column) begin
+      mask_box(mask, width, height, 0, 0, 1, closing + 1);
+      mask_box(mask, width, height, 0, closing + 1, offset + 1, closing + 2);
+    end
+
+    for (int j = closing + 2; j + 1 < height; j += 2)
+      for (int i = 0; i < width; i++) begin
+        mask[j * width + i]       = (i + (j - closing - 2) / 2) % 3 != 2;
+        mask[(j + 1) * width + i] = mask[j * width + i];
+      end
+
+    // Runs of one pixel go, as in the unit testbench
+    for (int j = 0; j < height; j++)
+      for (int i = 0; i < width; i++) begin
+        bit left;
+        bit right;
+        left  = i > 0 && mask[j * width + i - 1];
+        right = i < width - 1 && mask[j * width + i + 1];
+        if (mask[j * width + i] && !left && !right)
+          mask[j * width + i] = 0;
+      end
+    if (edge_column)
+      mask_box(mask, width, height, 0, closing + 2, offset + 1, closing + 3);
+  endfunction
+
+  // Pixels whose front end gives exactly the reduced mask, when every set reduced pixel lies in a 2x2
+  // block of set pixels. Each such block at (i, j) gets one pixel of full difference at (2i + 2, 2j + 2).
+  // With a threshold of 1 to 255 the threshold mask is then the 3x3 square around each of these pixels,
+  // which covers the block's four reduced pixels and no other. A union of 3x3 squares passes the opening
+  // unchanged.
+  function automatic otg_frame mask_frame(ref bit mask[], input int width, input int height);
+    otg_frame frame;
+    frame = new(2 * width, 2 * height);
+    for (int j = 0; j + 1 < height; j++)
+      for (int i = 0; i + 1 < width; i++)
+        if (mask[j * width + i] && mask[j * width + i + 1] && mask[(j + 1) * width + i] &&
+            mask[(j + 1) * width + i + 1])
+          frame.set_pixel(2 * i + 2, 2 * j + 2, 400, 100);
     return frame;
   endfunction
 

@@ -1070,3 +1070,94 @@
     wait_sets(30000, "wide frames with idle cycles");
     check_counters("review");
   endtask
+
+  // The labeler's hardest legal frame on an 8K line, at the contract rate and the gap G: the nested arches
+  // of the labeler unit testbench with the edge column, at a reduced width of 3,840, and a row of small
+  // objects below them. A frame that keeps to the input rules must keep its list, so a drop fails here.
+  // A frame of moving objects follows.
+  task automatic test_arches();
+    otg_config_t cfg;
+    otg_frame    frame;
+    otg_scene    scene;
+    otg_list     list;
+    bit          shape[];
+    bit          target[];
+    bit          reduced[];
+    logic [31:0] status;
+    int          reduced_width;
+    int          shape_height;
+    int          reduced_height;
+    int          model_width;
+    int          model_height;
+    int          pixels;
+    int          mismatches;
+    int          failures_before;
+    int          sets_before;
+
+    reduced_width  = LINE_MAX / 2;
+    shape_height   = 3 * ((reduced_width - 5) / 6) + 12;
+    reduced_height = shape_height + 4;
+    legal_arch_mask(shape, reduced_width, shape_height, 1);
+    target = new[reduced_width * reduced_height];
+    foreach (shape[n])
+      target[n] = shape[n];
+    for (int n = 0; n < 16; n++) begin
+      int size;
+      size = 2 + n % 2;
+      mask_box(target, reduced_width, reduced_height, 120 + 240 * n, shape_height + 1, 119 + 240 * n + size,
+               shape_height + size);
+    end
+    frame = mask_frame(target, reduced_width, reduced_height);
+
+    // The model's front end must give back exactly the intended mask
+    cfg = small_config(2 * reduced_height);
+    cfg.diff_threshold = 255;
+    otg_frontend_model::reduce(frame, cfg.diff_threshold, reduced, model_width, model_height);
+    pixels     = 0;
+    mismatches = 0;
+    foreach (target[n]) begin
+      pixels += target[n];
+      mismatches += reduced[n] != target[n];
+    end
+    if (model_width != reduced_width || model_height != reduced_height || mismatches != 0)
+      fail($sformatf("arches: the front end gives a different mask, %0d of %0d pixels differ", mismatches,
+                     reduced_width * reduced_height));
+    list = otg_labeler_model::label(reduced, model_width, model_height, cfg);
+    $display("arches: W %0d, H %0d, reduced mask of %0d pixels as the front end gives it, %0d merges in one row, %0d candidates",
+             frame.width, frame.height, pixels, list.row_merges, list.candidates.size());
+
+    configure(cfg);
+    watchdog_cycles = cycle + longint'(frame.height) * frame.width / 4 + 200000;
+    failures_before = failures;
+    sets_before     = sets_seen;
+    next_outcome    = OUTCOME_KEPT;
+    next_list       = list;
+    send_frame(frame, -1);
+    next_outcome = OUTCOME_TAKEN;
+    next_list    = null;
+
+    cfg = small_config(32);
+    configure(cfg);
+    scene = new(256, 32, 16, 6, 16);
+    fork
+      send_frame(scene.render(), next_start(frame.width));
+      begin
+        while (sets_seen == sets_before)
+          @(posedge clk);
+        wait_hclk(30);
+        ahb_read(REG_IRQ_STATUS, status);
+        if (overruns_seen != 0)
+          $display("arches: the arch frame was dropped with a null record%s",
+                   status[EVENT_LABELER_OVERRUN] ? " for a labeler overrun (LABELER_OVERRUN raised)" : "");
+        else if (failures == failures_before)
+          $display("arches: the arch frame kept its list, and its %0d records matched the reference model",
+                   expected_set.size());
+        else
+          $display("arches: the arch frame kept its list, but its records differ from the reference model");
+      end
+    join
+    wait_sets(40000, "frame after the arches");
+    check_irq_bits(overruns_seen != 0 ? 32'h1 << EVENT_LABELER_OVERRUN : 0, 32'h1 << EVENT_LABELER_OVERRUN,
+                   "after the arches frame");
+    check_counters("after the arches frame");
+  endtask
