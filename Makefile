@@ -269,3 +269,8 @@ vt_mix: $(PLACE_DB)
 .PHONY: unit
 unit:
 	scripts/unit_tests.sh
+
+# Top-level testbench runs too long for the sign-off bench, which already has its twelve
+.PHONY: bench_arches
+bench_arches:
+	scripts/bench_run.sh arches

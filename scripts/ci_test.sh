@@ -81,6 +81,7 @@ mkdir -p build/signoff build/ci
 background_step "sign-off of the RTL, testbench, coverage and mutants" \
   signoff_step ci_function 4 --only lock,design,bench,coverage,mutants
 background_step "unit testbenches" make unit
+background_step "testbench run arches: legal nested arches on an 8K line" make bench_arches
 background_step "four-state reset on the RTL" make xcheck CHECK_THREADS=2
 
 step "synthesis" make synth THREADS=$FLOW_THREADS
