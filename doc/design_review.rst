@@ -229,7 +229,8 @@ after the change in P3.
      - Open. The row queue fills (a word arrives with all 66 in use) from
        ``W = 2304``, so from about 2,300 pixels a legal frame can be lost.
      - labeler unit testbench (legal arches cases), failing and listed as an
-       open sign-off item
+       open sign-off item, and ``arches`` (the two-read shape on an 8K line
+       through the whole block), failing
    * - P8
      - The testbench's densest shapes are not masks that the front end can
        send. After the 3x3 opening and the 2x2 OR every set reduced pixel

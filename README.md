@@ -91,7 +91,12 @@ The test command, which CI runs on a clean checkout, is
 It runs the sign-off command's RTL checks (design, testbench, coverage,
 mutants) beside the flow, the unit testbenches, the flow at full size through detailed
 routing and the repair stage, the own checks on the routed layout, and proves
-the final netlist equal to the RTL. It needs the installed `signoff` command
+the final netlist equal to the RTL. It also runs the testbench's `arches` run
+(`make bench_arches`), which sends the labeler's hardest legal frame on an 8K
+line and checks that the block keeps its list. Its 7.5 million cycles take
+about 70 s after a build of about 2 minutes, too long for the sign-off
+bench, so it runs as a step of its own. It fails until the labeler keeps that
+frame (review finding P7). It needs the installed `signoff` command
 (the project's sign-off), the synthesis, layout, simulation and equivalence
 tools named in `tools/README.rst`, KLayout's Python module (`$PYTHON_EXE`), and
 the ASAP7 kit in `$FLOW_HOME/platforms/asap7`. `build/` should be a link to a
