@@ -713,6 +713,18 @@ module otg_labeler_tb;
     end
   endtask
 
+  // The mask mirrored left to right
+  task automatic mirror_mask();
+    for (int j = 0; j < height; j++) begin
+      for (int i = 0; i < width / 2; i++) begin
+        bit pixel;
+        pixel = mask[j * width + i];
+        mask[j * width + i] = mask[j * width + width - 1 - i];
+        mask[j * width + width - 1 - i] = pixel;
+      end
+    end
+  endtask
+
   // One frame at the contract rate. A legal mask must close its list with no
   // overrun. Any other mask may instead be dropped, once and with no list.
   task automatic run_closing(input string name, input int seq);
@@ -793,6 +805,8 @@ module otg_labeler_tb;
   int deep_widths[] = '{512, 1024, 2048, 4096, 7680};
   int closing_widths[] = '{2048, 2304, 3072, 4096, 7680};
   int short_word_widths[] = '{136, 2056, 2184};
+  int mirror_widths[] = '{2048, 4096, 4608, 7680};
+  int comb_widths[] = '{4608, 7680};
 
   initial begin
     int seq;
@@ -1057,6 +1071,51 @@ module otg_labeler_tb;
     run_closing("short last word, full-height stacked legal arches, one read a lookup, W 136", seq++);
     stacked_legal_arches(68, 2160, 1'b1);
     run_closing("short last word, full-height stacked legal arches, two reads a lookup, W 136", seq++);
+
+    // Mirrored arches: the bar under the left legs absorbs labels that are
+    // still untouched, and the right legs look each one up in the same row
+    foreach (mirror_widths[k]) begin
+      int w;
+      w = mirror_widths[k] / 2;
+      legal_arches(w, 3 * ((w - 5) / 6) + 12, 1'b0);
+      mirror_mask();
+      run_closing($sformatf("mirrored legal arches W %0d", 2 * w), seq++);
+    end
+
+    // A comb closed by one bar: every tooth is absorbed into the bar's group
+    foreach (comb_widths[k]) begin
+      int w;
+      w = comb_widths[k] / 2;
+      new_mask(w, 40);
+      for (int i = 0; i + 1 < w; i += 3) begin
+        box(i, 0, i + 1, 30);
+      end
+      box(0, 31, w - 1, 32);
+      run_closing($sformatf("comb W %0d", 2 * w), seq++);
+    end
+
+    // Legal arches and 100 dense rows at twice the contract rate: dropped once,
+    // then a clean frame
+    begin
+      int overruns_before;
+      int closes_before;
+      legal_arches(1024, 3 * ((1024 - 5) / 6) + 112, 1'b1);
+      row_period = 512;
+      overruns_before = overruns;
+      closes_before = closes;
+      frame_cfg <= cfg;
+      drive_frame(-1, 0);
+      repeat (40000) @(posedge clk);
+      if (overruns != overruns_before + 1 || closes != closes_before) begin
+        $error("arches at twice the rate: %0d drops and %0d lists, expected one drop", overruns - overruns_before,
+               closes - closes_before);
+        errors++;
+      end
+      $display("arches at twice the rate: %0d drop, %0d lists", overruns - overruns_before, closes - closes_before);
+      random_blocks(64, 32, 60);
+      row_period = 2000;
+      run_frame("after an overrun of the arches", seq++);
+    end
 
     random_blocks(64, 32, 60);
     row_period = 2000;
