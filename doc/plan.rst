@@ -332,9 +332,30 @@ section (review findings L2 to L4). The mirror image of the arches, with the
 bar under the left legs and the right legs going on, absorbs labels that are
 still untouched, so nothing is dead at the row end and the right legs look up
 each absorbed label in the same row, 12 cycles each past the four-entry cache.
-It overruns at ``W = 7680`` in the unit test. A row whose one dead label is
+It overruns from ``W = 4608`` in the unit test. A row whose one dead label is
 carried by many runs does not start the pass (``16 D < n``), and the next row
 then pays a cache hit for each of them.
+
+**Lookups issued ahead of the scan (mirrored arches).** In the mirrored row
+the bar takes ``A0`` and absorbs ``A1`` to ``A(K-1)`` while they are still
+untouched, each straight into ``A0``, so every right leg's label is one read
+from its root. The labels of the row above reach the scan through the list,
+in order, well before their runs do. We put a queue of 8 labels between the
+list and the scan. A label entering it has its root flag checked (two cycles),
+and one that is not a root is read from the feature unit at once, so up to 8
+reads are in flight and each answers 6 cycles later. The scan then takes the
+label's link, an ancestor in the same component, instead of the label, and
+the usual flag check at the load tells whether it is a root now. A read ahead
+is issued only while no extract or lookup is in flight, and a merge waits for
+the reads ahead to come back, so that each answer of the feature unit still
+has one owner.
+
+The right legs then cost about two cycles each instead of 12, so the mirrored
+row takes about ``3K`` for the bar's merges and ``2K`` for the legs, ``5K`` in
+all, against its ``R = 6K`` cycles of input: about 3,200 cycles at ``W =
+7680``, where it took about ``15K`` before. The added storage is 8 queued
+labels with their state, the two check stages and their 32-bit group of root
+flags, about 150 flops, and a second read port of the root flags.
 
 After the last row the list build takes at most about 4,200 cycles (point
 every first label at its root, then walk the labels in order through the
