@@ -955,15 +955,32 @@ module otg_labeler
     end
   end
 
-  // Labels of the previous runs, shifted out of their list words
+  // Labels of the previous runs, shifted out of their list words into the
+  // queue of labels ahead of the scan
+  localparam int AHEAD = 8;
+
   logic [59:0] label_word;
   logic [2:0]  label_left;
   logic        label_take;
   logic [9:0]  label_head;
+  logic        check_take;
+  logic        check_valid;
+  logic [9:0]  check_label;
+  logic [31:0] check_group;
+  logic        check_root;
+  logic [10:0] ahead_taken;
+  logic [AHEAD-1:0][9:0] ahead_label;
+  logic [AHEAD-1:0]      ahead_pending;
+  logic [3:0]  ahead_count;
+  logic [3:0]  ahead_flight;
+  logic        ahead_push;
+  logic        ahead_read;
+  logic        ahead_read_free;
+  logic        ahead_return;
 
-  assign label_head    = label_word[9:0];
+  assign label_head    = ahead_label[0];
   assign stream_pop[2] = translate_hold ? translate_pop
-                       : stream_count[2] != '0 && (label_left == '0 || (label_take && label_left == 3'd1));
+                       : stream_count[2] != '0 && (label_left == '0 || (check_take && label_left == 3'd1));
 
   always_ff @(posedge clk) begin
     if (!rst_n || prev_clear || translate_hold) begin
@@ -971,7 +988,7 @@ module otg_labeler
     end else if (stream_pop[2]) begin
       label_word <= stream_word[2][0][59:0];
       label_left <= 3'd6;
-    end else if (label_take) begin
+    end else if (check_take) begin
       label_word <= {10'd0, label_word[59:10]};
       label_left <= label_left - 3'd1;
     end
@@ -1068,7 +1085,7 @@ module otg_labeler
 
   assign p_head_load = (!p_head.valid || p_head_pop) && p_next.valid;
   assign p_next_load = (!p_next.valid || p_head_load) && pfifo_count != '0
-                    && (pfifo_marker[0] || label_left != '0) && scanning;
+                    && (pfifo_marker[0] || (ahead_count != '0 && !ahead_pending[0])) && scanning;
   assign pfifo_pop   = p_next_load;
   assign label_take  = p_next_load && !pfifo_marker[0];
 
@@ -1286,6 +1303,9 @@ module otg_labeler
     if (do_merge && extract_count == 2'(EXTRACTS) && !merge_fresh_front) begin
       step_blocked = 1'b1;
     end
+    if (do_merge && ahead_flight != '0) begin
+      step_blocked = 1'b1;
+    end
     if ((flush_needed || do_merge) && !ops_free) begin
       step_blocked = 1'b1;
     end
@@ -1414,6 +1434,10 @@ module otg_labeler
       op_valid = 1'b1;
       op_kind  = OP_READ;
       op_label = slow_op_label;
+    end else if (ahead_read) begin
+      op_valid = 1'b1;
+      op_kind  = OP_READ;
+      op_label = check_label;
     end else if (translate_op) begin
       op_valid = 1'b1;
       op_kind  = OP_READ;
@@ -1444,13 +1468,88 @@ module otg_labeler
   always_comb begin
     slow_op       = 1'b0;
     slow_op_label = p_head.label;
-    if (scanning && !extract_return && ops_free) begin
+    if (scanning && !extract_return && ops_free && ahead_flight == '0) begin
       if (slow_state == SLOW_READ) begin
         slow_op = 1'b1;
       end else if (slow_state == SLOW_CHECK && !slow_link_root) begin
         slow_op       = 1'b1;
         slow_op_label = slow_link;
       end
+    end
+  end
+
+  // Labels ahead of the scan: each one's root flag is checked as it leaves its
+  // list word, and one that is not a root is read at once, so that the scan
+  // loads its link, an ancestor in the same component. A read ahead is issued
+  // only while no extract or lookup is in flight, and a merge waits for the
+  // reads ahead, so each answer of the feature unit has one owner.
+  logic [AHEAD-1:0][9:0] ahead_label_next;
+  logic [AHEAD-1:0]      ahead_pending_next;
+  logic                  ahead_found;
+
+  assign check_root      = check_group[check_label[4:0]];
+  assign ahead_push      = check_valid && (ahead_count != 4'(AHEAD) || label_take);
+  assign check_take      = label_left != '0 && ahead_taken < prev_runs && (!check_valid || ahead_push);
+  assign ahead_read_free = scanning && extract_count == '0 && slow_state == SLOW_IDLE && !extract_return
+                        && !(step && (do_merge || flush_needed)) && !slow_op && ops_free
+                        && ahead_flight != 4'(AHEAD);
+  assign ahead_read      = ahead_push && !check_root && ahead_read_free;
+  assign ahead_return    = ret_valid && ahead_flight != '0;
+
+  // The oldest waiting label takes the answer
+  always_comb begin
+    ahead_label_next   = ahead_label;
+    ahead_pending_next = ahead_pending;
+    ahead_found        = 1'b0;
+    for (int k = 0; k < AHEAD; k++) begin
+      if (ahead_return && !ahead_found && 4'(k) < ahead_count && ahead_pending[k]) begin
+        ahead_label_next[k]   = ret_word.link;
+        ahead_pending_next[k] = 1'b0;
+        ahead_found           = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || prev_clear || translate_hold) begin
+      ahead_count <= '0;
+      check_valid <= 1'b0;
+      ahead_taken <= '0;
+    end else begin
+      ahead_count <= ahead_count + 4'(ahead_push) - 4'(label_take);
+      if (check_take) begin
+        check_valid <= 1'b1;
+        ahead_taken <= ahead_taken + 11'd1;
+      end else if (ahead_push) begin
+        check_valid <= 1'b0;
+      end
+    end
+    if (check_take) begin
+      check_label <= label_word[9:0];
+      check_group <= root_flag[32 * label_word[9:5] +: 32];
+    end
+    for (int k = 0; k < AHEAD; k++) begin
+      if (label_take) begin
+        if (k < AHEAD - 1) begin
+          ahead_label[k]   <= ahead_label_next[k + 1];
+          ahead_pending[k] <= ahead_pending_next[k + 1];
+        end
+      end else begin
+        ahead_label[k]   <= ahead_label_next[k];
+        ahead_pending[k] <= ahead_pending_next[k];
+      end
+      if (ahead_push && 4'(k) == ahead_count - 4'(label_take)) begin
+        ahead_label[k]   <= check_label;
+        ahead_pending[k] <= ahead_read;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      ahead_flight <= '0;
+    end else begin
+      ahead_flight <= ahead_flight + 4'(ahead_read) - 4'(ahead_return);
     end
   end
 
@@ -1791,7 +1890,7 @@ module otg_labeler
   logic row_flush_done;
 
   assign row_settled    = phase == PH_ROW_END && !row_flushed && extract_count == '0 && !mul_busy
-                       && slow_state == SLOW_IDLE;
+                       && slow_state == SLOW_IDLE && ahead_flight == '0;
   assign row_flush_op   = row_settled && !ret_valid && ops_free && acc_valid && (acc_filled || acc_fresh);
   assign row_flush_done = row_settled && (!(acc_valid && (acc_filled || acc_fresh)) || row_flush_op);
 
