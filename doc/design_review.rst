@@ -226,11 +226,15 @@ after the change in P3.
        and 2,816 outside the testbench puts the onset with one read between
        them (64 words, then a drop). The plan's estimate was 2,400 to 3,600.
      - high
-     - Open. The row queue fills (a word arrives with all 66 in use) from
-       ``W = 2304``, so from about 2,300 pixels a legal frame can be lost.
-     - labeler unit testbench (legal arches cases), failing and listed as an
-       open sign-off item, and ``arches`` (the two-read shape on an 8K line
-       through the whole block), failing
+     - Release 1.0 left it open, the row queue filling from ``W = 2304``.
+       Release 1.1 translates the closing row's list to roots at the row end
+       and resolves the chain there without the walk (review of the closing
+       rows below), and reads labels ahead of the scan. Legal arches close at
+       every width up to 7,680, peaking at 17 words with one read and 18 with
+       two.
+     - labeler unit testbench (legal arches cases), and ``arches`` (the
+       two-read shape on an 8K line through the whole block, checked against
+       the reference model)
    * - P8
      - The testbench's densest shapes are not masks that the front end can
        send. After the 3x3 opening and the 2x2 OR every set reduced pixel
@@ -256,10 +260,11 @@ after the change in P3.
        2,244 cycles. The full 4,224 cycles hold only where ``W`` is a
        multiple of 128.
      - low
-     - Open, at 2,244 cycles for the worst ``W``. No measured case at short
-       lines uses more than one word (the full-height arches at ``W = 128``
-       and 256), so no overrun is known from it.
-     - not covered (no case at a line length off a multiple of 128)
+     - Kept as it is, because the capacity is enough there. With release 1.0
+       the legal arches with two reads were dropped from ``W = 2056``, just
+       above 2,048, where the lost capacity tipped them over. With release 1.1
+       the legal worst masks at 136, 2,056 and 2,184 peak at 2 to 3 words.
+     - labeler unit testbench (cases at lines just over a multiple of 128)
 
 Review of the labeler's closing rows
 ------------------------------------
@@ -300,11 +305,12 @@ the fix column are from the labeler's unit testbench at the contract rate.
        up each absorbed label in the same row, 12 cycles each past the
        four-entry cache.
      - high
-     - Open. The unit testbench drops the legal frame from ``W = 4608``
-       (4,096 peaks at 62 of 66 words). A fix would issue these lookups ahead
-       of the scan, one a cycle, as the pass does at the row end.
-     - labeler unit testbench (mirrored legal arches), failing and listed as
-       an open sign-off item
+     - Measured as stated: with the third attempt the legal frame was dropped
+       from ``W = 4608`` (4,096 peaked at 62 of 66 words). The labels of the
+       row above now pass a queue of 8 ahead of the scan, where each one that
+       is not a root is read at once and replaced by its link. The mirrored
+       arches close at every width up to 7,680 (peak 25 words).
+     - labeler unit testbench (mirrored legal arches)
    * - L3
      - A row whose one dead label is carried by many runs (a comb of about
        1,270 teeth at ``W = 7680`` that joins inside an arch) has ``D = 1``
@@ -312,10 +318,11 @@ the fix column are from the labeler's unit testbench at the contract rate.
        cycles for each entry, about 3,800 cycles, and two such rows in a row
        overrun.
      - high
-     - Open, found by working the case through the plan. A fix would count
-       the dead entries of the list instead of the dead labels, or resolve a
-       cache hit as the previous run is loaded.
-     - not covered by a case
+     - Measured in a comb of teeth inside two nested arches, whose label dies
+       twice: 37 words at ``W = 7680`` with the third attempt, so no overrun
+       there, and 1 word with the reads ahead, which resolve each tooth's
+       label before the scan reaches it.
+     - labeler unit testbench (comb inside two arches)
    * - L4
      - A comb of 1,024 teeth closed by one bar at ``W = 7680``, taken as one
        repointing of 16 cycles for each absorbed tooth.

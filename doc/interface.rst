@@ -275,14 +275,12 @@ Labeler overrun
 The labeler keeps the reduced rows that it has not labelled yet in a row
 queue of 66 words of 64 reduced pixels, with a descriptor for each finished
 row, so that a row whose equivalences take longer than its row time is paid
-for from the rows behind it. The plan bounds that work for every frame that
-keeps to the input rules, with two open cases. In the first, from lines of
-4,608 pixels, a bar under the left legs of about ``W/12`` nested arches
-absorbs them into one label, and the same reduced row then looks up every
-absorbed label at the right legs. The second was found by working it through
-the plan and has not been measured: two reduced rows in a row each absorb
-the one label that most runs of the row above carry, at long lines. Such a
-frame overruns and is dropped as described below.
+for from the rows behind it. The plan bounds that work, and the costliest
+frames known that keep to the input rules (nested and mirrored arches, combs,
+dense rows) close without an overrun at every line length up to 7,680 pixels
+in simulation. A frame that overruns
+anyway, such as one whose rows come faster than the input rules allow, is
+dropped as described below.
 
 The labeler overruns when a row word finds the queue full, or a finished row
 finds all 68 descriptors in use. The queue's input buffer passes each word

@@ -327,14 +327,14 @@ most of the difference. A pass that is abandoned costs at most ``n + 16``
 cycles on top of the second attempt's row end, and it is abandoned only where
 a dead label's parent is not the label before it in the list.
 
-Three cases of the same family are still open after the review of this
-section (review findings L2 to L4). The mirror image of the arches, with the
-bar under the left legs and the right legs going on, absorbs labels that are
+Two more cases of the same family came up in the review of this section
+(review findings L2 and L3). The mirror image of the arches, with the bar
+under the left legs and the right legs going on, absorbs labels that are
 still untouched, so nothing is dead at the row end and the right legs look up
 each absorbed label in the same row, 12 cycles each past the four-entry cache.
-It overruns from ``W = 4608`` in the unit test. A row whose one dead label is
-carried by many runs does not start the pass (``16 D < n``), and the next row
-then pays a cache hit for each of them.
+With the third attempt alone it overran from ``W = 4608`` in the unit test. A
+row whose one dead label is carried by many runs does not start the pass
+(``16 D < n``), and the next row then pays a cache hit for each of them.
 
 **Lookups issued ahead of the scan (mirrored arches).** In the mirrored row
 the bar takes ``A0`` and absorbs ``A1`` to ``A(K-1)`` while they are still
@@ -356,6 +356,49 @@ all, against its ``R = 6K`` cycles of input: about 3,200 cycles at ``W =
 7680``, where it took about ``15K`` before. The added storage is 8 queued
 labels with their state, the two check stages and their 32-bit group of root
 flags, about 150 flops, and a second read port of the root flags.
+
+Measured in the unit test at the contract rate, the mirrored arches now close
+at every width up to 7,680, and the reads ahead also serve the arches' row
+``c + 1`` in the two-read case, where the cache used to take 3 cycles a leg:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (peak queue words of 66)
+     - W = 2,048
+     - 4,096
+     - 4,608
+     - 7,680
+   * - mirrored arches, before
+     - 29
+     - 62
+     - dropped
+     - dropped
+   * - mirrored arches, reads ahead
+     - 3
+     - 11
+     - 13
+     - 25
+   * - arches, two reads, before
+     - 8
+     - 20
+     -
+     - 41
+   * - arches, two reads, reads ahead
+     - 2
+     - 8
+     -
+     - 18
+
+A comb inside two nested arches, whose one label dies twice while every tooth
+of the list carries it (review finding L3), peaked at 37 words at ``W = 7680``
+before and at 1 with the reads ahead. The check stage costs the scan about
+two cycles at the start of each row: the engine's cycles per row with rows
+back to back rose from 58 to 60 at ``W = 128`` (budget 64), and the full-height
+frames at 128 and 256 still peak at 1 word.
+
+The block grew from 108,682 synthesized cells (release 1.0) to 110,844 with
+the second attempt, 109,779 with the third and 110,019 with the reads ahead.
 
 After the last row the list build takes at most about 4,200 cycles (point
 every first label at its root, then walk the labels in order through the

@@ -713,6 +713,31 @@ module otg_labeler_tb;
     end
   endtask
 
+  // A comb inside two nested arches. In the first closing row the last tooth
+  // reaches the inner arch's right leg, and three rows later the outer one's,
+  // so each time the one label that every tooth of the list carries dies as a
+  // dead front, and the teeth go on below.
+  task automatic comb_in_arches(input int w, input int h);
+    int closing;
+    int last;
+    new_mask(w, h);
+    closing = 14;
+    box(0, 0, w - 1, 1);
+    box(0, 0, 1, h - 1);
+    box(w - 2, 0, w - 1, closing + 2);
+    box(3, 3, w - 5, 4);
+    box(3, 3, 4, h - 1);
+    box(w - 6, 3, w - 5, closing - 1);
+    box(6, 6, w - 9, 7);
+    last = 6;
+    for (int i = 6; i + 1 <= w - 9; i += 3) begin
+      box(i, 6, i + 1, h - 1);
+      last = i;
+    end
+    box(last, closing, w - 5, closing + 1);
+    box(last, closing + 3, w - 1, closing + 4);
+  endtask
+
   // The mask mirrored left to right
   task automatic mirror_mask();
     for (int j = 0; j < height; j++) begin
@@ -1080,6 +1105,15 @@ module otg_labeler_tb;
       legal_arches(w, 3 * ((w - 5) / 6) + 12, 1'b0);
       mirror_mask();
       run_closing($sformatf("mirrored legal arches W %0d", 2 * w), seq++);
+    end
+
+    // A comb inside two arches whose one label dies twice while the list
+    // carries it on every tooth (review finding L3)
+    foreach (comb_widths[k]) begin
+      int w;
+      w = comb_widths[k] / 2;
+      comb_in_arches(w, 24);
+      run_closing($sformatf("comb inside two arches W %0d", 2 * w), seq++);
     end
 
     // A comb closed by one bar: every tooth is absorbed into the bar's group
