@@ -723,6 +723,30 @@
     check_irq_bits(overruns_seen != 0 ? 32'h1 << EVENT_LABELER_OVERRUN : 0, 32'h1 << EVENT_LABELER_OVERRUN,
                    "after the arch frame");
     check_counters("after the arch frame");
+
+    // Nested arches whose closing row has its list translated, then a new
+    // object at the left edge in the next row, which must stay an object of
+    // its own. Another object at the top left takes the frame's first label.
+    begin
+      bit       shape[];
+      bit       target[];
+      int       closing;
+      otg_frame frame;
+      legal_arch_mask(shape, 61, 31, 0);
+      closing = 3 * ((61 - 2) / 6);
+      target = new[64 * 31];
+      for (int j = 0; j < 31; j++)
+        for (int i = 0; i < 61; i++)
+          target[j * 64 + i + 3] = shape[j * 61 + i];
+      mask_box(target, 64, 31, 0, 0, 1, 2);
+      mask_box(target, 64, 31, 0, closing + 1, 1, closing + 3);
+      frame = mask_frame(target, 64, 31);
+      cfg = small_config(frame.height);
+      cfg.diff_threshold = 255;
+      configure(cfg);
+      send_frame(frame, -1);
+      wait_sets(40000, "arches before an object at the left edge");
+    end
   endtask
 
   // Early starts, the start at exactly G, cut frames and extra beats
