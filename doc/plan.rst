@@ -154,9 +154,10 @@ closes many arches and each absorbed label points at the next, every label
 but the first is of the cheap kind. For example, a row that closes about
 ``R/6`` nested arches at once costs about ``8R/6`` cycles of repointing
 instead of ``2.7R``. The labeler's unit test has that case at ``W = 7680``
-(638 arches, then dense rows): the row queue peaks at 55 of its 66 words, and
-at 27 for ``W = 4096``, where the walk with two reads a label needed 115 and
-59.
+(638 arches, then dense rows). With release 1.0's walk the row queue peaked
+at 55 of its 66 words there, and at 27 for ``W = 4096``, where the walk with
+two reads a label had needed 115 and 59. With the list pass of release 1.1
+below it peaks at 16 and 12.
 
 The closing row followed at once by a row that looks up each absorbed
 label was the one pattern that the queue did not cover (review finding P7).

@@ -19,3 +19,6 @@ route_5,finish,2,ef63f56,23.9,0.0,8.8,23.9,0.0,0,0,38427,64.9,128415,25817,16,"M
 route_6,finish,2,fdfee49,25.7,0.0,8.9,25.7,0.0,0,0,38510,65.0,129050,25856,16,"closing build from a clean checkout by make signoff: labeler overrun drop and cheaper row-end repointing, state read at the association request, ASSOC_TRACK_CYCLES, scan_out gated by test_mode, collar fail bits reset; placed WNS +17.3 ps"
 route_7,eco,2,6178ecd,25.7,0.0,8.9,25.7,0.0,0,0,38511,65.0,129053,25856,16,"route_6 with the repair stage rerun at a 25% slew margin: three nets buffered; sign-off electrical still fails on the same 13 pins; slack, routing and LVS pass; two DRC draws unfinished"
 route_8,eco,2,6b827f1,25.7,0.0,8.9,25.7,0.0,0,0,38511,65.0,129060,25856,16,"closing build from a clean checkout by make signoff (run closing_2): route_6 with the slew repair run with test_mode and scan_en free, 19 nets repaired; DEF equal to the trial build r8; sign-off electrical passes every slew item"
+trial_1,finish,2,875b3ed,22.0,0.0,6.7,22.0,0.0,0,0,,,,,16,"release 1.1 third labeler attempt (row-end list pass that resolves chains without the walk), committed flow in a clone; area not kept"
+trial_2,finish,2,91053e4,12.3,0.0,8.7,12.3,0.0,0,0,38975,65.8,132575,26285,16,"release 1.1 labeler with the reads ahead of the scan; worst path at the labeler's stream counters; DEF equal to route_9"
+route_9,finish,2,a91a9dd,12.3,0.0,8.7,12.3,0.0,0,0,38975,65.8,132575,26285,16,"release 1.1 closing build from a clean checkout by make signoff (run closing_4, SIGNOFF PASS, 28 passed, own checks pass, 54 min); sign-off slack +18.6 / +8.5 ps"
