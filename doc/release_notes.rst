@@ -1,5 +1,109 @@
-tinikling-otg 1.0 release notes
-===============================
+tinikling-otg release notes
+===========================
+
+Release 1.1
+-----------
+
+Release 1.1 is the next hand-off of tinikling-otg, the object-tracking
+candidate generator of the 8K frame-rate converter. It changes the labeler's
+row end after RTL freeze so that legal frames of nested arches no longer
+overrun the row queue and get dropped (review finding P7), on the frozen
+outline and with the same limits. The release layout is route_9, built by
+``make signoff`` from a clean checkout of commit a91a9dd (run ``closing_4``,
+SIGNOFF PASS). The release bars passed on that build (run ``release_2``,
+SIGNOFF PASS), so the block is signed off by the sign-off command. Nothing
+stands open in the sign-off list.
+
+Changes since 1.0:
+
+- A row that absorbed many labels of its own list has the list translated
+  to roots at its end, and a chain of absorbed labels is resolved there in
+  list order without the repointing walk.
+- The labels of the row above pass a queue of 8 ahead of the scan, and one
+  that is not a root is read at once and replaced by its link.
+- The interface specification states when the self-test controller's clock
+  runs, and the self-test unit testbenches check it at the gate's output.
+- Equivalence compares the ``scan_out`` ports, which ``test_mode`` gates.
+- The testbench has the run ``arches`` (a legal 8K frame of nested arches,
+  in the test command), and the overflow run sends arches whose translated
+  row is followed by a new object at the left edge.
+
+The ports, registers, pins, outline and hand-off views are the same as in
+1.0. The labeler starts each row about two cycles later, which shows only
+when rows come back to back, faster than the input rules allow.
+
+What was run
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Run
+     - Outcome
+   * - Labeler unit testbench at the contract rate
+     - commit 5c09835
+     - 122 frames pass; legal arches peak at 17 and 18 of 66 words at
+       ``W = 7680``, mirrored arches at 25
+   * - Flow from a clean checkout, by ``make signoff``
+     - route_9, commit a91a9dd
+     - setup WNS +12.3 ps and hold WNS +8.7 ps over three modes at both
+       corners, no router violations, 65.8% utilization; DEF identical to the
+       trial build trial_2
+   * - Whole sign-off run with ``--record``
+     - ``closing_4``, on route_9
+     - SIGNOFF PASS, 28 checks passed; slack +18.6 ps and +8.5 ps; 272.9 mW
+       and IR drop 1.45% VDD, 2.21% VSS in ``func``; 54 minutes
+   * - Own checks beside it
+     - route_9
+     - passed: outline and scan targets, threshold-voltage mix, routed slack,
+       views against the layout, clock report, equivalence, four-state reset
+       on the RTL and the routed netlist, scan shift, bad cases
+   * - Release bars, ``--release``
+     - ``release_2``, on route_9
+     - SIGNOFF PASS, 29 checks passed, five not applicable; mutants 26 of 30
+       and 15 of 20 in control; every figure within the record (23 of 23);
+       54 minutes
+   * - Power and IR drop of the self-test run
+     - ``power_mbist_2``, on route_9
+     - 275.6 mW, 1.49% VDD, 2.22% VSS, in 29 minutes at 2 jobs
+   * - Mutants alone, before the sign-off runs
+     - ``mut_1``, commit 91053e4
+     - 26 of 30 and 15 of 20 in control, the same survivors
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- DRC reads a sample of the die's windows, and no further draws were run on
+  route_9.
+- The kit has no layout of its memories and no antenna rules. The GDS holds
+  the memories as empty cells, and LVS takes them as black boxes with their
+  LEF pins.
+- Equivalence is proved with ``scan_en`` and ``test_mode`` held at 0.
+- The sign-off command's mutant check cannot see the self-test clock gate,
+  which only the self-test unit testbenches check.
+- The idle macro-pin check runs only in the top-level testbench.
+- The test command was not run in CI on commit a91a9dd before these notes.
+
+Known limits
+~~~~~~~~~~~~
+
+The labeler's costliest legal frames are those we could construct and
+measure: nested arches with one and two reads a lookup, their mirror image,
+combs and dense rows, at widths from 136 to 7,680. The plan's sums bound the
+closing rows of these shapes, not every legal frame. A frame that still
+overruns is dropped with a null record, counted and flagged, as in 1.0.
+
+The mutant check's survivors are listed with their reasons in the runs
+record. None changes a port in the runs, and the self-test clock gate held
+open is caught by the unit testbenches.
+
+Power, IR drop and every path through a memory are estimates, because the
+memories have typical-only views. The sign-off command adds the
+specification's per-macro power to the memories' Liberty power.
+
+Release 1.0
+-----------
 
 Release 1.0 hands tinikling-otg to chip integration. It is the object-tracking
 candidate generator of the 8K frame-rate converter, one flat ASAP7 block at
@@ -11,7 +115,7 @@ off by the sign-off command. One own unit test stays open, a labeler case
 described under known limits.
 
 Contents
---------
+~~~~~~~~
 
 ``make views`` writes the hand-off views into ``build/views``:
 
@@ -50,7 +154,7 @@ repository also holds the RTL, the testbenches, the constraints of each mode,
 the flow and the sign-off configuration with its limits and open items.
 
 What was run
-------------
+~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +196,7 @@ What was run
      - passed in 29 minutes
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 - DRC reads a sample of the die's windows (131 of 651 in each of three
   draws, which overlap).
@@ -109,7 +213,7 @@ What was not run
   the gate-level runs, not in the unit testbenches.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 The mutant check catches 26 of 30 (26 needed) with the idle macro-pin check.
 The four survivors change no port and no macro pin. Two memory wrappers

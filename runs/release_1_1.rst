@@ -232,3 +232,17 @@ on route_9, beside the release run, took 29 minutes:
      - 275.6 mW
      - 1.49%
      - 2.22%
+
+Release bars (release_2)
+------------------------
+
+``signoff run signoff/tinikling_otg.toml --release -j 12`` ran in the same
+clone on the build of closing_4, with an output folder of its own, and took
+54 minutes::
+
+   PASS  mutants      2 of 2 items passed
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS tinikling_otg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The mutant check left the same nine survivors as mut_1 and closing_4 (26 of
+30, 15 of 20 in control).

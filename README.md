@@ -7,66 +7,70 @@ motion vector per object and output phase into the converter's vector field.
 It is one flat ASAP7 block at 1.35 GHz with 39 SRAM macros, memory BIST and
 scan.
 
-<img src="doc/layout.png" alt="routed layout of route_8" width="360">
+<img src="doc/layout.png" alt="routed layout of route_9" width="360">
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the layout route_8, built from a clean checkout of commit
-6b827f1 by `make signoff` (flow, GDS, views, the sign-off command's whole
-run `closing_2` recorded in `runs/signoff.csv`, and every own check). The
-release bars ran on the same build in a run of their own, `release`, on
-commit cf93d5a.
+Release 1.1 is the layout route_9, built from a clean checkout of commit
+a91a9dd by `make signoff` (flow, GDS, views, the sign-off command's whole
+run `closing_4` recorded in `runs/signoff.csv`, and every own check). That
+run ended **SIGNOFF PASS** with 28 checks passed and every own check
+passing, in 54 minutes. The release bars then ran on the same build in a
+run of their own, `release_2`, which ended **SIGNOFF PASS** with 29 checks
+passed and every figure within the record. The block is signed off by the
+sign-off command.
 
-The release run ended **SIGNOFF PASS**: 29 checks passed and five had
-nothing to judge, the mutant check caught 26 of 30 (15 of 20 in control),
-and every figure lay within 2% of the record. The block is signed off by the
-sign-off command. A second `make signoff` from a clean checkout of commit
-873a785 (run `closing_3`) ended SIGNOFF PASS too, with its own checks
-passing. The first recording run `closing_2` ended SIGNOFF FAIL on two
-items that the release commit settles. Electrical failed only on its
-open-item row, which the slew fix had made stale, and the mutant check, run
-with the testbench of commit 6b827f1, caught 25 of 30; the idle macro-pin
-check added since catches a 26th.
+Release 1.1 changes the labeler's row end. Release 1.0 dropped legal frames
+from W = 2304 whose one reduced row closes about W/12 nested arches and whose
+next row looks up every absorbed label again (review finding P7). The row's
+list is now translated to roots at the row end, a chain of absorbed labels
+is resolved there without the repointing walk, and the labels of the row
+above are read ahead of the scan. Legal nested arches, their mirror image and
+combs now close at every line length up to 7,680 pixels (peak 25 of the 66
+queue words), and `signoff/pending` lists nothing. The self-test clock gate
+is now checked at its output, and equivalence compares the `scan_out` ports.
+The runs record `runs/release_1_1.rst` has the three attempts, the trial
+builds, the mutant run and both sign-off runs.
 
-One own test stays open. The labeler's unit test fails on legal frames from
-W = 2304 that close about W/12 nested arches in one row and look every
-absorbed label up again in the next. Such a frame is dropped with a null
-record, counted and flagged (review finding P7). It stands in
-`signoff/pending` with its figure; one of the three planned attempts at its
-cause was made.
-
-The runs record `runs/closure.rst` has the commands, times and verdict
-lines of both runs, and the cause and fix of the electrical failure of the
-earlier closing build route_6.
-
-| Target | Required | Measured (route_8, run closing_2 unless named) |
+| Target | Required | Measured (route_9, run closing_4 unless named) |
 |---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.741 ns, every mode and corner | setup WNS +25.7 ps, hold WNS +8.9 ps; sign-off slack 66 of 66 items (+30.0 ps, +8.7 ps) |
+| Core clock at SS, 0.63 V, 100 C | 0.741 ns, every mode and corner | setup WNS +12.3 ps, hold WNS +8.7 ps; sign-off slack 66 of 66 items (+18.6 ps, +8.5 ps) |
 | Association, 128 tracks x 256 candidates | <= 128 x (256/L + 14) = 18,176 | 17,665 cycles |
 | One track, state read to claim | <= 256/L + 14 = 142 | 140 cycles (one live track and 128) |
 | List close to last vector | <= 20,000 cycles | 19,000 cycles |
+| Labeler row queue, legal frames at the contract rate | no overrun up to W = 7680 | peak 25 of 66 words (labeler unit testbench); `arches` keeps its 8K frame |
 | MBIST, 39 macros, March C- | <= 16,000 cycles | 7,693 cycles |
-| Outline | die <= 61,400 um2 | 302.40 x 203.04 um (61,399 um2) |
-| Size | about 85,000 cells | 129,060 routed cells at `LANES = 2` (fillers and taps aside) |
-| Utilization | 66% in 3:2 | 65.0% (38,511 um2) |
-| SLVT share | <= 25% | 7.2% |
-| Scan | 16 chains within 10% | 1,612 to 1,613 flops, shift passes, `scan_out` gated by `test_mode` |
-| Port-register skew | 5% of the period | 24.1 ps (slow), 22.8 ps (fast) |
-| Electrical | Liberty slew and capacitance limits | pass in every mode and corner (failed on route_6) |
-| Equivalence | routed netlist equal to RTL | proved; sign-off `equiv` and `rtl` pass |
+| Outline | die <= 61,400 um2 | 302.40 x 203.04 um (61,399 um2), as frozen |
+| Size | about 85,000 cells | 109,980 synthesized, 132,575 routed cells at `LANES = 2` (fillers and taps aside) |
+| Utilization | 66% in 3:2 | 65.8% (38,975 um2) |
+| SLVT share | <= 25% | 8.9% |
+| Scan | 16 chains within 10% | 1,639 to 1,640 flops, shift passes, `scan_out` gated by `test_mode` |
+| Port-register skew | 5% of the period | 24.2 ps (slow), 17.8 ps (fast) |
+| Electrical | Liberty slew and capacitance limits | pass in every mode and corner |
+| Equivalence | routed netlist equal to RTL | proved with the scan outputs compared; sign-off `equiv` and `rtl` pass |
 | Four-state reset | no unknown output | passes on the RTL and on the routed netlist |
 | Crossings, structure, SDC, clocks, exceptions | clean | pass |
-| Routing, DRC, LVS | clean | 0 router violations; pass (DRC on 131 of 651 windows, and on two more draws of 131) |
-| Power | from the workload | 271.7 mW in `func`, 274.4 mW in `mbist` (run `power_mbist`), at TT |
-| Static IR drop | <= 3% per rail | `func` 1.44% VDD, 2.21% VSS; `mbist` 1.47% and 2.22% |
+| Routing, DRC, LVS | clean | 0 router violations; pass (DRC on a sample of windows) |
+| Power | from the workload | 272.9 mW in `func`, 275.6 mW in `mbist` (run `power_mbist_2`), at TT |
+| Static IR drop | <= 3% per rail | `func` 1.45% VDD, 2.21% VSS; `mbist` 1.49% and 2.22% |
 | Coverage | 90% of lines and branches | pass |
 | Gate-level testbench | every run on both netlists | 24 of 24 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 (run `release`) |
-| Hand-off views | abstract agrees with the layout | `make check_views` passes: Liberty ports within 5 ps or 2% of flat timing, LEF pins equal to the DEF |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 (runs `closing_4` and `release_2`) |
+| Hand-off views | abstract agrees with the layout | `make check_views` passes |
 
 The memories count in power at their Liberty power plus the specification's
 per-macro figure, which the sign-off command adds on top (about 216 mW of
 the total), against the 61 mW that the specification's figures sum to.
+
+## Release 1.0
+
+Release 1.0 is the layout route_8, built from a clean checkout of commit
+6b827f1 by `make signoff` (run `closing_2`). Its release bars passed on
+commit cf93d5a (run `release`, SIGNOFF PASS), and a second clean-checkout
+run on commit 873a785 (`closing_3`) passed too. It dropped the legal
+nested-arch frames described above. The release notes keep its section, and
+its commits rebuild with the same flow and limits, which release 1.1 did not
+change.
 
 ## Documents
 
@@ -78,7 +82,7 @@ the total), against the 61 mW that the specification's figures sum to.
 | `doc/design_review.rst` | review findings and what covers each |
 | `doc/mbist_map.rst` | self-test instance map, generated from the map view |
 | `doc/integration.rst` | outline, pins, grid, clocks, resets, test, power and port budgets for the chip |
-| `doc/release_notes.rst` | what release 1.0 holds, what was run and its known limits |
+| `doc/release_notes.rst` | what releases 1.1 and 1.0 hold, what was run and their known limits |
 | `runs/` | the runs table and records |
 | `tools/README.rst` | the tools, their versions and which runs each step |
 
@@ -93,20 +97,19 @@ mutants) beside the flow, the unit testbenches, the flow at full size through de
 routing and the repair stage, the own checks on the routed layout, and proves
 the final netlist equal to the RTL. It also runs the testbench's `arches` run
 (`make bench_arches`), which sends the labeler's hardest legal frame on an 8K
-line and checks that the block keeps its list. Its 7.5 million cycles take
-about 70 s after a build of about 2 minutes, too long for the sign-off
-bench, so it runs as a step of its own. It fails until the labeler keeps that
-frame (review finding P7). It needs the installed `signoff` command
+line and checks that the block keeps its list and that its records match the
+reference model. Its 7.5 million cycles take about 80 s after a build of
+about 2 minutes, too long for the sign-off bench, so it runs as a step of its
+own. It needs the installed `signoff` command
 (the project's sign-off), the synthesis, layout, simulation and equivalence
 tools named in `tools/README.rst`, KLayout's Python module (`$PYTHON_EXE`), and
 the ASAP7 kit in `$FLOW_HOME/platforms/asap7`. `build/` should be a link to a
 folder outside the checkout.
 
 The test command runs its independent steps side by side, with the flow's
-thread count fixed at 8. CI ran it on a clean checkout of commit e8af187 and
-passed in 1,741 s (29 minutes). A trial on a fresh clone of commit 1840162
-passed all 22 steps in 56 minutes while a whole sign-off run used 10 of the
-15 cores.
+thread count fixed at 8. CI last passed it on a clean checkout of commit
+8b84e6b (release 1.0's record) in 2,590 s (43 minutes). Release 1.1 adds the
+`arches` step beside the flow and two self-test unit testbenches.
 
 `make gds` builds the layout to GDS, `make views` the hand-off views (GDS, LEF,
 Liberty for each corner, netlist, SPEF, DEF and SDC of each mode), and
