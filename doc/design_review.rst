@@ -371,3 +371,80 @@ the fix column are from the labeler's unit testbench at the contract rate.
      - low
      - The plan states both and uses ``K = 341``.
      - none needed
+
+Second review of the closing rows
+---------------------------------
+
+The section was reviewed again in its final form, with the list pass that
+resolves chains and the reads ahead, from the requirements and the plan
+alone. The reviewer costed each case from the plan's figures. Where a case
+was built and run in the labeler's unit testbench at the contract rate, the
+fix column gives the measured peak.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Nested arches with a 2x2 blob just before the innermost left leg. The
+       blob's root sits between two links of the chain in the closing row's
+       list, so the pass gives up one entry before the end, and the walk and
+       a second pass follow. By the plan's figures that row needs about 9,600
+       cycles at ``W = 7680``.
+     - high
+     - Open. Measured as stated: the legal frame is dropped at 7,680, and
+       4,096 peaks at 59 of 66 words. Proposed fix, not made: the pass
+       writes each resolved root back into the dead label's word and, on a
+       parent it has not just resolved, reads that parent's word again
+       instead of giving up, so the walk is never needed.
+     - labeler unit testbench (arches with a blob in the chain), failing and
+       listed as an open item
+   * - M2
+     - Vertical stripes at ``W = 128`` whose rows each create and kill two
+       labels that no list entry names, so the pass runs and translates
+       nothing, about 27 cycles over budget a row, full after about 156 rows.
+     - high
+     - Open, not built. A fix would start the pass only for dead fronts that
+       the list names.
+     - not covered by a case
+   * - M3
+     - A comb of one dead label inside an arch, each tooth joined in the next
+       row to a new blob beside it, so lookups and merges alternate and,
+       because a merge waits for the reads ahead and a read ahead waits for
+       extracts, block each other.
+     - high
+     - No change. Measured: 29 words at ``W = 4608`` and 51 at 7,680, kept
+       (12 at 2,304 in a run outside the testbench). The margin at 7,680 is
+       small.
+     - labeler unit testbench (comb with blobs)
+   * - M4
+     - The plan does not say how an overrun leaves the pass, the reads ahead
+       and the extracts in flight.
+     - medium
+     - The interface specification gives the drop. The labeler waits in its
+       abort state until the feature unit is idle, and the unit testbench
+       drops legal arches at twice the contract rate and labels the next
+       frame whole.
+     - labeler unit testbench (arches at twice the contract rate)
+   * - M6
+     - With 8-connectivity, a diagonal mesh at ``W = 128`` could take about
+       80 cycles every other row against 64 with no merge, and fill the
+       queue after about 700 rows (320 at ``W = 136``).
+     - medium
+     - Open, not built. The dense legal pairs and the full-height cases at
+       128 and 136 stay at 1 to 2 words, but none is a diagonal mesh.
+     - not covered by a case
+   * - M5, M7 to M11
+     - The plan's cost sums mix two models of a row's lag, and leave out
+       which labels the walk visits, the cache's rules, the two-link
+       argument, the list build's order and some figures.
+     - low to medium
+     - Not answered in the plan in this release. The walk visits dead fronts
+       only, and the list build reads only the roots' words, so a chain of
+       dead labels costs it nothing.
+     - none

@@ -278,8 +278,11 @@ row, so that a row whose equivalences take longer than its row time is paid
 for from the rows behind it. The plan bounds that work, and the costliest
 frames known that keep to the input rules (nested and mirrored arches, combs,
 dense rows) close without an overrun at every line length up to 7,680 pixels
-in simulation. A frame that overruns anyway, such as one whose rows come
-faster than the input rules allow, is dropped as described below.
+in simulation, with one open case. When a blob sits between two legs of
+nested arches that close in one reduced row, the labeler falls back to a
+slower row end, and at 7,680 pixels such a frame overruns. A frame that
+overruns, for that reason or because its rows come faster than the input
+rules allow, is dropped as described below.
 
 The labeler overruns when a row word finds the queue full, or a finished row
 finds all 68 descriptors in use. The queue's input buffer passes each word

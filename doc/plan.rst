@@ -401,6 +401,20 @@ frames at 128 and 256 still peak at 1 word.
 The block grew from 108,682 synthesized cells (release 1.0) to 110,844 with
 the second attempt, 109,779 with the third and 110,019 with the reads ahead.
 
+The second review of this section found a legal shape that the pass does not
+resolve (review finding M1). A 2x2 blob just before the innermost left leg
+puts a root between two links of the chain in the closing row's list, so the
+pass gives up one entry before the end and the walk runs after all. At
+``W = 7680`` that row needs about ``3K`` for the merges, ``K`` for the given-up
+pass, ``8K`` for the walk and ``K`` for the second pass, about 8,300 cycles
+beyond its input against the queue's 4,224, and the unit test drops the frame
+(4,096 peaks at 59 words). The fix we would make next is to write each
+resolved root back into the dead label's word during the pass, and to read a
+parent's word again where it is not the label just resolved, because in
+these shapes that parent was resolved earlier in the same pass. Whether that
+holds for every legal row, so that the walk is never needed after a pass, is
+not shown here.
+
 After the last row the list build takes at most about 4,200 cycles (point
 every first label at its root, then walk the labels in order through the
 pipelined divider), against ``W + 16,256`` cycles allowed after the last

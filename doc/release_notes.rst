@@ -11,8 +11,9 @@ overrun the row queue and get dropped (review finding P7), on the frozen
 outline and with the same limits. The release layout is route_9, built by
 ``make signoff`` from a clean checkout of commit a91a9dd (run ``closing_4``,
 SIGNOFF PASS). The release bars passed on that build (run ``release_2``,
-SIGNOFF PASS), so the block is signed off by the sign-off command. Nothing
-stands open in the sign-off list.
+SIGNOFF PASS), so the block is signed off by the sign-off command. One own
+unit test was opened again after those runs, a labeler case described under
+known limits.
 
 Changes since 1.0:
 
@@ -44,7 +45,8 @@ What was run
    * - Labeler unit testbench at the contract rate
      - commit 5c09835
      - 122 frames pass; legal arches peak at 17 and 18 of 66 words at
-       ``W = 7680``, mirrored arches at 25
+       ``W = 7680``, mirrored arches at 25. The M1 case added afterwards
+       fails at 7,680
    * - Flow from a clean checkout, by ``make signoff``
      - route_9, commit a91a9dd
      - setup WNS +12.3 ps and hold WNS +8.7 ps over three modes at both
@@ -91,8 +93,15 @@ Known limits
 The labeler's costliest legal frames are those we could construct and
 measure: nested arches with one and two reads a lookup, their mirror image,
 combs and dense rows, at widths from 136 to 7,680. The plan's sums bound the
-closing rows of these shapes, not every legal frame. A frame that still
-overruns is dropped with a null record, counted and flagged, as in 1.0.
+closing rows of these shapes, not every legal frame. A second review of the
+labeler's plan, after the sign-off runs, found one that overruns: nested
+arches with a 2x2 blob just before the innermost left leg make the row-end
+pass give up, and the walk that follows drops the frame at ``W = 7680``
+(review finding M1, with 4,096 at 59 of 66 words). It also raised two shapes
+that were not built, stripes at ``W = 128`` that make and kill labels in
+every row and a diagonal mesh (M2, M6). A frame that overruns is dropped with
+a null record, counted and flagged, as in 1.0, and the next frame is
+labelled whole. The labeler's unit test keeps the M1 case and fails.
 
 The mutant check's survivors are listed with their reasons in the runs
 record. None changes a port in the runs, and the self-test clock gate held

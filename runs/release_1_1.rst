@@ -246,3 +246,32 @@ clone on the build of closing_4, with an output folder of its own, and took
 
 The mutant check left the same nine survivors as mut_1 and closing_4 (26 of
 30, 15 of 20 in control).
+
+Second review and the open case
+-------------------------------
+
+After the two sign-off runs the plan's final labeler section was reviewed
+again from the requirements and the plan alone (design review, second review
+of the closing rows). Two of its shapes were built in the labeler's unit
+testbench at the contract rate on the signed-off RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - W = 2,048
+     - 4,096 or 4,608
+     - 7,680
+   * - arches with a blob in the chain (M1)
+     - 27
+     - 59 (4,096)
+     - dropped
+   * - comb with blobs (M3)
+     - 12 at 2,304, outside the testbench
+     - 29 (4,608)
+     - 51
+
+M1 is a legal frame that release 1.1 drops: the blob's root between two links
+of the chain makes the pass give up, and the walk follows. The unit test
+keeps it and fails with 126 frames and one error, and the case stands in
+``signoff/pending``. No RTL change was made for it after the sign-off runs.

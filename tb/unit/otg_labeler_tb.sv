@@ -738,6 +738,54 @@ module otg_labeler_tb;
     box(last, closing + 3, w - 1, closing + 4);
   endtask
 
+  // Nested arches with a blob before the innermost left leg, so the list pass
+  // meets a root between two links of the chain
+  task automatic arches_with_blob(input int w, input int h);
+    int depth;
+    int closing;
+    int shift;
+    new_mask(w, h);
+    depth   = (w - 8) / 6;
+    closing = 3 * depth;
+    for (int k = 0; k < depth; k++) begin
+      shift = (k == depth - 1) ? 3 : 0;
+      box(3 * k + shift, 3 * k, w - 3 * k - 1 - shift, 3 * k + 1);
+      box(3 * k + shift, 3 * k, 3 * k + shift + 1, closing + 1);
+      box(w - 3 * k - 2 - shift, 3 * k, w - 3 * k - 1 - shift, closing - 1);
+    end
+    box(3 * (depth - 1), closing - 1, 3 * (depth - 1) + 1, closing);
+    box(3 * depth + 3, closing, w - 1, closing + 1);
+    for (int j = closing + 2; j + 1 < h; j += 2) begin
+      for (int i = 0; i < w; i++) begin
+        mask[j * width + i]       = (i + (j - closing - 2) / 2) % 3 != 2;
+        mask[(j + 1) * width + i] = mask[j * width + i];
+      end
+    end
+    trim_single_runs();
+  endtask
+
+  // A comb inside an arch whose label dies in one row, then each tooth joined
+  // to a new blob beside it in the next row, so lookups and merges alternate
+  task automatic comb_with_blobs(input int w, input int h);
+    int r;
+    int last;
+    new_mask(w, h);
+    r = 12;
+    box(0, 0, w - 1, 1);
+    box(0, 0, 1, h - 1);
+    box(w - 2, 0, w - 1, r - 2);
+    box(3, 3, w - 5, 4);
+    last = 3;
+    for (int i = 3; i + 7 <= w - 5; i += 6) begin
+      box(i, 3, i + 1, h - 1);
+      box(i + 3, r - 2, i + 4, r - 1);
+      box(i, r, i + 4, r + 1);
+      last = i;
+    end
+    box(last + 6, 3, last + 7, h - 1);
+    box(last + 6, r - 1, w - 1, r);
+  endtask
+
   // The mask mirrored left to right
   task automatic mirror_mask();
     for (int j = 0; j < height; j++) begin
@@ -832,6 +880,7 @@ module otg_labeler_tb;
   int short_word_widths[] = '{136, 2056, 2184};
   int mirror_widths[] = '{2048, 4096, 4608, 7680};
   int comb_widths[] = '{4608, 7680};
+  int blob_widths[] = '{2048, 4096, 7680};
 
   initial begin
     int seq;
@@ -1114,6 +1163,21 @@ module otg_labeler_tb;
       w = comb_widths[k] / 2;
       comb_in_arches(w, 24);
       run_closing($sformatf("comb inside two arches W %0d", 2 * w), seq++);
+    end
+
+    // Arches with a blob in the chain, and a comb whose lookups alternate with
+    // merges (second review of the closing rows, M1 and M3)
+    foreach (blob_widths[k]) begin
+      int w;
+      w = blob_widths[k] / 2;
+      arches_with_blob(w, 3 * ((w - 8) / 6) + 12);
+      run_closing($sformatf("arches with a blob in the chain W %0d", 2 * w), seq++);
+    end
+    foreach (comb_widths[k]) begin
+      int w;
+      w = comb_widths[k] / 2;
+      comb_with_blobs(w, 20);
+      run_closing($sformatf("comb with blobs W %0d", 2 * w), seq++);
     end
 
     // A comb closed by one bar: every tooth is absorbed into the bar's group

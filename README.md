@@ -27,10 +27,19 @@ list is now translated to roots at the row end, a chain of absorbed labels
 is resolved there without the repointing walk, and the labels of the row
 above are read ahead of the scan. Legal nested arches, their mirror image and
 combs now close at every line length up to 7,680 pixels (peak 25 of the 66
-queue words), and `signoff/pending` lists nothing. The self-test clock gate
+queue words). The self-test clock gate
 is now checked at its output, and equivalence compares the `scan_out` ports.
 The runs record `runs/release_1_1.rst` has the three attempts, the trial
 builds, the mutant run and both sign-off runs.
+
+One own test is open again. A second review of the labeler's plan, run after
+the sign-off runs, found a legal shape that the new row end does not cover:
+nested arches with a blob just before the innermost left leg. The row-end
+pass then gives up and the slower walk runs, and at W = 7680 the block drops
+such a frame with a null record, counts it and flags `LABELER_OVERRUN`
+(W = 4096 peaks at 59 of 66 words). The labeler's unit test keeps the case
+and fails, and it stands in `signoff/pending` with the fix we would make
+next.
 
 | Target | Required | Measured (route_9, run closing_4 unless named) |
 |---|---|---|
@@ -38,7 +47,7 @@ builds, the mutant run and both sign-off runs.
 | Association, 128 tracks x 256 candidates | <= 128 x (256/L + 14) = 18,176 | 17,665 cycles |
 | One track, state read to claim | <= 256/L + 14 = 142 | 140 cycles (one live track and 128) |
 | List close to last vector | <= 20,000 cycles | 19,000 cycles |
-| Labeler row queue, legal frames at the contract rate | no overrun up to W = 7680 | peak 25 of 66 words (labeler unit testbench); `arches` keeps its 8K frame |
+| Labeler row queue, legal frames at the contract rate | no overrun up to W = 7680 | every case but one peaks at 51 of 66 words or less (labeler unit testbench); `arches` keeps its 8K frame; arches with a blob in the chain overrun at 7,680 (open) |
 | MBIST, 39 macros, March C- | <= 16,000 cycles | 7,693 cycles |
 | Outline | die <= 61,400 um2 | 302.40 x 203.04 um (61,399 um2), as frozen |
 | Size | about 85,000 cells | 109,980 synthesized, 132,575 routed cells at `LANES = 2` (fillers and taps aside) |
