@@ -85,7 +85,8 @@ What was not run
 - The sign-off command's mutant check cannot see the self-test clock gate,
   which only the self-test unit testbenches check.
 - The idle macro-pin check runs only in the top-level testbench.
-- The test command was not run in CI on commit a91a9dd before these notes.
+- The test command was not run in CI before these notes. A trial on a fresh
+  clone of commit cb3c443 passed all 23 steps in 22 minutes.
 
 Known limits
 ~~~~~~~~~~~~

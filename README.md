@@ -118,7 +118,10 @@ folder outside the checkout.
 The test command runs its independent steps side by side, with the flow's
 thread count fixed at 8. CI last passed it on a clean checkout of commit
 8b84e6b (release 1.0's record) in 2,590 s (43 minutes). Release 1.1 adds the
-`arches` step beside the flow and two self-test unit testbenches.
+`arches` step beside the flow and two self-test unit testbenches. A trial on
+a fresh clone of commit cb3c443 passed all 23 steps in 21 minutes 38 s with
+nothing else running, and the unit tests of commit 44d9b46 end with 12
+passed and the labeler's open.
 
 `make gds` builds the layout to GDS, `make views` the hand-off views (GDS, LEF,
 Liberty for each corner, netlist, SPEF, DEF and SDC of each mode), and
