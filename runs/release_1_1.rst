@@ -175,13 +175,13 @@ Its figures are recorded in ``runs/signoff.csv``. Verdict lines::
    SIGNOFF PASS tinikling_otg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Every own check beside it passed, among them the equivalence of the routed
-netlist with the scan outputs compared, and its three bad cases. Lines from
-its log::
+netlist with the scan outputs compared, and the bad cases, among them a
+netlist with one scan output ungated. Lines from its log::
 
    scan chains: 16, lengths 1639 to 1640
    pass: SLVT 8.9% of 132575 cells, limit 25%
    pass slow clk: port-register skew 24.2 ps, limit 37.1 ps; memory clock offset -15.8 ps
-   eqcheck: equivalence_scan_out_ungated differs as it must
+   SCAN PASS: 16 chains, 1896 cycles
 
 .. list-table::
    :header-rows: 1
