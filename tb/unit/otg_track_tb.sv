@@ -330,6 +330,7 @@ module otg_track_tb;
   int         search_min;
   int         search_max;
   int         requests_seen;
+  int         update_reads [$];
 
   typedef struct {
     int track;
@@ -348,6 +349,7 @@ module otg_track_tb;
     if (pass_start) begin
       claimed <= '0;
       for (int c = 0; c < CANDIDATES; c++) stand_taken[c] = 0;
+      update_reads.delete();
     end
     if (!rst_n) begin
       req_ready <= 1'b0;
@@ -379,9 +381,12 @@ module otg_track_tb;
         int result;
         done = flights.pop_front();
         result = search(done.qx, done.qy, done.area, stand_taken, cfg_now);
+        // A matched update reads its record twice, for the residual and for the new box
         if (result >= 0) begin
           stand_taken[result] = 1;
           claimed[result] <= 1'b1;
+          update_reads.push_back(result);
+          update_reads.push_back(result);
         end
         resp_valid <= 1'b1;
         resp_track <= 7'(done.track);
@@ -423,6 +428,39 @@ module otg_track_tb;
     end else begin
       rec_rd_data <= otg_cand_t'({$urandom, $urandom, $urandom});
     end
+  end
+
+  // Update reads in answer order
+  bit in_association = 1'b0;
+
+  always @(posedge clk) begin
+    if (pass_start) in_association = 1'b1;
+    if (rst_n && in_association && rec_rd_valid && !assoc_done) begin
+      if (update_reads.size() == 0) begin
+        $error("record %0d read in association with no matched answer left", rec_rd_index);
+        errors++;
+      end else if (rec_rd_index != 8'(update_reads.pop_front())) begin
+        $error("update read record %0d, not the candidate of its answer", rec_rd_index);
+        errors++;
+      end
+    end
+    if (rst_n && in_association && assoc_done) begin
+      in_association = 1'b0;
+      if (update_reads.size() != 0) begin
+        $error("association ended with %0d update reads missing", update_reads.size());
+        errors++;
+      end
+    end
+  end
+
+  // Answer queue cover
+  // The stand-in can answer 6 cycles after the request, in the cycle in which
+  // the answer before is taken, which the association never does. Its passes
+  // must reach that case.
+  int answers_at_pop = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && resp_valid && dut.answer_count_q == 2'd1 && dut.answer_pop) answers_at_pop++;
   end
 
   // Record monitor
@@ -483,6 +521,7 @@ module otg_track_tb;
   bit             loop_released [LOOP_SETS];
   int             loop_claims [LOOP_SETS];
   int             loop_worst [LOOP_SETS];
+  int             loop_best [LOOP_SETS];
 
   always @(posedge clk) loop_cycle <= loop_cycle + 1;
 
@@ -615,7 +654,16 @@ module otg_track_tb;
             errors++;
           end
           read_seen[resp_track] = 1'b0;
+
+          // The association answers 12 or more cycles after the request, and
+          // the answer before is taken when the request's fetch ends 6 cycles
+          // after it, so no answer ever waits for another here.
+          if (u_track.answer_count_q != 2'd0) begin
+            $display("ERROR LANES %0d: answer for track %0d while an earlier answer waits", LANES, resp_track);
+            errors++;
+          end
           if (span > loop_worst[g]) loop_worst[g] = span;
+          if (loop_best[g] == 0 || span < loop_best[g]) loop_best[g] = span;
           loop_claims[g]++;
         end
         if (list_release) begin
@@ -637,6 +685,7 @@ module otg_track_tb;
       loop_released[g] = 1'b0;
       loop_claims[g] = 0;
       loop_worst[g] = 0;
+      loop_best[g] = 0;
     end
     for (int c = 0; c < count; c++) begin
       @(negedge clk);
@@ -667,8 +716,8 @@ module otg_track_tb;
         $error("loop set %0d: %0d claims, expected %0d", g, loop_claims[g], tracks_expected);
         errors++;
       end
-      $display("LANES %0d: %0d tracks, worst %0d cycles from state read to claim (limit %0d)",
-               2 << g, loop_claims[g], loop_worst[g], CANDIDATES / (2 << g) + 14);
+      $display("LANES %0d: %0d tracks, %0d to %0d cycles from state read to claim (limit %0d)",
+               2 << g, loop_claims[g], loop_best[g], loop_worst[g], CANDIDATES / (2 << g) + 14);
     end
   endtask
 
@@ -685,7 +734,8 @@ module otg_track_tb;
     rst_n = 1'b1;
 
     // One birth, then one live track against a full list, which fills the
-    // remaining 127 slots, then 128 live tracks against a full list
+    // remaining 127 slots, then 128 live tracks against a full list, against
+    // eight candidates and against none, which give the shortest searches
     loop_cands[0] = make_cand(4000, 4000, 100);
     loop_pass(1, cfg, 1, 0);
     for (int c = 0; c < CANDIDATES; c++) begin
@@ -697,6 +747,8 @@ module otg_track_tb;
       loop_cands[c] = make_cand(int'($urandom_range(16383)), int'($urandom_range(16383)), 1 + int'($urandom_range(400)));
     end
     loop_pass(CANDIDATES, cfg, 3, TRACKS);
+    loop_pass(8, cfg, 4, TRACKS);
+    loop_pass(0, cfg, 5, TRACKS);
   endtask
 
   // Candidates: near a live track, or anywhere
@@ -937,6 +989,12 @@ module otg_track_tb;
     seq += 1;
     make_list(100, 0, 1);
     run_pass(cfg, seq, SEARCH_CYCLES, SEARCH_CYCLES, 100);
+
+    $display("%0d answers in the cycle in which the answer before was taken", answers_at_pop);
+    if (answers_at_pop == 0) begin
+      $error("no answer came in the cycle in which the answer before was taken");
+      errors++;
+    end
 
     // Time from state read to claim, with the real association
     loop_run();
