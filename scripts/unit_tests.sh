@@ -93,6 +93,7 @@ run otg_mbist_tb otg_mbist_tb
 run otg_mbist_clock_tb otg_mbist_clock_tb model/otg_model_pkg.sv
 check_case tests/cases/unit_mbist_clock_gate_open.patch otg_mbist_tb
 check_case tests/cases/unit_mbist_clock_gate_open.patch otg_mbist_clock_tb model/otg_model_pkg.sv
+check_case tests/cases/unit_track_answer_slot.patch otg_track_tb
 
 echo "unit tests: $passed passed, $open open, $failed failed"
 [ "$failed" -eq 0 ]
