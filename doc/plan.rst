@@ -117,303 +117,202 @@ below, and the list closes within ``G - 64`` cycles.
 Labeler worst case
 ~~~~~~~~~~~~~~~~~~
 
-The labeler cuts each reduced row into runs and makes one engine step per
-run end or per overlap with a run of the row above. Let ``R = W/2`` be the
-reduced row length, which is also the row's budget in cycles. After the
-opening and the 2x2 reduction every run is at least 2 pixels long and every
-gap at least 1, so a row has at most ``(R+1)/3`` runs. With ``n`` runs in the
-row, ``m`` labelled runs above it and ``e`` runs that open a label and then
-merge, the steps are at most ``n + m + e <= 2(R+1)/3``, the bound being met
-when every run merges. A row also costs at most 16 fixed cycles (row end and
-refill of the previous-row path), up to three cycles per merge (three
-extracts in flight), 8 or 16 per absorbed label repointed at the row end
-(``D8`` and ``D16`` below), up to ``n + 16`` for the list pass (``P`` is 1 when
-it runs), and 12 or 19 per lookup that misses the small cache of absorbed
-labels::
+The labeler cuts each reduced row into runs and walks them beside the runs of
+the row above. Let ``R = W/2`` be the reduced row length, which is also the
+row's budget in cycles. Every set pixel of the reduced mask lies in a 2x2 block
+of set pixels (the opening leaves 3x3 blocks and the reduction ORs 2x2 groups
+of them), so every run is at least 2 pixels long, every gap at least 1, and a
+row has at most ``(R + 1)/3`` runs. A frame gives at most 1,024 labels, and
+each merge kills one of them, so a frame has at most 1,023 merges, and so at
+most 1,023 dead fronts and absorbed labels.
 
-   T_row <= 2(R+1)/3 + 16 + 3M + 8 D8 + 16 D16 + P (n + 16) + 19 X
+Cost of a row
+^^^^^^^^^^^^^
 
-With no merges the slack per row is ``R/3 - 17`` cycles: 5 at ``W = 128``,
-68 at 512 and 1,263 at 7,680. Merges are paid from the row queue, which holds
-4,224 cycles of input where ``W`` is a multiple of 128 and less at other
-widths, because each row starts a new word (2,244 at ``W = 136``), and there are at most 1,023 merges
-in a frame. Each row's list holds one label a run, six to a 64-bit word of
-the label-row memories. When a run's group meets a label above that no run
-of this row has taken yet, that label is absorbed into the group. When the
-label above has been taken already, the group is absorbed into it instead and
-becomes a dead front, which the row end repoints. So the only labels of the
-row's own list that can be dead at its end are its dead fronts.
+A row's cycles are a sum over counts that the mask limits. The coefficients
+are read off the RTL and were checked with counters in the labeler's unit
+test:
 
-The repointing walks the row's absorbed labels from the last one absorbed
-back to the first. A label's parent is either a root or a label absorbed
-after it, which the walk has already pointed at its root. The walk keeps the
-last label it wrote and that label's root, so a label whose parent is that
-label costs one read and one write (8 cycles, ``D8``), and only the
-others need a second read (16, ``D16``). In a chain, where one run
-closes many arches and each absorbed label points at the next, every label
-but the first is of the cheap kind. For example, a row that closes about
-``R/6`` nested arches at once costs about ``8R/6`` cycles of repointing
-instead of ``2.7R``. The labeler's unit test has that case at ``W = 7680``
-(638 arches, then dense rows). With release 1.0's walk the row queue peaked
-at 55 of its 66 words there, and at 27 for ``W = 4096``, where the walk with
-two reads a label had needed 115 and 59. With the list pass of release 1.1
-below it peaks at 16 and 12.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
 
-The closing row followed at once by a row that looks up each absorbed
-label was the one pattern that the queue did not cover (review finding P7).
-In legal masks it is about ``K = (R - 2)/6`` nested arches of 2x2 blocks,
-closed by a bar over two rows while their left legs go on. The first closing
-row ``c`` takes each leg (``K`` steps), then the bar meets the ``K`` right
-legs (``K`` steps and ``K - 1`` merges, each one a dead front) and the row end
-repoints ``K - 1`` labels. Row ``c + 1`` then meets each leg again, and each
-leg's label is one that row ``c`` absorbed.
+   * - Count
+     - Limit
+     - Cycles
+   * - steps ``S``: one per run end, per run of the row above, and per run
+       that opens a label and then merges (``e``)
+     - ``S <= n + m + e <= 2(R + 1)/3`` for ``n`` runs in the row and ``m``
+       above
+     - 1 each
+   * - extracts ``X``: every merge but a fresh front
+     - 1,023 a frame
+     - 2 each on top of the step (the answer takes a scan cycle, and a
+       fourth extract waits for the first, six cycles after it)
+   * - fixed row end ``F``
+     - one a row
+     - ``F <= 16 + W/256``: flush, the mask and list writers, the restart of
+       the paths of the row above (35 measured at 7,680, 16 at 128)
+   * - list pass, when it runs
+     - ``n`` list entries
+     - ``n + 14``
+   * - pass misses ``u``: a dead label whose parent is dead and not on the
+       pass's stack of 16
+     - ``u <= D``
+     - 23 each, and 7 for each further read of the chase
+   * - walk, when the pass does not run
+     - ``D8 + D16 = D``, the named dead fronts
+     - 8 each, 16 where the parent is not the label walked just before
+   * - lookups in the scan: cache hit, slow path, read ahead that comes late
+     - one per run of the row above
+     - 3; 12 with one read, 19 with two; up to 7
+   * - a merge behind reads ahead in flight
+     - one per merge
+     - up to 7
 
-Cycle counts are read off the RTL. An operation given to the feature unit in
-cycle ``t`` is answered in ``t + 6`` (one cycle into its queue, four in its
-pipeline with the macro read, one in the labeler's return register), and the
-unit takes one operation a cycle. A repointing step with one read takes 8
-cycles (read, wait, write) and with a second read 16. A lookup in the scan
-stops the engine from the cycle that finds a label that is not a root to the
-step that uses it: 12 cycles with one read, 19 with two, 3 when the four-entry
-cache holds the label.
+So a row takes::
 
-**Release 1.0** (the lookup in row ``c + 1``): with one read a lookup the two
-rows take about ``3K + 8K + 2K + 12K = 25K`` cycles and with two reads about
-``32K``. They have ``2R = 12K`` cycles of input plus the queue, ``4,224``
-cycles, so the queue runs out at about ``K = 325`` with one read and ``K =
-211`` with two, that is from ``W = 3,900`` and ``W = 2,540``. The rows of
-dense legal pairs that follow give almost nothing back, and the measured
-onsets are lower (2,560 to 2,816 with one read, 2,304 with two, P7), so these
-sums leave out some cost that the unit test sees. The measured peaks at
-``W = 2048`` and 2,304 are 14 to 17 words (900 to 1,100 cycles) above them.
+   T = S + 2X + F + E + L
 
-**Second attempt: the row's list is translated at its end.** The row-end
-repointing already finds the root of each label that the row absorbed as a
-dead front, and a label in the row's list can die only that way, because
-every label in the list was a root and touched in this row when it was
-written, and a merge that keeps the row's group absorbs only an untouched
-label. After the repointing the labeler therefore reads the row's list back,
-replaces each label that is not a root by its feature word's link (one read,
-now the root), and writes each word back before the next row reads it. The
-reads go one a cycle into the feature unit, whose answers come in order, so
-the pass takes about ``n + 16`` cycles for a row of ``n`` runs, and row
-``c + 1`` finds only roots. The pass runs only when ``16 D >= n`` for ``D``
-dead fronts in the row, where the lookups that it saves would cost about as
-much as the pass; otherwise the next row looks up the few dead labels as
-before. Storage added: one bit a feature operation in flight (16), a word
-being assembled, and counters, some 150 flops.
+where ``E`` is the pass or the walk and ``L`` the lookups and waits. The pass
+runs when ``D >= 2`` and ``16 D >= n``, and never on the last row. ``D`` counts
+only named dead fronts. A row's input comes in the first half of its time, at
+two pixels a cycle, so the work that waits for the row's last pixels (its last
+runs, their merges and the row end, ``T_tail``) cannot start before ``R/2``.
+A row therefore falls behind by::
 
-With one read a lookup row ``c`` takes ``3K + 8K + (K + 16)`` and row
-``c + 1`` about ``2K``, ``14K`` in all. With two reads, which come from the
-outer arch being absorbed into a column at the left edge in row ``c + 1``,
-the list now holds that arch's label on every leg, which then hits the cache
-(3 cycles a leg): ``17K``. Against ``12K + 4,224``:
+   lag = max(T - R, T_tail - R/2)
+
+and a row with ``T < R`` gives back ``R - T``. The row queue holds ``Q`` cycles of
+input: 4,224 where ``W`` is a multiple of 128, and less at other widths, because
+each row starts a new word (2,244 at ``W = 136``, about 3,990 at 2,056). The
+condition for no overrun is that over every stretch of consecutive rows the
+lags, less what the rows in between give back, stay below ``Q``. The queue
+words then peak at about the lag over 64, when the rows behind are dense.
+
+Design of the row end
+^^^^^^^^^^^^^^^^^^^^^
+
+Three rules keep ``E`` small. They come from the failing cases of the second
+review (design review, M1, M2 and M6).
+
+- A fresh front that no list entry names (a label opened by the run and
+  merged into a touched label before the run ends) stays off the stack. No
+  later row can look it up, so it costs the row end nothing (M2).
+- A lone dead front needs no walk. Only a dead front can take a touched
+  label, so its parent is still a root at the row end, and a lookup of it in
+  the next row reads one link, as after the walk.
+- The list pass never falls back to the walk. Reading the list in order, a
+  dead label's parent is a root, or a dead label whose first entry came
+  earlier in the list, because the parent's arch encloses the label's arch.
+  The pass keeps up to 16 resolved dead labels with their roots as a stack in
+  nesting order: a label resolved through its parent's entry goes just above
+  it and the entries above the parent are dropped, and one resolved through a
+  root or a chase is pushed. A parent that is neither
+  a root nor on that stack is read again (a chase, one read for each link)
+  while the younger reads in flight are dropped, and the pass then restarts
+  at the list word in progress (M1).
+
+Worked cases
+^^^^^^^^^^^^
+
+The figures below use the coefficients above, with ``F = 16 + W/256``.
 
 .. list-table::
    :header-rows: 1
 
    * - W
-     - K
-     - budget ``12K + 4224``
-     - 1.0, one read ``25K``
-     - 1.0, two reads ``32K``
-     - translated, one read ``14K``
-     - translated, two reads ``17K``
-   * - 2,304
-     - 191
-     - 6,516
-     - 4,775
-     - 6,112
-     - 2,674
-     - 3,247
-   * - 3,072
-     - 255
-     - 7,284
-     - 6,375
-     - 8,160
-     - 3,570
-     - 4,335
-   * - 4,096
-     - 341
-     - 8,316
-     - 8,525
-     - 10,912
-     - 4,774
-     - 5,797
-   * - 7,680
-     - 639
-     - 11,892
-     - 15,975
-     - 20,448
-     - 8,946
-     - 10,863
-
-By these sums the translated list keeps both cases inside the budget at
-every width up to 7,680, with about 1,000 cycles (16 queue words) to spare in
-the worst one. That is about what the sums missed for release 1.0, so the
-two-read case at ``W = 7680`` is the one to watch in the labeler's unit test
-at the contract rate.
-
-The unit test at the contract rate measured this second attempt. Legal
-arches now close up to ``W = 4096`` with one and with two reads a lookup (peak
-59 of 66 words at 4,096), but ``W = 7680`` still overruns, and not in row
-``c + 1``. A trace of row ``c`` at 7,680 shows why: its scan ends 1,884 cycles
-behind its input, because the bar's 638 merges take 3 cycles each (three
-extracts in flight, each answered 9 cycles later), and the walk then takes
-4,189 cycles for 523 labels, 8 a label, when the queue overruns. The walk
-alone needs ``8K = 5,112`` cycles against the queue's 4,224, so the sums above
-missed that a row's own row-end work must fit in the queue, not only the pair
-of rows.
-
-**Third attempt: the pass resolves a chain without the walk.** In the closing
-row the bar absorbs each arch into the next outer one, so the list holds the
-legs in order ``A0, A1, ..., A(K-1)`` and each ``Ai``'s parent is ``A(i-1)``,
-the label just before it in the list. The pass therefore runs before the
-walk. It keeps the last label it resolved and that label's root, and a dead
-label whose parent is that label takes the same root. Every other parent
-abandons the pass: the walk then runs as before and a second pass takes each
-link as the root. When the first pass succeeds, the row's dead fronts are
-dropped without the walk, because no list entry names them any more and a
-lookup reads only labels of the previous row's list.
-
-Row ``c`` then costs its steps, ``3K`` for the merges and ``K + 16`` for the
-pass, about ``5K`` beyond its input at most, and the walk's ``8K`` is gone.
-At ``W = 7680`` that is about 3,200 cycles against the queue's 4,224, and the
-measured peaks are below it:
-
-.. list-table::
-   :header-rows: 1
-
-   * - W
-     - 1.0, one read
-     - 1.0, two reads
-     - second attempt, both
-     - third attempt, one read
-     - third attempt, two reads
-   * - 2,048
-     - 49
-     - 63
-     - 27
-     - 2
-     - 8
-   * - 2,304
-     - 56
-     - dropped
-     - 31
-     - 2
-     - 9
-   * - 3,072
-     - dropped
-     - dropped
-     - 43
-     - 4
-     - 14
-   * - 4,096
-     - dropped
-     - dropped
-     - 59
-     - 7
-     - 20
-   * - 7,680
-     - dropped
-     - dropped
-     - dropped
-     - 17
-     - 41
-
-The figures are peak queue words of 66 in the labeler's unit test at the
-contract rate. In the two-read case the legs of row ``c + 1`` hit the cache
-once the outer arch has gone into the edge column, 3 cycles a leg, which is
-most of the difference. A pass that is abandoned costs at most ``n + 16``
-cycles on top of the second attempt's row end, and it is abandoned only where
-a dead label's parent is not the label before it in the list.
-
-Two more cases of the same family came up in the review of this section
-(review findings L2 and L3). The mirror image of the arches, with the bar
-under the left legs and the right legs going on, absorbs labels that are
-still untouched, so nothing is dead at the row end and the right legs look up
-each absorbed label in the same row, 12 cycles each past the four-entry cache.
-With the third attempt alone it overran from ``W = 4608`` in the unit test. A
-row whose one dead label is carried by many runs does not start the pass
-(``16 D < n``), and the next row then pays a cache hit for each of them.
-
-**Lookups issued ahead of the scan (mirrored arches).** In the mirrored row
-the bar takes ``A0`` and absorbs ``A1`` to ``A(K-1)`` while they are still
-untouched, each straight into ``A0``, so every right leg's label is one read
-from its root. The labels of the row above reach the scan through the list,
-in order, well before their runs do. We put a queue of 8 labels between the
-list and the scan. A label entering it has its root flag checked (two cycles),
-and one that is not a root is read from the feature unit at once, so up to 8
-reads are in flight and each answers 6 cycles later. The scan then takes the
-label's link, an ancestor in the same component, instead of the label, and
-the usual flag check at the load tells whether it is a root now. A read ahead
-is issued only while no extract or lookup is in flight, and a merge waits for
-the reads ahead to come back, so that each answer of the feature unit still
-has one owner.
-
-The right legs then cost about two cycles each instead of 12, so the mirrored
-row takes about ``3K`` for the bar's merges and ``2K`` for the legs, ``5K`` in
-all, against its ``R = 6K`` cycles of input: about 3,200 cycles at ``W =
-7680``, where it took about ``15K`` before. The added storage is 8 queued
-labels with their state, the two check stages and their 32-bit group of root
-flags, about 150 flops, and a second read port of the root flags.
-
-Measured in the unit test at the contract rate, the mirrored arches now close
-at every width up to 7,680, and the reads ahead also serve the arches' row
-``c + 1`` in the two-read case, where the cache used to take 3 cycles a leg:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Case (peak queue words of 66)
-     - W = 2,048
+     - 128
+     - 136
+     - 2,304
      - 4,096
-     - 4,608
      - 7,680
-   * - mirrored arches, before
-     - 29
-     - 62
-     - dropped
-     - dropped
-   * - mirrored arches, reads ahead
+   * - ``R``, most runs a row
+     - 64, 21
+     - 68, 23
+     - 1,152, 384
+     - 2,048, 683
+     - 3,840, 1,280
+   * - ``Q``, less half a row
+     - 4,192
+     - 2,210
+     - 3,648
+     - 3,200
+     - 2,304
+   * - rows back to back with no merge, ``T - R``
+     - -4
+     - -6
+     - -358
+     - -650
+     - -1,233
+   * - every merge in one row, a comb under one bar, lag
+     - 46
+     - 50
+     - 600
+     - 1,056
+     - 1,453
+   * - every merge in one row, nested arches closed by one bar, lag
+     - 37
+     - 39
+     - 226
+     - 385
+     - 695
+   * - the same with one miss for every 16 nested arches, lag
+     - 37
+     - 39
+     - 502
+     - 868
+     - 1,615
+   * - one merge in every row, dense rows, ``T - R``
+     - -2
+     - -3
+     -
+     -
+     -
+   * - one named dead front in every row, dense rows, ``T - R``
      - 3
-     - 11
-     - 13
-     - 25
-   * - arches, two reads, before
-     - 8
-     - 20
+     - 3
      -
-     - 41
-   * - arches, two reads, reads ahead
-     - 2
-     - 8
      -
-     - 18
+     -
 
-A comb inside two nested arches, whose one label dies twice while every tooth
-of the list carries it (review finding L3), peaked at 37 words at ``W = 7680``
-before and at 1 with the reads ahead. The check stage costs the scan about
-two cycles at the start of each row: the engine's cycles per row with rows
-back to back rose from 58 to 60 at ``W = 128`` (budget 64), and the full-height
-frames at 128 and 256 still peak at 1 word.
+Rows back to back with no merge give back about a third of their budget, and
+4 cycles at ``W = 128``. The comb gives one row ``m`` overlaps and up to 1,023
+extracts (``T_tail = m + 1 + 2M + F``). The nested arches close ``K = (R -
+2)/6`` arches in one row with ``K - 1`` dead fronts, so ``T_tail = K + 2(K - 1)
++ F + (K + 15)``, and the next row finds only roots. A miss needs 16 arches nested
+between the parent and the label, so it comes at most once for each 96 pixels
+of the row above.
 
-The block grew from 108,682 synthesized cells (release 1.0) to 110,844 with
-the second attempt, 109,779 with the third and 110,019 with the reads ahead.
+At the smallest widths a merge in every row can last as long as the labels
+allow, 1,023 rows. One extract a row costs 2 cycles and fits the rows' slack.
+A named dead front in every row needs no walk now, and its lookups in the next
+row come from the reads ahead, so such a row takes at most ``41 + 2 + 16 + 7``
+cycles at ``W = 128`` (45 steps at 136), because a row that closes an arch
+holds at most ``(R + 1)/3 - 1`` runs. That is 3 cycles over at both widths,
+so 1,023 such rows would need 3,069 cycles, against 4,192 at 128 and 2,210 at
+136. By these sums this is the one shape that the bound does not cover, at
+``W = 136`` only, and only where the reads ahead come 7 cycles late in every
+row. The unit test has the case with the
+densest rows that we could build (M2 with named fronts, and M6), and the
+measured figures are below.
 
-The second review of this section found a legal shape that the pass does not
-resolve (review finding M1). A 2x2 blob just before the innermost left leg
-puts a root between two links of the chain in the closing row's list, so the
-pass gives up one entry before the end and the walk runs after all. At
-``W = 7680`` that row needs about ``3K`` for the merges, ``K`` for the given-up
-pass, ``8K`` for the walk and ``K`` for the second pass, about 8,300 cycles
-beyond its input against the queue's 4,224, and the unit test drops the frame
-(4,096 peaks at 59 words). The fix we would make next is to write each
-resolved root back into the dead label's word during the pass, and to read a
-parent's word again where it is not the label just resolved, because in
-these shapes that parent was resolved earlier in the same pass. Whether that
-holds for every legal row, so that the walk is never needed after a pass, is
-not shown here.
+Under the same rules a frame that comes faster than the input rules allow
+still overruns: at twice the contract rate a row has ``R/2`` cycles, and dense
+rows already take ``2R/3``.
+
+Earlier attempts
+^^^^^^^^^^^^^^^^
+
+Release 1.0 walked every dead front at the row end and looked up each
+absorbed label in the next row, which dropped legal nested arches from
+``W = 2304`` (review finding P7). Release 1.1 translated the closing row's
+list to roots, resolved a chain in list order without the walk and read the
+labels of the row above ahead of the scan, which closed legal, mirrored and
+comb arches up to 7,680 (peak 25 words). Its pass gave up where a root sat
+between two links of a chain and ran the walk after all, which dropped nested
+arches with a blob in the chain at 7,680 (M1). Both releases' runs records
+have the figures.
 
 After the last row the list build takes at most about 4,200 cycles (point
 every first label at its root, then walk the labels in order through the
