@@ -882,21 +882,8 @@ module otg_labeler_tb;
   int comb_widths[] = '{4608, 7680};
   int blob_widths[] = '{2048, 4096, 7680};
 
-  initial begin
-    int seq;
-    red_valid     = 1'b0;
-    red_pixels    = '0;
-    red_row_first = 1'b0;
-    red_row_last  = 1'b0;
-    red_last_row  = 1'b0;
-    red_abort     = 1'b0;
-    frame_cfg     = '0;
-    frame_seq     = '0;
-    seq           = 0;
-    repeat (20) @(posedge clk);
-    rst_n = 1'b1;
-    repeat (5) @(posedge clk);
-
+  // Cases of earlier releases, in their order
+  task automatic directed_cases(ref int seq);
     // Directed shapes
     cfg = open_cfg();
     row_period = 4000;
@@ -1218,6 +1205,725 @@ module otg_labeler_tb;
     random_blocks(64, 32, 60);
     row_period = 2000;
     run_frame("after the closing rows", seq++);
+  endtask
+
+  // Widths of the new cases
+  int mesh_widths[] = '{128, 136};
+  int mesh_pitches[] = '{6, 8, 8};
+  int mesh_offsets[] = '{0, 0, 4};
+  int bound_widths[] = '{128, 136, 2304, 4096, 7680};
+  int random_widths[] = '{128, 136, 256, 7680};
+
+  // Case groups
+  // +only=directed,review,bound,random runs the groups named, and every group
+  // runs without it.
+  string only_groups = "";
+
+  function automatic bit group_on(input string name);
+    int start;
+    if (only_groups == "") begin
+      return 1;
+    end
+    start = 0;
+    for (int k = 0; k <= only_groups.len(); k++) begin
+      if (k == only_groups.len() || only_groups[k] == ",") begin
+        if (only_groups.substr(start, k - 1) == name) begin
+          return 1;
+        end
+        start = k + 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Figures of the measured cases, for the summary
+  string result_name[$];
+  int    result_width[$];
+  bit    result_legal[$];
+  bit    result_dropped[$];
+  int    result_peak[$];
+  int    result_row[$];
+  int    result_cycles[$];
+
+  // Engine row when the queue overruns
+  int overrun_row = 0;
+
+  always @(posedge clk) begin
+    if (u_dut.overrun && !u_dut.overrun_q) begin
+      overrun_row = u_dut.row_y;
+    end
+  end
+
+  // A measured case at the contract rate. Its mask must be legal, since a case that
+  // breaks the input rule is a fault of the case, not of the labeler.
+  task automatic run_bound(input string name, input int seq);
+    int overruns_before;
+    int start;
+    bit legal;
+    legal = reduced_legal();
+    if (!legal) begin
+      $display("%s: FAILED, the case is not a legal reduced mask", name);
+      errors++;
+    end
+    overruns_before = overruns;
+    start = cycle;
+    run_closing(name, seq);
+    result_name.push_back(name);
+    result_width.push_back(2 * width);
+    result_legal.push_back(legal);
+    result_dropped.push_back(overruns != overruns_before);
+    result_peak.push_back(max_queue_words);
+    result_row.push_back(overrun_row);
+    result_cycles.push_back(cycle - start);
+  endtask
+
+  task automatic print_results();
+    if (result_name.size() == 0) begin
+      return;
+    end
+    $display("measured cases: name, W, mask, queue peak of %0d words or engine row at the drop, cycles",
+             u_dut.QUEUE_WORDS);
+    foreach (result_name[k]) begin
+      $display("  %-64s %5d  %-7s  %-22s %9d", result_name[k], result_width[k], result_legal[k] ? "legal" : "illegal",
+               result_dropped[k] ? $sformatf("dropped at row %0d", result_row[k]) : $sformatf("peak %0d", result_peak[k]),
+               result_cycles[k]);
+    end
+  endtask
+
+  // Box clipped to the frame, drawn only where at least 2 x 2 of it is left
+  function automatic void solid(input int i0, input int j0, input int i1, input int j1);
+    if (i0 < 0) i0 = 0;
+    if (j0 < 0) j0 = 0;
+    if (i1 > width - 1) i1 = width - 1;
+    if (j1 > height - 1) j1 = height - 1;
+    if (i1 > i0 && j1 > j0) begin
+      box(i0, j0, i1, j1);
+    end
+  endfunction
+
+  // Stripes hanging from a bar. In each row per_row stripes widen by two pixels
+  // to the left for two rows: the widened run opens a label, which dies in the
+  // same row into the bar's label, taken already by the stripe at the edge, so
+  // no list entry names it. The widenings rotate over 3 * per_row stripes, so
+  // each one widens every third row, and narrow stripes beside them bring the
+  // row up to the given number of runs. Widening stops when the labels run out.
+  task automatic widening_stripes(input int w, input int h, input int per_row, input int runs);
+    int stripes;
+    int given;
+    int next;
+    new_mask(w, h);
+    stripes = 3 * per_row;
+    box(0, 0, w - 1, 1);
+    for (int s = 0; s <= stripes; s++) begin
+      box(5 * s, 2, 5 * s + 1, h - 1);
+    end
+    for (int i = 5 * stripes + 3; i + 1 < w && i <= 5 * stripes + 3 * (runs - stripes - 1); i += 3) begin
+      box(i, 2, i + 1, h - 1);
+    end
+    given = 1;
+    next  = 0;
+    for (int j = 3; j + 1 < h && given < LABELS; j++) begin
+      for (int k = 0; k < per_row && given < LABELS; k++) begin
+        int s;
+        s = 1 + next % stripes;
+        next++;
+        box(5 * s - 2, j, 5 * s - 1, j + 1);
+        given++;
+      end
+    end
+  endtask
+
+  // Posts hanging from a bar, with a lane between each two posts. A small arch
+  // in a lane has its top in two rows, then closes: its left leg takes its
+  // label, and the run under its right leg reaches the next post, so the label
+  // dies into the bar's label as a dead front that the row's list names. Five
+  // lanes take turns, one arch closing in every row, until the labels run out.
+  task automatic closing_small_arches(input int w, input int h);
+    int given;
+    new_mask(w, h);
+    box(0, 0, w - 1, 1);
+    for (int k = 0; 9 * k + 1 < w; k++) begin
+      box(9 * k, 2, 9 * k + 1, h - 1);
+    end
+    given = 1;
+    for (int t = 3; t + 3 < h && given < LABELS; t++) begin
+      int x;
+      x = 9 * ((t - 3) % 5) + 3;
+      box(x, t, x + 4, t + 1);
+      box(x, t + 2, x + 1, t + 2);
+      box(x + 3, t + 2, x + 7, t + 3);
+      given++;
+    end
+  endtask
+
+  // Pairs of 2 x 2 blobs between posts, each pair joined two rows later by one
+  // run: the run takes the left blob's label and absorbs the right one's. Five
+  // lanes take turns, one merge in every row, until the labels run out.
+  task automatic joining_blobs(input int w, input int h);
+    int given;
+    new_mask(w, h);
+    box(0, 0, w - 1, 1);
+    for (int k = 0; 9 * k + 1 < w; k++) begin
+      box(9 * k, 2, 9 * k + 1, h - 1);
+    end
+    given = 1;
+    for (int t = 3; t + 3 < h && given + 1 < LABELS; t++) begin
+      int x;
+      x = 9 * ((t - 3) % 5) + 3;
+      box(x, t, x + 1, t + 1);
+      box(x + 3, t, x + 4, t + 1);
+      box(x, t + 2, x + 4, t + 3);
+      given += 2;
+    end
+  endtask
+
+  // Lines of 2 x 2 blocks that meet at their corners, in both diagonal
+  // directions, one line of each every pitch pixels, the second set shifted by
+  // offset pixels
+  task automatic diagonal_mesh(input int w, input int h, input int pitch, input int offset);
+    new_mask(w, h);
+    for (int t = 0; 2 * t + 1 < h; t++) begin
+      for (int c = -pitch * (2 * h / pitch + 1); c < w + 2 * h; c += pitch) begin
+        solid(c + 2 * t, 2 * t, c + 2 * t + 1, 2 * t + 1);
+        solid(c + offset - 2 * t, 2 * t, c + offset - 2 * t + 1, 2 * t + 1);
+      end
+    end
+  endtask
+
+  // Separate teeth closed by one bar under them, as many as the labels allow
+  task automatic closed_comb(input int w, input int teeth_rows);
+    int teeth;
+    teeth = (w + 1) / 3;
+    if (teeth > LABELS) begin
+      teeth = LABELS;
+    end
+    new_mask(w, teeth_rows + 2);
+    for (int k = 0; k < teeth; k++) begin
+      box(3 * k, 0, 3 * k + 1, teeth_rows - 1);
+    end
+    box(0, teeth_rows, 3 * teeth - 2, teeth_rows + 1);
+  endtask
+
+  // Nested U arches closed by one bar under every leg: the bar absorbs each
+  // left leg's label, and each right leg's label is then a dead one
+  task automatic bar_under_arches(input int w);
+    int depth;
+    int closing;
+    depth   = (w + 1) / 6;
+    closing = 3 * depth;
+    new_mask(w, closing + 2);
+    for (int k = 0; k < depth; k++) begin
+      box(3 * k, 3 * k, w - 3 * k - 1, 3 * k + 1);
+      box(3 * k, 3 * k, 3 * k + 1, closing - 1);
+      box(w - 3 * k - 2, 3 * k, w - 3 * k - 1, closing - 1);
+    end
+    box(0, closing, w - 1, closing + 1);
+  endtask
+
+  // Dense legal pairs of rows after the closing rows, as legal_arches has them
+  task automatic dense_pairs_from(input int first);
+    for (int j = first; j + 1 < height; j += 2) begin
+      for (int i = 0; i < width; i++) begin
+        mask[j * width + i]       = (i + (j - first) / 2) % 3 != 2;
+        mask[(j + 1) * width + i] = mask[j * width + i];
+      end
+    end
+  endtask
+
+  // Nested arches closed by a bar under the right legs, as legal_arches builds
+  // them, with a 2 x 2 blob after every spacing-th left leg. Each blob is a root
+  // between two links of the chain in the closing row's list.
+  task automatic arches_with_blobs(input int w, input int spacing);
+    int left[$];
+    int depth;
+    int closing;
+    int x;
+    x = 0;
+    depth = 0;
+    while (x + 6 <= w - 3 * depth - 2) begin
+      left.push_back(x);
+      depth++;
+      x += (depth % spacing == 0) ? 6 : 3;
+    end
+    closing = 3 * depth;
+    new_mask(w, closing + 12);
+    for (int k = 0; k < depth; k++) begin
+      box(left[k], 3 * k, w - 3 * k - 1, 3 * k + 1);
+      box(left[k], 3 * k, left[k] + 1, closing + 1);
+      box(w - 3 * k - 2, 3 * k, w - 3 * k - 1, closing - 1);
+      if (k + 1 < depth && left[k + 1] - left[k] == 6) begin
+        box(left[k] + 3, closing - 1, left[k] + 4, closing);
+      end
+    end
+    box(left[depth - 1] + 4, closing, w - 1, closing + 1);
+    dense_pairs_from(closing + 2);
+    trim_single_runs();
+  endtask
+
+  // Outer nested arches holding groups of nested arches side by side, all closed
+  // in one row. A post of the innermost outer arch stands between each two
+  // groups. Each group's bar runs from its innermost left leg over its right
+  // legs to the next post, and the last one over the outer right legs, so every
+  // group's chain ends in the outer one's.
+  task automatic arches_with_groups(input int w, input int groups);
+    int depth;
+    int closing;
+    int group_width;
+    int x;
+    depth       = (w - 6 * groups + 4) / (6 * groups + 6);
+    closing     = 6 * depth;
+    group_width = 6 * depth + 2;
+    new_mask(w, closing + 12);
+    for (int k = 0; k < depth; k++) begin
+      box(3 * k, 3 * k, w - 3 * k - 1, 3 * k + 1);
+      box(3 * k, 3 * k, 3 * k + 1, closing + 1);
+      box(w - 3 * k - 2, 3 * k, w - 3 * k - 1, closing - 1);
+    end
+    x = 3 * depth;
+    for (int g = 0; g < groups; g++) begin
+      int top;
+      int right;
+      top   = 3 * depth;
+      right = x + group_width - 1;
+      for (int k = 0; k < depth; k++) begin
+        box(x + 3 * k, top + 3 * k, right - 3 * k, top + 3 * k + 1);
+        box(x + 3 * k, top + 3 * k, x + 3 * k + 1, closing + 1);
+        box(right - 3 * k - 1, top + 3 * k, right - 3 * k, closing - 1);
+      end
+      if (g + 1 < groups) begin
+        box(right + 2, 3 * depth - 3, right + 3, closing + 1);
+        box(x + 3 * depth + 1, closing, right + 3, closing + 1);
+      end else begin
+        box(x + 3 * depth + 1, closing, w - 1, closing + 1);
+      end
+      x = right + 5;
+    end
+    dense_pairs_from(closing + 2);
+    trim_single_runs();
+  endtask
+
+  // Dense legal rows under a bar, so that every run takes the bar's label and
+  // no row merges: pairs of rows of 2-pixel runs shifted by one pixel a pair,
+  // or 3-pixel runs shifted by one pixel a row
+  task automatic dense_under_bar(input int w, input int h, input bit diagonal);
+    new_mask(w, h);
+    box(0, 0, w - 1, 1);
+    for (int j = 2; j < h; j++) begin
+      for (int i = 0; i < w; i++) begin
+        mask[j * width + i] = diagonal ? (i - j + 4 * h) % 4 != 3 : (i + (j - 2) / 2) % 3 != 2;
+      end
+    end
+    trim_single_runs();
+    open_mask();
+  endtask
+
+  // Stripes hanging from a bar, with 2 x 2 dots between them until exactly
+  // 1,024 labels are given. Then each stripe widens by two pixels to the left
+  // in every third row, widenings times. The widened run would need a new label
+  // for its leftmost pixel, so it takes the stripe's label from the next pixel
+  // on (a partial run), and that pixel stays unlabelled.
+  task automatic stripes_after_label_limit(input int w, input int h, input int widenings);
+    int given;
+    int j;
+    new_mask(w, h);
+    box(0, 0, w - 1, 1);
+    for (int s = 0; 6 * s + 1 < w; s++) begin
+      box(6 * s, 2, 6 * s + 1, h - 1);
+    end
+    given = 1;
+    for (j = 3; given < LABELS && j + 1 < h; j += 3) begin
+      for (int s = 0; 6 * s + 4 < w && given < LABELS; s++) begin
+        box(6 * s + 3, j, 6 * s + 4, j + 1);
+        given++;
+      end
+    end
+    for (j = j + 1; j + 1 < h && widenings > 0; j += 3) begin
+      for (int s = 1; 6 * s + 1 < w; s++) begin
+        box(6 * s - 2, j, 6 * s - 1, j + 1);
+      end
+      widenings--;
+    end
+  endtask
+
+  // Opening by a 2 x 2 block: a pixel stays only where a 2 x 2 block of set
+  // pixels holds it
+  task automatic open_mask();
+    bit kept[];
+    kept = new[width * height];
+    for (int j = 0; j < height; j++) begin
+      for (int i = 0; i < width; i++) begin
+        kept[j * width + i] = mask[j * width + i] && (block_set(i - 1, j - 1) || block_set(i, j - 1)
+                              || block_set(i - 1, j) || block_set(i, j));
+      end
+    end
+    mask = kept;
+  endtask
+
+  // Random legal masks
+  // The generator has its own state, so that a seed gives the same frames in
+  // any simulator and whatever the earlier cases drew from $urandom.
+  int unsigned random_state;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int pick(input int low, input int high);
+    if (high <= low) begin
+      return low;
+    end
+    return low + int'(next_random() % (high - low + 1));
+  endfunction
+
+  // Nested arches at (x, y), span pixels wide, closed in one row by a bar under
+  // every leg (style 0), under the right legs while the left legs go on (1), or
+  // under the left legs while the right legs go on (2)
+  function automatic void draw_arches(input int x, input int y, input int span, input int depth, input int style);
+    int closing;
+    int inner_left;
+    int inner_right;
+    if (depth > (span - 2) / 6) begin
+      depth = (span - 2) / 6;
+    end
+    if (depth < 1) begin
+      return;
+    end
+    closing = y + 3 * depth;
+    for (int k = 0; k < depth; k++) begin
+      solid(x + 3 * k, y + 3 * k, x + span - 3 * k - 1, y + 3 * k + 1);
+      solid(x + 3 * k, y + 3 * k, x + 3 * k + 1, style == 1 ? closing + 3 : closing - 1);
+      solid(x + span - 3 * k - 2, y + 3 * k, x + span - 3 * k - 1, style == 2 ? closing + 3 : closing - 1);
+    end
+    inner_left  = x + 3 * (depth - 1);
+    inner_right = x + span - 3 * (depth - 1) - 2;
+    case (style)
+      0: solid(x, closing, x + span - 1, closing + 1);
+      1: solid(inner_left + 4, closing, x + span - 1, closing + 1);
+      default: solid(x, closing, inner_right - 3, closing + 1);
+    endcase
+  endfunction
+
+  // Teeth hanging from a bar, standing on a bar, or between two bars
+  function automatic void draw_comb(input int x, input int y, input int teeth, input int tooth, input int gap,
+                                    input int length, input int bars);
+    int right;
+    right = x + teeth * (tooth + gap) - gap - 1;
+    for (int k = 0; k < teeth; k++) begin
+      solid(x + k * (tooth + gap), y, x + k * (tooth + gap) + tooth - 1, y + length - 1);
+    end
+    if (bars[0]) begin
+      solid(x, y - 2, right, y - 1);
+    end
+    if (bars[1]) begin
+      solid(x, y + length, right, y + length + 1);
+    end
+  endfunction
+
+  // Stripes under a bar that widen to the left in turn, each widening a label
+  // that dies in its row
+  function automatic void draw_widening(input int x, input int y, input int stripes, input int length);
+    solid(x, y, x + 5 * stripes + 1, y + 1);
+    for (int s = 0; s <= stripes; s++) begin
+      solid(x + 5 * s, y + 2, x + 5 * s + 1, y + length - 1);
+    end
+    for (int j = y + 3; j + 1 < y + length; j++) begin
+      int s;
+      s = 1 + pick(0, stripes - 1);
+      if (next_random() % 2 == 0) begin
+        solid(x + 5 * s - 2, j, x + 5 * s - 1, j + 1);
+        j += 2;
+      end
+    end
+  endfunction
+
+  // A band of runs two rows high with random lengths and gaps
+  function automatic void draw_runs(input int x, input int y, input int span, input int longest, input int widest_gap);
+    int i;
+    i = x;
+    while (i + 1 < x + span) begin
+      int length;
+      length = pick(2, longest);
+      solid(i, y, i + length - 1, y + pick(1, 3));
+      i += length + pick(1, widest_gap);
+    end
+  endfunction
+
+  // One object of a random kind in the box at (x, y), span wide and rows high
+  function automatic void draw_object(input int x, input int y, input int span, input int rows);
+    int kind;
+    int depth;
+    kind  = pick(0, 99);
+    depth = pick((rows - 2) / 6, (rows - 2) / 3);
+    if (kind < 25) begin
+      draw_arches(x, y, span, depth, pick(0, 2));
+    end else if (kind < 40) begin
+      int groups;
+      int outer;
+      int style;
+      groups = pick(2, 6);
+      outer  = pick(0, depth / 2);
+      style  = pick(0, 2);
+      for (int g = 0; g < groups; g++) begin
+        draw_arches(x + 3 * outer + g * ((span - 6 * outer) / groups), y + 3 * outer,
+                    (span - 6 * outer) / groups - 1, depth - outer, style);
+      end
+      if (outer > 0) begin
+        draw_arches(x, y, span, outer, pick(0, 2));
+      end
+    end else if (kind < 60) begin
+      int tooth;
+      int gap;
+      tooth = pick(2, 3);
+      gap   = pick(1, 2);
+      draw_comb(x, y + 2, pick(span / (2 * tooth + 2 * gap), span / (tooth + gap)), tooth, gap,
+                pick(rows / 2, rows - 4), pick(1, 3));
+    end else if (kind < 72) begin
+      draw_widening(x, y, pick(2, span / 5), rows);
+    end else if (kind < 88) begin
+      int longest;
+      int widest_gap;
+      longest    = pick(2, 12);
+      widest_gap = pick(1, 4);
+      for (int j = y; j + 1 < y + rows; j += pick(2, 4)) begin
+        draw_runs(x, j, span, longest, widest_gap);
+      end
+    end else begin
+      for (int k = pick(1, 2 + span * rows / 24); k > 0; k--) begin
+        int i;
+        int j;
+        i = pick(x, x + span - 2);
+        j = pick(y, y + rows - 2);
+        solid(i, j, i + pick(1, 3), j + pick(1, 3));
+      end
+    end
+  endfunction
+
+  // One frame: bands of objects side by side, so that many of them close in
+  // the same rows, and a few objects across the bands. Each object is drawn
+  // from boxes of at least 2 x 2 inside the frame, so that the union is legal.
+  // The kinds that cost the labeler most come up most often: arches closing in
+  // one row, side by side or nested, combs, and widening stripes.
+  task automatic random_legal(input int w, input int h);
+    int y;
+    new_mask(w, h);
+    y = 0;
+    while (y + 4 < h) begin
+      int rows;
+      int x;
+      rows = pick(4, h - y < 30 ? h - y : 30);
+      x = pick(0, 3);
+      while (x + 8 <= w) begin
+        int span;
+        span = pick(8, w - x < 200 ? w - x : (next_random() % 4 == 0 ? w - x : 200));
+        draw_object(x, y, span, rows);
+        x += span + pick(1, 3);
+      end
+      y += rows + pick(-1, 2);
+    end
+    for (int n = pick(0, 4); n > 0; n--) begin
+      int x;
+      int y0;
+      x  = pick(0, w - 8);
+      y0 = pick(0, h - 6);
+      draw_object(x, y0, pick(8, w - x), pick(4, h - y0));
+    end
+  endtask
+
+  // One random frame at the contract rate, drawn from its own seed
+  task automatic random_frame(input string name, input int frame_seed, input int w, input int seq);
+    int h;
+    random_state = 32'(frame_seed) * 32'd2654435761 + 32'd12345;
+    void'(next_random());
+    h = (w > 1024) ? pick(8, 96) : pick(8, 600);
+    cfg = open_cfg();
+    random_legal(w, h);
+    if (!reduced_legal()) begin
+      $display("%s: FAILED, the generator made a mask that is not legal", name);
+      errors++;
+    end
+    run_closing(name, seq);
+  endtask
+
+  // Frames that failed once, by seed and line length
+  int kept_seeds[] = '{7988};
+  int kept_widths[] = '{136};
+
+  // Constrained-random frames at the contract rate, round robin over the widths.
+  // Each frame's seed comes from the run's seed and the frame's number, and is
+  // printed with any failure.
+  task automatic random_cases(ref int seq);
+    int frames;
+    int seed;
+    int peak[];
+    int count[];
+    int peak_all;
+    if (!$value$plusargs("random_frames=%d", frames)) begin
+      frames = 16;
+    end
+    if (!$value$plusargs("random_seed=%d", seed)) begin
+      seed = 1;
+    end
+
+    foreach (kept_seeds[k]) begin
+      random_frame($sformatf("kept random frame, seed %0d, W %0d", kept_seeds[k], kept_widths[k]), kept_seeds[k],
+                   kept_widths[k] / 2, seq++);
+    end
+
+    peak  = new[random_widths.size()];
+    count = new[random_widths.size()];
+    peak_all = 0;
+    for (int t = 0; t < frames; t++) begin
+      int k;
+      int frame_seed;
+      int errors_before;
+      k = t % random_widths.size();
+      frame_seed = seed * 7919 + t;
+      errors_before = errors;
+      random_frame($sformatf("random frame %0d, seed %0d, W %0d", t, frame_seed, random_widths[k]), frame_seed,
+                   random_widths[k] / 2, seq++);
+      if (errors != errors_before) begin
+        $display("random frame %0d: FAILED, rerun with +only=random +random_seed=%0d +random_frames=%0d", t, seed, t + 1);
+      end
+      if (max_queue_words > peak[k]) begin
+        peak[k] = max_queue_words;
+      end
+      if (max_queue_words > peak_all) begin
+        peak_all = max_queue_words;
+      end
+      count[k]++;
+    end
+    foreach (random_widths[k]) begin
+      $display("random W %0d: %0d frames, queue peak %0d of %0d words, seed %0d", random_widths[k], count[k], peak[k],
+               u_dut.QUEUE_WORDS, seed);
+    end
+    $display("random: %0d frames, queue peak %0d of %0d words over all, seed %0d", frames, peak_all, u_dut.QUEUE_WORDS,
+             seed);
+  endtask
+
+  // Design review findings M2 and M6
+  task automatic review_cases(ref int seq);
+    cfg = open_cfg();
+
+    // Labels that die in the row that opens them
+    widening_stripes(64, 2160, 1, 16);
+    run_bound("M2 widening stripes, one dead label a row, W 128", seq++);
+    widening_stripes(64, 2160, 2, 17);
+    run_bound("M2 widening stripes, two dead labels a row, W 128", seq++);
+    widening_stripes(64, 2160, 3, 15);
+    run_bound("M2 widening stripes, three dead labels a row, W 128", seq++);
+    closing_small_arches(64, 2160);
+    run_bound("M2 small arches, one dead front a row named in the list, W 128", seq++);
+
+    // Diagonal mesh
+    foreach (mesh_widths[k]) begin
+      foreach (mesh_pitches[p]) begin
+        diagonal_mesh(mesh_widths[k] / 2, 2160, mesh_pitches[p], mesh_offsets[p]);
+        run_bound($sformatf("M6 diagonal mesh, pitch %0d, offset %0d, W %0d", mesh_pitches[p], mesh_offsets[p],
+                            mesh_widths[k]), seq++);
+      end
+    end
+  endtask
+
+  // Worst cases of the row bound
+  task automatic bound_cases(ref int seq);
+    cfg = open_cfg();
+
+    // Most merges in one row
+    foreach (bound_widths[k]) begin
+      int w;
+      w = bound_widths[k] / 2;
+      closed_comb(w, 4);
+      run_bound($sformatf("comb closed by one bar W %0d", 2 * w), seq++);
+      bar_under_arches(w);
+      run_bound($sformatf("nested arches closed by one bar under every leg W %0d", 2 * w), seq++);
+    end
+    legal_arches(64, 3 * ((64 - 5) / 6) + 12, 1'b0);
+    run_bound("legal arches, one read a lookup, W 128", seq++);
+
+    // One merge or one dead front in every row; the review cases have the
+    // dead fronts at W = 128
+    joining_blobs(64, 2160);
+    run_bound("blob pairs, one merge a row, W 128", seq++);
+    joining_blobs(68, 2160);
+    run_bound("blob pairs, one merge a row, W 136", seq++);
+    closing_small_arches(68, 2160);
+    run_bound("small arches, one dead front a row named in the list, W 136", seq++);
+    widening_stripes(68, 2160, 1, 16);
+    run_bound("widening stripes, one dead label a row, W 136", seq++);
+    widening_stripes(68, 2160, 2, 18);
+    run_bound("widening stripes, two dead labels a row, W 136", seq++);
+
+    // Chains with roots between their links
+    foreach (bound_widths[k]) begin
+      int w;
+      int spacing;
+      w = bound_widths[k] / 2;
+      spacing = (w - 2) / 30 > 2 ? (w - 2) / 30 : 2;
+      arches_with_blobs(w, spacing);
+      run_bound($sformatf("arches with blobs at a few depths W %0d", 2 * w), seq++);
+      arches_with_blobs(w, 1);
+      run_bound($sformatf("arches with a blob after every left leg W %0d", 2 * w), seq++);
+      arches_with_groups(w, 2);
+      run_bound($sformatf("arches around two groups of arches W %0d", 2 * w), seq++);
+      arches_with_groups(w, 4);
+      run_bound($sformatf("arches around four groups of arches W %0d", 2 * w), seq++);
+    end
+
+    // Dense rows back to back with no merge; past the first rows every row
+    // costs the same, so the long lines stop at 64 rows
+    foreach (bound_widths[k]) begin
+      int w;
+      int h;
+      w = bound_widths[k] / 2;
+      h = (w <= 68) ? 2160 : 64;
+      dense_under_bar(w, h, 1'b0);
+      run_bound($sformatf("dense pairs under a bar, no merge, W %0d", 2 * w), seq++);
+      dense_under_bar(w, h, 1'b1);
+      run_bound($sformatf("diagonal runs under a bar, no merge, W %0d", 2 * w), seq++);
+    end
+
+    // Partial runs after the label limit: one row of them, then as many as the
+    // height allows
+    stripes_after_label_limit(64, 400, 1);
+    run_bound("one row of partial runs after the label limit W 128", seq++);
+    stripes_after_label_limit(64, 2160, 2160);
+    run_bound("partial runs every third row after the label limit W 128", seq++);
+    stripes_after_label_limit(3840, 16, 1);
+    run_bound("one row of partial runs after the label limit W 7680", seq++);
+  endtask
+
+  initial begin
+    int seq;
+    red_valid     = 1'b0;
+    red_pixels    = '0;
+    red_row_first = 1'b0;
+    red_row_last  = 1'b0;
+    red_last_row  = 1'b0;
+    red_abort     = 1'b0;
+    frame_cfg     = '0;
+    frame_seq     = '0;
+    seq           = 0;
+    repeat (20) @(posedge clk);
+    rst_n = 1'b1;
+    repeat (5) @(posedge clk);
+
+    void'($value$plusargs("only=%s", only_groups));
+    if (group_on("directed")) begin
+      directed_cases(seq);
+    end
+    if (group_on("review")) begin
+      review_cases(seq);
+    end
+    if (group_on("bound")) begin
+      bound_cases(seq);
+    end
+    if (group_on("random")) begin
+      random_cases(seq);
+    end
+    print_results();
 
     $display("%0d frames, %0d errors", frames_checked, errors);
     if (errors != 0) begin
