@@ -265,10 +265,12 @@ vt_mix: $(PLACE_DB)
 	! python3 scripts/vt_mix.py tests/cases/vt_mix_slvt_heavy.v > build/place/vt_mix_bad.txt
 	@echo "the SLVT-heavy case fails as it must"
 
-# Unit testbenches
+# Unit testbenches; LABELER_PLUSARGS=+random_frames=200 gives the labeler a longer random run
+LABELER_PLUSARGS ?=
+
 .PHONY: unit
 unit:
-	scripts/unit_tests.sh
+	LABELER_PLUSARGS='$(LABELER_PLUSARGS)' scripts/unit_tests.sh
 
 # Top-level testbench runs too long for the sign-off bench, which already has its twelve
 .PHONY: bench_arches

@@ -2,6 +2,8 @@
 # Unit testbenches in tb/unit, each built with the simulator against the whole RTL
 # Usage: scripts/unit_tests.sh
 #        scripts/unit_tests.sh case PATCH TOP [FILES]   (TOP must fail on the patched RTL)
+# LABELER_PLUSARGS is passed to the labeler testbench, for example
+# LABELER_PLUSARGS=+random_frames=200 for a longer random run.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -14,6 +16,9 @@ passed=0
 failed=0
 open=0
 
+# Run-time arguments of the next testbench
+plusargs=()
+
 # Build and run one testbench in DIR against the RTL in RTL_DIR
 simulate() {
   local dir=$1 rtl_dir=$2 top=$3
@@ -24,7 +29,7 @@ simulate() {
   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --assert \
     --top-module "$top" -Mdir "$dir/obj" "$@" "${rtl[@]}" "${models[@]}" "tb/unit/$top.sv" \
     > "$dir/build.log" 2>&1 \
-    && "$dir/obj/V$top" > "$dir/run.log" 2>&1 \
+    && "$dir/obj/V$top" "${plusargs[@]}" > "$dir/run.log" 2>&1 \
     && ! grep -q '%Error' "$dir/run.log"
 }
 
@@ -81,7 +86,10 @@ if [ "${1:-}" = case ]; then
 fi
 
 run otg_frontend_tb otg_frontend_tb
+# The labeler testbench goes on past a failed list check, so that every case is measured
+plusargs=(+verilator+error+limit+1000 ${LABELER_PLUSARGS:-})
 run otg_labeler_tb otg_labeler_tb
+plusargs=()
 run otg_assoc_tb_lanes2 otg_assoc_tb -GLANES=2
 run otg_assoc_tb_lanes4 otg_assoc_tb -GLANES=4
 run otg_assoc_tb_lanes8 otg_assoc_tb -GLANES=8
