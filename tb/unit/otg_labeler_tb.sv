@@ -1747,7 +1747,9 @@ module otg_labeler_tb;
     run_closing(name, seq);
   endtask
 
-  // Frames that failed once, by seed and line length
+  // Frames that failed once, by seed and line length. Each one runs just after
+  // a reset, because whether it fails depends on where the row queue's
+  // pointers stand when it starts.
   int kept_seeds[] = '{7988};
   int kept_widths[] = '{136};
 
@@ -1768,6 +1770,10 @@ module otg_labeler_tb;
     end
 
     foreach (kept_seeds[k]) begin
+      rst_n = 1'b0;
+      repeat (16) @(posedge clk);
+      rst_n = 1'b1;
+      repeat (5) @(posedge clk);
       random_frame($sformatf("kept random frame, seed %0d, W %0d", kept_seeds[k], kept_widths[k]), kept_seeds[k],
                    kept_widths[k] / 2, seq++);
     end
