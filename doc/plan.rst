@@ -122,9 +122,20 @@ the row above. Let ``R = W/2`` be the reduced row length, which is also the
 row's budget in cycles. Every set pixel of the reduced mask lies in a 2x2 block
 of set pixels (the opening leaves 3x3 blocks and the reduction ORs 2x2 groups
 of them), so every run is at least 2 pixels long, every gap at least 1, and a
-row has at most ``(R + 1)/3`` runs. A frame gives at most 1,024 labels, and
-each merge kills one of them, so a frame has at most 1,023 merges, and so at
-most 1,023 dead fronts and absorbed labels.
+row has at most ``(R + 1)/3`` runs. Pixels join their 8 neighbours. A frame
+gives at most 1,024 labels, and each merge kills one of them, so a frame has
+at most 1,023 merges, and so at most 1,023 dead fronts and absorbed labels.
+
+A merge keeps the group that is already on the row. When a run's group meets
+a label above that no run of this row has taken yet (an untouched label),
+that label is absorbed into the group. When the label above has been taken
+by an earlier run of the row, the group is absorbed into it instead and
+becomes a dead front. So a touched label can die only as a dead front, and
+the only dead labels that the row's own list can name are its dead fronts.
+A run that starts two or more pixels left of the run above opens a label
+first (``e``), as the labeling rules in the interface specification demand,
+and once the 1,024 labels are given such a run instead takes the label above
+for its part from one pixel left of that run (a partial run).
 
 Cost of a row
 ^^^^^^^^^^^^^
@@ -142,8 +153,8 @@ test:
      - Cycles
    * - steps ``S``: one per run end, per run of the row above, and per run
        that opens a label and then merges (``e``)
-     - ``S <= n + m + e <= 2(R + 1)/3`` for ``n`` runs in the row and ``m``
-       above
+     - ``S <= n + m + e``, with ``n + m <= 2(R + 1)/3`` for ``n`` runs in the
+       row and ``m`` above, and ``e`` taking one of the 1,024 labels each
      - 1 each
    * - extracts ``X``: every merge but a fresh front
      - 1,023 a frame
@@ -163,18 +174,25 @@ test:
    * - walk, when the pass does not run
      - ``D8 + D16 = D``, the named dead fronts
      - 8 each, 16 where the parent is not the label walked just before
-   * - lookups in the scan: cache hit, slow path, read ahead that comes late
-     - one per run of the row above
-     - 3; 12 with one read, 19 with two; up to 7
-   * - a merge behind reads ahead in flight
-     - one per merge
-     - up to 7
+   * - lookups in the scan: read ahead, cache hit, slow path
+     - one per run of the row above whose label is dead
+     - 0, or up to 7 for the first labels of a row; 3; 12 with one read, 19
+       with two
+   * - partial runs, after the label limit
+     - ``n``
+     - 1 each, the products' cycle
 
 So a row takes::
 
    T = S + 2X + F + E + L
 
-where ``E`` is the pass or the walk and ``L`` the lookups and waits. The pass
+where ``E`` is the pass or the walk and ``L`` the lookups and waits. A label
+that died before it left its list word is read ahead of the scan, eight
+labels ahead, and costs nothing unless the scan reaches it within the read's
+7 cycles. One that died within those eight labels takes the cache of the
+four latest absorbed labels, or failing that the slow path, so slow lookups
+need more absorbed labels than the cache holds within eight runs of the row
+above. The pass
 runs when ``D >= 2`` and ``16 D >= n``, and never on the last row. ``D`` counts
 only named dead fronts. A row's input comes in the first half of its time, at
 two pixels a cycle, so the work that waits for the row's last pixels (its last
@@ -183,18 +201,22 @@ A row therefore falls behind by::
 
    lag = max(T - R, T_tail - R/2)
 
-and a row with ``T < R`` gives back ``R - T``. The row queue holds ``Q`` cycles of
-input: 4,224 where ``W`` is a multiple of 128, and less at other widths, because
-each row starts a new word (2,244 at ``W = 136``, about 3,990 at 2,056). The
-condition for no overrun is that over every stretch of consecutive rows the
-lags, less what the rows in between give back, stay below ``Q``. The queue
-words then peak at about the lag over 64, when the rows behind are dense.
+and a row with ``T < R`` gives back ``R - T``. The row queue holds 66 words
+of 64 pixels, and each row starts a new word, so it holds ``Q = 66 x 64 x R /
+(64 ceil(R/64))`` cycles of input: 4,224 where ``W`` is a multiple of 128,
+2,244 at ``W = 136`` and about 3,990 at 2,056. The condition for no overrun
+is that over every stretch of consecutive rows the lags, less what the rows
+in between give back, stay below ``Q`` less half a row, since the input can
+run half a row ahead of its average. The queue words then peak at about the
+lag over 64, when the rows behind are dense. A frame that breaks the
+condition, legal or not, finds the queue full and is dropped as the
+interface specification describes (labeler overrun).
 
 Design of the row end
 ^^^^^^^^^^^^^^^^^^^^^
 
-Three rules keep ``E`` small. They come from the failing cases of the second
-review (design review, M1, M2 and M6).
+Five rules keep ``E`` and ``L`` small. They come from the failing cases of
+the reviews of this section (design review, M1 to M3, M6 and N3 to N7).
 
 - A fresh front that no list entry names (a label opened by the run and
   merged into a touched label before the run ends) stays off the stack. No
@@ -208,10 +230,21 @@ review (design review, M1, M2 and M6).
   The pass keeps up to 16 resolved dead labels with their roots as a stack in
   nesting order: a label resolved through its parent's entry goes just above
   it and the entries above the parent are dropped, and one resolved through a
-  root or a chase is pushed. A parent that is neither
-  a root nor on that stack is read again (a chase, one read for each link)
-  while the younger reads in flight are dropped, and the pass then restarts
-  at the list word in progress (M1).
+  root or a chase is pushed, the chase's first parent with it. A full stack
+  drops its bottom entry, and every eighth entry dropped has its root written
+  into its feature word, so that a chase that reaches a dropped label ends
+  within eight reads (an outer nest holding groups of deep nests, each group
+  closing into the outer one). A parent that is neither a root nor on that stack
+  is read again (a chase, one read for each link) while the younger reads in
+  flight are dropped, and the pass then restarts at the list word in
+  progress and skips its entries already resolved (M1).
+- Extracts, reads ahead and lookups can be in flight together. A queue of
+  16 records the owner of each answer in issue order, so a merge no longer
+  waits for the reads ahead, nor a read ahead for the extracts (M3).
+- A partial run's products (its sums of ``x`` and ``y``) are formed in the
+  cycle after its take, where a shift-and-add took 12 cycles. A run that
+  starts left of the run above costs its steps only, also after the label
+  limit (N4).
 
 Worked cases
 ^^^^^^^^^^^^
@@ -263,6 +296,26 @@ The figures below use the coefficients above, with ``F = 16 + W/256``.
      - 502
      - 868
      - 1,615
+   * - nested arches with a column between each two right legs, closed by
+       one bar (N2), lag
+     - 40
+     - 46
+     - 352
+     - 604
+     - 1,115
+   * - a comb of one dead label, each tooth beside a new blob under one bar
+       (M3), lag
+     - 24
+     - 26
+     - 213
+     - 372
+     - 687
+   * - stripes of pitch 5 moving two columns left every two rows, ``T - R``
+     - -9
+     - -11
+     - -436
+     - -787
+     - -1,490
    * - one merge in every row, dense rows, ``T - R``
      - -2
      - -3
@@ -282,7 +335,13 @@ extracts (``T_tail = m + 1 + 2M + F``). The nested arches close ``K = (R -
 2)/6`` arches in one row with ``K - 1`` dead fronts, so ``T_tail = K + 2(K - 1)
 + F + (K + 15)``, and the next row finds only roots. A miss needs 16 arches nested
 between the parent and the label, so it comes at most once for each 96 pixels
-of the row above.
+of the row above. With a column between each two right legs (``K = (R + 3)/9 - 1``) the bar
+absorbs each column, still untouched, and then dies into the next arch, so
+``T_tail = 2K + 4K + F + (K + 14)``. In the comb with blobs each tooth costs a step and a read
+ahead that lands in time, and each blob a step and an extract, 4 cycles for
+6 pixels. Moving stripes make every other row open a label (``e``) on each
+run, or take a partial run once the labels are given, 3 cycles a run of 5
+pixels either way.
 
 At the smallest widths a merge in every row can last as long as the labels
 allow, 1,023 rows. One extract a row costs 2 cycles and fits the rows' slack.
@@ -300,6 +359,91 @@ measured figures are below.
 Under the same rules a frame that comes faster than the input rules allow
 still overruns: at twice the contract rate a row has ``R/2`` cycles, and dense
 rows already take ``2R/3``.
+
+Measured against the sums
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The labeler's unit test runs each case at the contract rate and checks its
+list against the model. Where rows that are dense follow a row that falls
+behind, the queue holds between ``lag/64`` and ``(lag + R/2)/64`` words,
+since part of the late row's own input can still wait. Where sparse rows
+follow, the current-row path takes a whole row in a few runs and the queue
+stays near empty whatever the lag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - W
+     - Sums
+     - Expected words
+     - Measured peak
+   * - legal nested arches, one read a lookup, dense rows after
+     - 2,304 / 4,096 / 7,680
+     - lag 226 / 385 / 695
+     - 4-13 / 6-22 / 11-41
+     - 2 / 7 / 17
+   * - the same with a blob in the chain (M1)
+     - 4,096 / 7,680
+     - as above
+     - 6-22 / 11-41
+     - 7 / 17
+   * - a column between each two right legs (N2)
+     - 2,304 / 4,096 / 7,680
+     - lag 352 / 604 / 1,115
+     - 6-15 / 9-25 / 17-47
+     - 7 / 15 / 32
+   * - an outer nest around two and four groups of nests, dense rows after
+     - 7,680
+     - lag about 900 (three chases of at most eight reads)
+     - 14-44
+     - 16 / 17
+   * - comb closed by one bar, 1,023 merges at 7,680
+     - 128 to 7,680
+     - lag up to 1,453, sparse rows after
+     - 1 to 2
+     - 1 to 2
+   * - comb of one dead label with blobs (M3)
+     - 4,608 / 7,680
+     - ``T - R < 0``
+     - 1
+     - 1 / 1
+   * - widening stripes, one to three unnamed fronts a row (M2)
+     - 128 / 136
+     - ``T - R < 0``
+     - 1 to 2
+     - 1 / 2
+   * - small arches, a named dead front in every row (M2)
+     - 128 / 136
+     - ``T - R`` up to 3, up to 3,069 in a frame
+     - up to 48 / over
+     - 1 / 2
+   * - diagonal mesh, pitches 6 and 8 (M6)
+     - 128 / 136
+     - ``T - R < 0``
+     - 1 to 2
+     - 1 / 2
+   * - stripes moving two columns left every two rows (N4)
+     - 128 / 136 / 2,304 / 4,096 / 7,680
+     - ``T - R < 0``
+     - up to ``R/6`` pixels of burst
+     - 1 / 2 / 3 / 8 / 18
+   * - constrained-random legal frames, 900 frames over three seeds
+     - 128 / 136 / 256 / 7,680
+     -
+     -
+     - 1 / 2 / 1 / 29
+
+The arches and their variants lie inside their ranges. Two cases differ from
+the sums by more than a few words, and in both the sums are the looser side.
+The small arches take the densest rows that could close an arch and a read
+ahead 7 cycles late in every row, while the case built closes each arch in a
+row of fewer runs and its reads ahead land in time, so no row goes over its
+budget. The moving stripes keep the engine at about 0.8 cycles a pixel while
+the row's input comes at two pixels a cycle, so up to a third of a row waits
+in the queue within the row (18 words at 7,680), which a lag taken at the
+row's end does not count. No legal case, directed or random, has come within
+30 words of the queue's 66.
 
 Earlier attempts
 ^^^^^^^^^^^^^^^^
