@@ -6,8 +6,8 @@
 // (masks are planar, so a previous-row label is at most two links from its
 // root), and features travel as deltas to an in-order read-modify-write unit on
 // the feature words. A row that absorbed many labels of its own list has that
-// list translated to roots at its end, so the next row finds no dead label; a
-// chain of absorbed labels in list order is resolved there without the walk.
+// list translated to roots at its end, so the next row finds no dead label; the
+// pass resolves each dead label from its link without the walk.
 // After the last row the roots are walked in label order, filtered, divided and
 // written to the store.
 module otg_labeler
@@ -478,14 +478,46 @@ module otg_labeler
   logic        translate_take;
   logic        translate_op;
   logic        translate_done;
-  logic        translate_retry;
   logic        translate_rewind;
-  logic        translate_walked;
-  logic        translate_abandon;
+  logic        translate_active;
+  logic        translate_skip_take;
+  logic [2:0]  translate_skip;
+  logic [8:0]  translate_words;
+  logic        translate_pass_return;
+  logic        translate_discard_return;
+  logic        translate_chase_return;
+  logic        translate_resolved;
+  logic        translate_place;
   logic        translate_miss;
-  logic        memo_valid;
-  logic [9:0]  memo_label;
-  logic [9:0]  memo_value;
+  logic [9:0]  translate_entry;
+  logic        translate_dead;
+  logic        translate_chase;
+  logic        translate_resume;
+  logic        translate_restart;
+  logic [4:0]  translate_discard;
+  logic        chase_flight;
+  logic        chase_op;
+  logic [9:0]  chase_label;
+  logic [9:0]  chase_entry;
+  logic        link_root;
+  // Dead labels resolved in the pass with their roots, a stack in the
+  // nesting order of the arches that close in the row, the latest on top
+  localparam int MEMO_DEPTH = 16;
+
+  logic [MEMO_DEPTH-1:0][9:0] memo_label;
+  logic [MEMO_DEPTH-1:0][9:0] memo_value;
+  logic [4:0]                 memo_count;
+  logic                       memo_self;
+  logic                       memo_parent;
+  logic [3:0]                 memo_parent_index;
+  logic [9:0]                 memo_hit_value;
+  logic                       memo_write;
+  logic [4:0]                 memo_place;
+  logic                       memo_second;
+  logic                       memo_shift;
+  logic                       memo_evict;
+  logic [2:0]                 memo_drops;
+  logic [9:0]                 chase_parent;
   logic [59:0] translate_word;
   logic [2:0]  translate_left;
   logic [10:0] translate_remaining;
@@ -499,6 +531,8 @@ module otg_labeler
   logic [2:0]  translate_slot;
   logic        translate_out_valid;
   logic [63:0] translate_out_word;
+  logic        translate_spare_valid;
+  logic [63:0] translate_spare_word;
   logic [1:0]  translate_out_macro;
   logic [7:0]  translate_out_addr;
   logic        translate_grant;
@@ -566,7 +600,7 @@ module otg_labeler
                     && (stream_count[s] + stream_flight[s]) < 3'(STREAM_DEPTH);
     end
     stream_req[0]   = stream_req[0] && queue_words != '0;
-    stream_req[2]   = stream_req[2] && !(translate_hold && (phase != PH_TRANSLATE || translate_abandon));
+    stream_req[2]   = stream_req[2] && !(translate_hold && (phase != PH_TRANSLATE || translate_chase || translate_resume));
     stream_macro[0] = queue_rd_macro;
     stream_addr[0]  = QUEUE_BASE + 8'(queue_rd_row);
     stream_macro[1] = stream_next_macro[1];
@@ -719,10 +753,10 @@ module otg_labeler
         stream_popped[s] <= '0;
       end
     end
-    if (translate_rewind) begin
+    if (translate_rewind || translate_restart) begin
       stream_count[2]  <= '0;
       stream_flight[2] <= '0;
-      stream_issued[2] <= '0;
+      stream_issued[2] <= translate_restart ? translate_words : '0;
       stream_popped[2] <= '0;
     end
   end
@@ -747,6 +781,10 @@ module otg_labeler
       if (translate_rewind) begin
         stream_next_macro[2] <= 2'd0;
         stream_next_addr[2]  <= list_half ? LIST_BASE_0 : LIST_BASE_1;
+      end
+      if (translate_restart) begin
+        stream_next_macro[2] <= translate_out_macro;
+        stream_next_addr[2]  <= translate_out_addr;
       end
     end
   end
@@ -1092,6 +1130,8 @@ module otg_labeler
   // Engine registers
   logic       group_valid;
   logic [9:0] group;
+  // The group's label was opened by this run and is in no list entry yet
+  logic        group_new;
   logic [11:0] group_first;
   logic        run_partial;
   // Copies of run_partial for the two sums, to split its load into the accumulator
@@ -1113,7 +1153,39 @@ module otg_labeler
   logic [9:0]      extract_push_dest;
   logic            extract_return;
 
-  assign extract_return = ret_valid && extract_count != '0;
+  // Owner of each answer that the scan awaits, in issue order, since extracts,
+  // reads ahead and lookups can be in flight together
+  localparam int ANSWERS = 16;
+  localparam logic [1:0] ANSWER_EXTRACT = 2'd0;
+  localparam logic [1:0] ANSWER_AHEAD = 2'd1;
+  localparam logic [1:0] ANSWER_LOOKUP = 2'd2;
+
+  logic [ANSWERS-1:0][1:0] answer_kind;
+  logic [4:0]              answer_count;
+  logic                    answer_push;
+  logic [1:0]              answer_push_kind;
+  logic                    answer_pop;
+  logic                    lookup_return;
+
+  assign answer_pop     = ret_valid && answer_count != '0;
+  assign extract_return = answer_pop && answer_kind[0] == ANSWER_EXTRACT;
+  assign lookup_return  = answer_pop && answer_kind[0] == ANSWER_LOOKUP;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      answer_count <= '0;
+    end else begin
+      answer_count <= answer_count + 5'(answer_push) - 5'(answer_pop);
+    end
+    for (int k = 0; k < ANSWERS; k++) begin
+      if (answer_pop && k < ANSWERS - 1) begin
+        answer_kind[k] <= answer_kind[k + 1];
+      end
+      if (answer_push && 5'(k) == answer_count - 5'(answer_pop)) begin
+        answer_kind[k] <= answer_push_kind;
+      end
+    end
+  end
 
   // Translation cache: absorbed row-start roots and resolved dead labels
   logic [3:0]       cache_valid;
@@ -1159,27 +1231,15 @@ module otg_labeler
 
   assign slow_link_root = flag_group[slow_link[4:0]];
 
-  // Partial runs after a label overflow: features by shift and add, the
-  // products shifting right so that each step adds 14 bits only
+  // Partial runs after a label overflow: both products in one cycle after
+  // the take, so that such runs follow each other as fast as whole ones
   logic        mul_busy;
-  logic [3:0]  mul_step;
   logic [12:0] mul_x_term;
   logic [11:0] mul_y_term;
-  logic [13:0] mul_x_high;
-  logic [11:0] mul_x_low;
-  logic [12:0] mul_y_high;
-  logic [11:0] mul_y_low;
-  logic [13:0] mul_x_add;
-  logic [12:0] mul_y_add;
-  logic [25:0] mul_x_sum;
-  logic [24:0] mul_y_sum;
+  logic [24:0] mul_x_sum;
+  logic [23:0] mul_y_sum;
   logic        mul_start;
   logic [11:0] partial_length;
-
-  assign mul_x_add = mul_x_low[0] ? mul_x_high + 14'(mul_x_term) : mul_x_high;
-  assign mul_y_add = mul_y_low[0] ? mul_y_high + 13'(mul_y_term) : mul_y_high;
-  assign mul_x_sum = 26'({mul_x_high[12:0], mul_x_low});
-  assign mul_y_sum = {mul_y_high[12:0], mul_y_low};
 
   // Step decisions
 
@@ -1303,9 +1363,6 @@ module otg_labeler
     if (do_merge && extract_count == 2'(EXTRACTS) && !merge_fresh_front) begin
       step_blocked = 1'b1;
     end
-    if (do_merge && ahead_flight != '0) begin
-      step_blocked = 1'b1;
-    end
     if ((flush_needed || do_merge) && !ops_free) begin
       step_blocked = 1'b1;
     end
@@ -1349,7 +1406,7 @@ module otg_labeler
     run_delta          = '0;
     run_delta.area     = 15'(run_partial ? partial_length : cur_head.length);
     run_delta.sum_x    = 27'(partial_select[0] ? mul_x_sum[24:1] : cur_head.sum_x);
-    run_delta.sum_y    = 27'(partial_select[1] ? mul_y_sum[23:0] : cur_head.sum_y);
+    run_delta.sum_y    = 27'(partial_select[1] ? mul_y_sum : cur_head.sum_y);
     run_delta.xmin     = group_first;
     run_delta.xmax     = cur_head.last;
     run_delta.ymin     = row_y;
@@ -1413,6 +1470,8 @@ module otg_labeler
     op_kind  = OP_READ;
     op_label = '0;
     op_data  = '0;
+    answer_push      = 1'b0;
+    answer_push_kind = ANSWER_EXTRACT;
     if (extract_return) begin
       if (!return_to_acc) begin
         op_valid = 1'b1;
@@ -1423,6 +1482,7 @@ module otg_labeler
     end else if (step && do_merge) begin
       op_valid = 1'b1;
       op_kind  = merge_fresh_front ? OP_WRITE : OP_EXTRACT;
+      answer_push = !merge_fresh_front;
       op_label = absorb_label;
       op_data  = merge_keep_group ? feature_link(group, 10'd0) : feature_link(p_head.label, stack_head);
     end else if (step && flush_needed) begin
@@ -1434,10 +1494,23 @@ module otg_labeler
       op_valid = 1'b1;
       op_kind  = OP_READ;
       op_label = slow_op_label;
+      answer_push      = 1'b1;
+      answer_push_kind = ANSWER_LOOKUP;
     end else if (ahead_read) begin
       op_valid = 1'b1;
       op_kind  = OP_READ;
       op_label = check_label;
+      answer_push      = 1'b1;
+      answer_push_kind = ANSWER_AHEAD;
+    end else if (memo_evict) begin
+      op_valid = 1'b1;
+      op_kind  = OP_WRITE;
+      op_label = memo_label[0];
+      op_data  = feature_link(memo_value[0], 10'd0);
+    end else if (chase_op) begin
+      op_valid = 1'b1;
+      op_kind  = OP_READ;
+      op_label = chase_label;
     end else if (translate_op) begin
       op_valid = 1'b1;
       op_kind  = OP_READ;
@@ -1480,9 +1553,9 @@ module otg_labeler
 
   // Labels ahead of the scan: each one's root flag is checked as it leaves its
   // list word, and one that is not a root is read at once, so that the scan
-  // loads its link, an ancestor in the same component. A read ahead is issued
-  // only while no extract or lookup is in flight, and a merge waits for the
-  // reads ahead, so each answer of the feature unit has one owner.
+  // loads its link, an ancestor in the same component. A read ahead takes any
+  // free operation slot outside a lookup, beside extracts in flight, and the
+  // answer queue tells their answers apart.
   logic [AHEAD-1:0][9:0] ahead_label_next;
   logic [AHEAD-1:0]      ahead_pending_next;
   logic                  ahead_found;
@@ -1490,11 +1563,11 @@ module otg_labeler
   assign check_root      = check_group[check_label[4:0]];
   assign ahead_push      = check_valid && (ahead_count != 4'(AHEAD) || label_take);
   assign check_take      = label_left != '0 && ahead_taken < prev_runs && (!check_valid || ahead_push);
-  assign ahead_read_free = scanning && extract_count == '0 && slow_state == SLOW_IDLE && !extract_return
+  assign ahead_read_free = scanning && slow_state == SLOW_IDLE && !extract_return
                         && !(step && (do_merge || flush_needed)) && !slow_op && ops_free
                         && ahead_flight != 4'(AHEAD);
   assign ahead_read      = ahead_push && !check_root && ahead_read_free;
-  assign ahead_return    = ret_valid && ahead_flight != '0;
+  assign ahead_return    = answer_pop && answer_kind[0] == ANSWER_AHEAD;
 
   // The oldest waiting label takes the answer
   always_comb begin
@@ -1553,36 +1626,93 @@ module otg_labeler
     end
   end
 
-  // List translation: every label of the list is read in order, and one that
-  // is not a root takes its link, which the row-end repointing has just set to
-  // its root. A root keeps its own label, because its link is its first label.
+  // List translation: every label of the list is read in order, and a dead one
+  // is resolved from its link. The link is a root, the dead label just
+  // resolved, or a dead label resolved earlier in the pass, whose root was
+  // written back into its word; the last kind is read again (a chase), after
+  // which the pass restarts at the word in progress. A root keeps its own
+  // label, because its link is its first label.
   logic [59:0] translate_merged;
 
-  assign translate_take  = translate_left != '0 && (!translate_check_valid || translate_op);
-  assign translate_pop   = phase == PH_TRANSLATE && stream_count[2] != '0 && translate_remaining != '0
-                        && (translate_left == '0 || (translate_take && translate_left == 3'd1));
-  assign translate_op    = phase == PH_TRANSLATE && translate_check_valid && ops_free && !translate_abandon
-                        && translate_flight != 5'(TRANSLATE_FLIGHT);
-  assign translate_done  = phase == PH_TRANSLATE && !translate_abandon && translate_returned == prev_runs
-                        && !translate_out_valid;
+  assign translate_active    = phase == PH_TRANSLATE && !translate_chase && !translate_resume;
+  assign translate_skip_take = translate_active && translate_left != '0 && translate_skip != '0;
+  assign translate_take      = translate_active && translate_left != '0 && translate_skip == '0
+                            && (!translate_check_valid || translate_op);
+  assign translate_pop       = translate_active && stream_count[2] != '0 && translate_remaining != '0
+                            && (translate_left == '0
+                                || ((translate_take || translate_skip_take) && translate_left == 3'd1));
+  assign translate_op        = translate_active && translate_check_valid && ops_free && !memo_evict
+                            && translate_flight != 5'(TRANSLATE_FLIGHT);
+  assign translate_done      = translate_active && translate_returned == prev_runs && !translate_out_valid;
+  assign translate_rewind    = translate_done;
+  assign translate_restart   = phase == PH_TRANSLATE && translate_resume && !translate_out_valid
+                            && stream_flight[2] == '0;
 
-  // Before the walk, a dead label resolves only through the label just before
-  // it in the list; any other parent abandons the pass for the walk and a
-  // second pass.
+  // Answers: older pass reads dropped after a miss, the chase's reads, then
+  // the pass's own
+  assign link_root                = root_flag[ret_word.link];
+  assign translate_discard_return = phase == PH_TRANSLATE && ret_valid && translate_discard != '0;
+  assign translate_chase_return   = phase == PH_TRANSLATE && ret_valid && translate_discard == '0 && translate_chase;
+  assign translate_pass_return    = phase == PH_TRANSLATE && ret_valid && translate_discard == '0 && !translate_chase;
+
+  // Entry that holds the label itself or its parent; a label is on the stack
+  // once at most
   always_comb begin
-    translate_value = ret_word.link;
-    translate_miss  = 1'b0;
-    if (translate_root[0]) begin
-      translate_value = ret_label;
-    end else if (!translate_walked) begin
-      translate_value = memo_value;
-      translate_miss  = !(memo_valid && ret_word.link == memo_label);
+    memo_self         = 1'b0;
+    memo_parent       = 1'b0;
+    memo_parent_index = '0;
+    memo_hit_value    = memo_value[0];
+    for (int k = 0; k < MEMO_DEPTH; k++) begin
+      if (5'(k) < memo_count && memo_label[k] == ret_word.link) begin
+        memo_parent       = 1'b1;
+        memo_parent_index = 4'(k);
+        memo_hit_value    = memo_value[k];
+      end
+    end
+    for (int k = 0; k < MEMO_DEPTH; k++) begin
+      if (5'(k) < memo_count && memo_label[k] == ret_label) begin
+        memo_self      = 1'b1;
+        memo_hit_value = memo_value[k];
+      end
     end
   end
 
-  assign translate_retry  = phase == PH_TRANSLATE && translate_abandon && translate_flight == '0
-                         && stream_flight[2] == '0 && !translate_out_valid;
-  assign translate_rewind = translate_done || translate_retry;
+  always_comb begin
+    translate_value    = ret_word.link;
+    translate_entry    = translate_chase ? chase_entry : ret_label;
+    translate_dead     = !(translate_pass_return && translate_root[0]);
+    translate_resolved = link_root;
+    if (translate_pass_return && translate_root[0]) begin
+      translate_value    = ret_label;
+      translate_resolved = 1'b1;
+    end else if (memo_self || memo_parent) begin
+      translate_value    = memo_hit_value;
+      translate_resolved = 1'b1;
+    end
+  end
+
+  // A label resolved through its parent's entry goes just above it, and the
+  // entries above the parent are dropped. One resolved through a root is
+  // pushed, and one resolved by a chase is pushed over the parent that the
+  // chase started from. A full stack drops its bottom entry.
+  always_comb begin
+    memo_write  = translate_place && translate_dead && !(translate_pass_return && memo_self);
+    memo_second = translate_chase_return && memo_count != 5'(MEMO_DEPTH);
+    memo_place  = memo_count;
+    if (translate_pass_return && memo_parent) begin
+      memo_place = 5'(memo_parent_index) + 5'd1;
+    end
+    memo_shift  = memo_place + 5'(memo_second) > 5'(MEMO_DEPTH - 1);
+  end
+
+  // Every eighth bottom entry that a full stack drops has its root written
+  // into its word, so that a chase that reaches a dropped label ends within
+  // eight reads, while a deep chain pays one write for eight entries.
+  assign memo_evict = memo_write && memo_shift && memo_drops == '0 && ops_free;
+
+  assign translate_place     = (translate_pass_return || translate_chase_return) && translate_resolved;
+  assign translate_miss      = translate_pass_return && !translate_resolved;
+  assign chase_op            = phase == PH_TRANSLATE && translate_chase && !chase_flight && ops_free && !memo_evict;
 
   always_comb begin
     translate_merged = translate_acc;
@@ -1595,8 +1725,8 @@ module otg_labeler
 
   always_ff @(posedge clk) begin
     if (rst_n && phase == PH_TRANSLATE) begin
-      assert (!(ret_valid && !translate_abandon && (translate_slot == 3'd5 || translate_returned + 11'd1 == prev_runs)
-                && translate_out_valid && !translate_grant))
+      assert (!(translate_place && (translate_slot == 3'd5 || translate_returned + 11'd1 == prev_runs)
+                && translate_spare_valid))
         else $error("labeler list translation word overwritten");
     end
   end
@@ -1918,7 +2048,11 @@ module otg_labeler
       touch_pending  <= 1'b0;
       translate_hold <= 1'b0;
       translate_out_valid <= 1'b0;
-      translate_walked <= 1'b0;
+      translate_spare_valid <= 1'b0;
+      translate_chase <= 1'b0;
+      translate_resume <= 1'b0;
+      translate_discard <= '0;
+      chase_flight <= 1'b0;
     end else begin
       list_close     <= 1'b0;
       label_overflow <= 1'b0;
@@ -1992,23 +2126,16 @@ module otg_labeler
       end
 
       // Partial run multiplier
+      // Operands in the take step, products in the next cycle
       if (mul_start) begin
         mul_busy       <= 1'b1;
-        mul_step       <= '0;
         partial_length <= partial_span;
         mul_x_term     <= partial_ends;
         mul_y_term     <= row_y;
-        mul_x_high     <= '0;
-        mul_x_low      <= partial_span;
-        mul_y_high     <= '0;
-        mul_y_low      <= partial_span;
       end else if (mul_busy) begin
-        {mul_x_high, mul_x_low} <= 26'({mul_x_add, mul_x_low[11:1]});
-        {mul_y_high, mul_y_low} <= 25'({mul_y_add, mul_y_low[11:1]});
-        mul_step <= mul_step + 4'd1;
-        if (mul_step == 4'd11) begin
-          mul_busy <= 1'b0;
-        end
+        mul_x_sum <= mul_x_term * partial_length;
+        mul_y_sum <= mul_y_term * partial_length;
+        mul_busy  <= 1'b0;
       end
 
       // One step of the scan
@@ -2029,6 +2156,7 @@ module otg_labeler
         if (do_take || do_new) begin
           group_valid <= 1'b1;
           group       <= run_group;
+          group_new   <= do_new;
           group_first <= run_first;
           run_partial    <= do_take && !take_touches;
           partial_select <= {2{do_take && !take_touches}};
@@ -2036,9 +2164,14 @@ module otg_labeler
         if (do_merge) begin
           if (!merge_keep_group) begin
             group     <= run_group;
+            group_new <= 1'b0;
             acc_label <= run_group;
-            stack_head  <= group;
-            stack_depth <= stack_depth + 11'd1;
+            // A front that no list entry names is never looked up again, so
+            // it stays off the stack and costs the row end nothing.
+            if (!(merge_fresh_front && group_new)) begin
+              stack_head  <= group;
+              stack_depth <= stack_depth + 11'd1;
+            end
             if (merge_fresh_front) begin
               acc_fresh <= 1'b0;
             end
@@ -2071,7 +2204,7 @@ module otg_labeler
           end
         end
         SLOW_WAIT: begin
-          if (ret_valid && extract_count == '0) begin
+          if (lookup_return) begin
             slow_link  <= ret_word.link;
             slow_state <= SLOW_FLAG;
           end
@@ -2090,7 +2223,7 @@ module otg_labeler
           end
         end
         SLOW_WAIT_ROOT: begin
-          if (ret_valid && extract_count == '0) begin
+          if (lookup_return) begin
             p_head.label <= ret_word.link;
             p_head.root  <= 1'b1;
             slow_state   <= SLOW_GROUP;
@@ -2122,7 +2255,11 @@ module otg_labeler
         list_finish   <= 1'b0;
         translate_hold <= 1'b0;
         translate_out_valid <= 1'b0;
-        translate_walked <= 1'b0;
+        translate_spare_valid <= 1'b0;
+        translate_chase <= 1'b0;
+        translate_resume <= 1'b0;
+        translate_discard <= '0;
+        chase_flight <= 1'b0;
       end else begin
         case (phase)
 
@@ -2157,7 +2294,6 @@ module otg_labeler
             cache_victim <= '0;
             acc_valid    <= 1'b0;
             translate_hold <= 1'b0;
-            translate_walked <= 1'b0;
             phase        <= PH_ROW_START;
           end
 
@@ -2180,13 +2316,15 @@ module otg_labeler
             if (first_row) begin
               row_words <= length_words;
             end
-            if (step && do_skip) begin
+            // A skipped run, or the pixels left of a partial run, found no
+            // label free
+            if (step && (do_skip || (do_take && !take_touches))) begin
               labels_out <= 1'b1;
             end
             if (row_done) begin
               // The pass pays where the next row would look up a dead label
               // for about every 16 runs
-              translate_hold <= stack_depth != '0 && {stack_depth, 4'd0} >= {4'd0, cur_runs};
+              translate_hold <= stack_depth > 11'd1 && {stack_depth, 4'd0} >= {4'd0, cur_runs};
               p_head.valid  <= 1'b0;
               mask_finish   <= 1'b1;
               list_finish   <= 1'b1;
@@ -2217,6 +2355,11 @@ module otg_labeler
             if (row_flushed && row_restarted) begin
               compress_state <= COMPRESS_READ;
               phase          <= PH_COMPRESS;
+              // A lone dead front's parent is still a root, since only a dead
+              // front can take a touched label, so its word needs no walk.
+              if (stack_depth == 11'd1) begin
+                stack_depth <= '0;
+              end
               if (translate_hold && !last_row) begin
                 translate_left        <= '0;
                 translate_remaining   <= prev_runs;
@@ -2225,11 +2368,17 @@ module otg_labeler
                 translate_flight      <= '0;
                 translate_slot        <= '0;
                 translate_out_valid   <= 1'b0;
+                translate_spare_valid <= 1'b0;
                 translate_out_macro   <= 2'd0;
                 translate_out_addr    <= list_half ? LIST_BASE_0 : LIST_BASE_1;
-                translate_abandon     <= 1'b0;
-                translate_walked      <= 1'b0;
-                memo_valid            <= 1'b0;
+                translate_skip        <= '0;
+                translate_words       <= '0;
+                translate_chase       <= 1'b0;
+                translate_resume      <= 1'b0;
+                translate_discard     <= '0;
+                chase_flight          <= 1'b0;
+                memo_count            <= '0;
+                memo_drops            <= '0;
                 phase                 <= PH_TRANSLATE;
               end
             end
@@ -2247,19 +2396,6 @@ module otg_labeler
                     walk_flight     <= '0;
                     translate_hold  <= 1'b0;
                     phase           <= PH_ORDER;
-                  end else if (translate_hold) begin
-                    translate_left        <= '0;
-                    translate_remaining   <= prev_runs;
-                    translate_returned    <= '0;
-                    translate_check_valid <= 1'b0;
-                    translate_flight      <= '0;
-                    translate_slot        <= '0;
-                    translate_out_valid   <= 1'b0;
-                    translate_out_macro   <= 2'd0;
-                    translate_out_addr    <= list_half ? LIST_BASE_0 : LIST_BASE_1;
-                    translate_abandon     <= 1'b0;
-                    memo_valid            <= 1'b0;
-                    phase                 <= PH_TRANSLATE;
                   end else begin
                     touched_flag <= '0;
                     group_valid  <= 1'b0;
@@ -2323,12 +2459,13 @@ module otg_labeler
 
           // The row's list back to roots, word by word in place
           PH_TRANSLATE: begin
-            translate_flight <= translate_flight + 5'(translate_op) - 5'(ret_valid);
+            translate_flight <= translate_flight + 5'(translate_op)
+                              - 5'(translate_pass_return || translate_discard_return);
             for (int k = 0; k < TRANSLATE_FLIGHT; k++) begin
-              if (ret_valid && k < TRANSLATE_FLIGHT - 1) begin
+              if ((translate_pass_return || translate_discard_return) && k < TRANSLATE_FLIGHT - 1) begin
                 translate_root[k] <= translate_root[k + 1];
               end
-              if (translate_op && 5'(k) == translate_flight - 5'(ret_valid)) begin
+              if (translate_op && 5'(k) == translate_flight - 5'(translate_pass_return || translate_discard_return)) begin
                 translate_root[k] <= flag_group[translate_check_label[4:0]];
               end
             end
@@ -2337,9 +2474,12 @@ module otg_labeler
               translate_word      <= stream_word[2][0][59:0];
               translate_left      <= (translate_remaining > 11'd6) ? 3'd6 : 3'(translate_remaining);
               translate_remaining <= (translate_remaining > 11'd6) ? translate_remaining - 11'd6 : '0;
-            end else if (translate_take) begin
+            end else if (translate_take || translate_skip_take) begin
               translate_word <= {10'd0, translate_word[59:10]};
               translate_left <= translate_left - 3'd1;
+            end
+            if (translate_skip_take) begin
+              translate_skip <= translate_skip - 3'd1;
             end
             if (translate_take) begin
               translate_check_valid <= 1'b1;
@@ -2350,7 +2490,9 @@ module otg_labeler
             end
 
             if (translate_grant) begin
-              translate_out_valid <= 1'b0;
+              translate_out_valid   <= translate_spare_valid;
+              translate_out_word    <= translate_spare_word;
+              translate_spare_valid <= 1'b0;
               if (translate_out_macro == 2'd2) begin
                 translate_out_macro <= 2'd0;
                 translate_out_addr  <= translate_out_addr + 8'd1;
@@ -2358,39 +2500,85 @@ module otg_labeler
                 translate_out_macro <= translate_out_macro + 2'd1;
               end
             end
-            if (ret_valid && !translate_abandon) begin
-              if (translate_miss) begin
-                translate_abandon <= 1'b1;
-              end else begin
-                memo_valid         <= 1'b1;
-                memo_label         <= ret_label;
-                memo_value         <= translate_value;
-                translate_acc      <= translate_merged;
-                translate_returned <= translate_returned + 11'd1;
-                if (translate_slot == 3'd5 || translate_returned + 11'd1 == prev_runs) begin
-                  translate_slot      <= '0;
-                  translate_out_valid <= 1'b1;
-                  translate_out_word  <= {4'd0, translate_merged};
-                end else begin
-                  translate_slot <= translate_slot + 3'd1;
+
+            if (memo_write) begin
+              for (int k = 0; k < MEMO_DEPTH; k++) begin
+                if (memo_shift && k < MEMO_DEPTH - 1) begin
+                  memo_label[k] <= memo_label[k + 1];
+                  memo_value[k] <= memo_value[k + 1];
                 end
+                if (memo_second && 5'(k) == memo_place - 5'(memo_shift)) begin
+                  memo_label[k] <= chase_parent;
+                  memo_value[k] <= translate_value;
+                end
+                if (5'(k) == memo_place + 5'(memo_second) - 5'(memo_shift)) begin
+                  memo_label[k] <= translate_entry;
+                  memo_value[k] <= translate_value;
+                end
+              end
+              memo_count <= memo_place + 5'(memo_second) + 5'd1 - 5'(memo_shift);
+              if (memo_shift) begin
+                memo_drops <= memo_drops + 3'd1;
               end
             end
 
-            // Abandoned: the walk first, then a pass that takes each link as it is
-            if (translate_retry) begin
-              translate_walked <= 1'b1;
-              compress_state   <= COMPRESS_READ;
-              phase            <= PH_COMPRESS;
+            // Resolved entries, in list order
+            if (translate_place) begin
+              translate_acc      <= translate_merged;
+              translate_returned <= translate_returned + 11'd1;
+              if (translate_slot == 3'd5 || translate_returned + 11'd1 == prev_runs) begin
+                translate_slot      <= '0;
+                translate_words     <= translate_words + 9'd1;
+                // The last word can complete a cycle after the one before it,
+                // while that one still waits for its macro.
+                if (translate_out_valid && !translate_grant) begin
+                  translate_spare_valid <= 1'b1;
+                  translate_spare_word  <= {4'd0, translate_merged};
+                end else begin
+                  translate_out_valid <= 1'b1;
+                  translate_out_word  <= {4'd0, translate_merged};
+                end
+              end else begin
+                translate_slot <= translate_slot + 3'd1;
+              end
             end
 
-            // Resolved without the walk, so the row's dead fronts are dropped
-            if (translate_done && !translate_walked) begin
-              stack_depth <= '0;
+            // A miss: the younger reads are dropped and the parent is read
+            // until a root turns up
+            if (translate_discard_return) begin
+              translate_discard <= translate_discard - 5'd1;
+            end
+            if (translate_miss) begin
+              translate_chase   <= 1'b1;
+              chase_entry       <= ret_label;
+              chase_parent      <= ret_word.link;
+              chase_label       <= ret_word.link;
+              translate_discard <= translate_flight - 5'd1 + 5'(translate_op);
+            end
+            if (chase_op) begin
+              chase_flight <= 1'b1;
+            end
+            if (translate_chase_return) begin
+              chase_flight <= 1'b0;
+              chase_label  <= ret_word.link;
+              if (translate_resolved) begin
+                translate_chase  <= 1'b0;
+                translate_resume <= 1'b1;
+              end
             end
 
+            // Restart at the word in progress, past its resolved entries
+            if (translate_restart) begin
+              translate_resume      <= 1'b0;
+              translate_left        <= '0;
+              translate_check_valid <= 1'b0;
+              translate_remaining   <= prev_runs - translate_returned + 11'(translate_slot);
+              translate_skip        <= translate_slot;
+            end
+
+            // The list names no dead front any more, so the stack is dropped
             if (translate_done) begin
-              translate_walked <= 1'b0;
+              stack_depth      <= '0;
               translate_hold   <= 1'b0;
               touched_flag     <= '0;
               group_valid      <= 1'b0;
@@ -2489,7 +2677,7 @@ module otg_labeler
       cache_insert       = 1'b1;
       cache_insert_key   = p_head.label;
       cache_insert_value = slow_link;
-    end else if (slow_state == SLOW_WAIT_ROOT && ret_valid && extract_count == '0) begin
+    end else if (slow_state == SLOW_WAIT_ROOT && lookup_return) begin
       cache_insert       = 1'b1;
       cache_insert_key   = p_head.label;
       cache_insert_value = ret_word.link;
