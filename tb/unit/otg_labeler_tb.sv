@@ -881,6 +881,7 @@ module otg_labeler_tb;
   int mirror_widths[] = '{2048, 4096, 4608, 7680};
   int comb_widths[] = '{4608, 7680};
   int blob_widths[] = '{2048, 4096, 7680};
+  int third_review_widths[] = '{128, 136, 2304, 4096, 7680};
 
   // Cases of earlier releases, in their order
   task automatic directed_cases(ref int seq);
@@ -1253,6 +1254,59 @@ module otg_labeler_tb;
       overrun_row = u_dut.row_y;
     end
   end
+
+
+  // A comb whose rightmost tooth is the oldest, closed by a bar that starts on
+  // the right leg of a small arch, so the bar's group meets every tooth
+  // untouched (third review, N1)
+  task automatic reverse_comb(input int w, input int teeth);
+    int bottom;
+    bottom = teeth + 8;
+    new_mask(w, bottom + 2);
+    box(0, teeth, 4, teeth + 1);
+    box(0, teeth, 1, bottom + 1);
+    box(3, teeth, 4, bottom - 1);
+    for (int j = 2; j <= teeth; j++) begin
+      box(3 * j, teeth - j, 3 * j + 1, bottom - 1);
+    end
+    box(3, bottom, 3 * teeth + 1, bottom + 1);
+  endtask
+
+  // Nested arches closed by one bar, with a column between each two right legs
+  // that starts between the tops of the two arches (third review, N2)
+  task automatic arches_with_columns(input int w, input int h);
+    int depth;
+    int bottom;
+    int right;
+    new_mask(w, h);
+    depth  = (w + 3) / 9 - 1;
+    bottom = 5 * depth + 2;
+    for (int i = 1; i <= depth; i++) begin
+      right = w - 2 - 6 * (i - 1);
+      box(3 * (i - 1), 5 * (i - 1), right + 1, 5 * (i - 1) + 1);
+      box(3 * (i - 1), 5 * (i - 1), 3 * (i - 1) + 1, h - 1);
+      box(right, 5 * (i - 1), right + 1, bottom - 1);
+      if (i >= 2) begin
+        box(right + 3, 5 * i - 7, right + 4, bottom - 1);
+      end
+    end
+    box(3 * depth, bottom, w - 1, bottom + 1);
+    dense_pairs_from(bottom + 2);
+    trim_single_runs();
+  endtask
+
+  // Stripes that move two columns left every two rows, so that every other row
+  // opens a label on each run, and partial runs follow once the labels are
+  // given (third review, N4)
+  task automatic moving_stripes(input int w, input int h, input int pitch);
+    new_mask(w, h);
+    for (int j = 0; j < h; j++) begin
+      for (int i = 0; i < w; i++) begin
+        mask[j * width + i] = (((i + 2 * (j / 2)) % pitch) == 0 && i + 1 < w)
+                           || (((i + 2 * (j / 2)) % pitch) == 1 && i >= 1);
+      end
+    end
+  endtask
 
   // A measured case at the contract rate. Its mask must be legal, since a case that
   // breaks the input rule is a fault of the case, not of the labeler.
@@ -1830,6 +1884,19 @@ module otg_labeler_tb;
         run_bound($sformatf("M6 diagonal mesh, pitch %0d, offset %0d, W %0d", mesh_pitches[p], mesh_offsets[p],
                             mesh_widths[k]), seq++);
       end
+    end
+
+    // Third review: a reversed comb, columns between the links of a chain, and
+    // moving stripes before and after the label limit
+    foreach (third_review_widths[k]) begin
+      int w;
+      w = third_review_widths[k] / 2;
+      reverse_comb(w, (w - 2) / 3 < 1000 ? (w - 2) / 3 : 1000);
+      run_bound($sformatf("N1 reversed comb under one bar W %0d", 2 * w), seq++);
+      arches_with_columns(w, 5 * ((w + 3) / 9 - 1) + 12);
+      run_bound($sformatf("N2 arches with a column between the links W %0d", 2 * w), seq++);
+      moving_stripes(w, w <= 68 ? 2160 : (w < 2000 ? 400 : 120), 5);
+      run_bound($sformatf("N4 stripes moving two columns a row pair W %0d", 2 * w), seq++);
     end
   endtask
 
