@@ -227,7 +227,7 @@ check_final: $(FINAL_DEF)
 # The sign-off command refuses --release together with --record, so a release run is one of its own after this.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?= --record
-OWN_CHECKS := check_final check_views clock_report equivalence_final xcheck xcheck_final scan_check check_cases
+OWN_CHECKS := check_final check_views clock_report equivalence_final xcheck xcheck_final scan_check check_cases unit_signoff
 
 .PHONY: own_checks
 own_checks: $(OWN_CHECKS)
@@ -271,6 +271,11 @@ LABELER_PLUSARGS ?=
 .PHONY: unit
 unit:
 	LABELER_PLUSARGS='$(LABELER_PLUSARGS)' scripts/unit_tests.sh
+
+# Sign-off runs the unit testbenches with 600 random labeler frames, against 16 in CI
+.PHONY: unit_signoff
+unit_signoff:
+	LABELER_PLUSARGS='+random_frames=600 +random_seed=101' scripts/unit_tests.sh
 
 # Top-level testbench runs too long for the sign-off bench, which already has its twelve
 .PHONY: bench_arches
