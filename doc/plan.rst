@@ -166,11 +166,11 @@ test:
        the paths of the row above (35 measured at 7,680, 16 at 128)
    * - list pass, when it runs
      - ``n`` list entries
-     - ``n + 14``
+     - ``n + 15``
    * - pass misses ``u``: a dead label whose parent is dead and not on the
        pass's stack of 16
      - ``u <= D``
-     - 23 each, and 7 for each further read of the chase
+     - about 25 each, and 8 for each further read of the chase
    * - walk, when the pass does not run
      - ``D8 + D16 = D``, the named dead fronts
      - 8 each, 16 where the parent is not the label walked just before
@@ -237,7 +237,10 @@ the reviews of this section (design review, M1 to M3, M6 and N3 to N7).
   closing into the outer one). A parent that is neither a root nor on that stack
   is read again (a chase, one read for each link) while the younger reads in
   flight are dropped, and the pass then restarts at the list word in
-  progress and skips its entries already resolved (M1).
+  progress and skips its entries already resolved (M1). The pass takes each
+  answer a cycle after it comes, once the root flags of the link's group have
+  been read through the port of the scan's check stage, which is idle during
+  the pass.
 - Extracts, reads ahead and lookups can be in flight together. A queue of
   16 records the owner of each answer in issue order, so a merge no longer
   waits for the reads ahead, nor a read ahead for the extracts (M3).
@@ -285,24 +288,24 @@ The figures below use the coefficients above, with ``F = 16 + W/256``.
      - 1,056
      - 1,453
    * - every merge in one row, nested arches closed by one bar, lag
-     - 37
-     - 39
-     - 226
-     - 385
-     - 695
+     - 38
+     - 40
+     - 227
+     - 386
+     - 696
    * - the same with one miss for every 16 nested arches, lag
-     - 37
-     - 39
-     - 502
-     - 868
-     - 1,615
+     - 38
+     - 40
+     - 527
+     - 911
+     - 1,696
    * - nested arches with a column between each two right legs, closed by
        one bar (N2), lag
-     - 40
-     - 46
-     - 352
-     - 604
-     - 1,115
+     - 41
+     - 47
+     - 353
+     - 605
+     - 1,116
    * - a comb of one dead label, each tooth beside a new blob under one bar
        (M3), lag
      - 24
@@ -333,11 +336,11 @@ Rows back to back with no merge give back about a third of their budget, and
 4 cycles at ``W = 128``. The comb gives one row ``m`` overlaps and up to 1,023
 extracts (``T_tail = m + 1 + 2M + F``). The nested arches close ``K = (R -
 2)/6`` arches in one row with ``K - 1`` dead fronts, so ``T_tail = K + 2(K - 1)
-+ F + (K + 15)``, and the next row finds only roots. A miss needs 16 arches nested
++ F + (K + 16)``, and the next row finds only roots. A miss needs 16 arches nested
 between the parent and the label, so it comes at most once for each 96 pixels
 of the row above. With a column between each two right legs (``K = (R + 3)/9 - 1``) the bar
 absorbs each column, still untouched, and then dies into the next arch, so
-``T_tail = 2K + 4K + F + (K + 14)``. In the comb with blobs each tooth costs a step and a read
+``T_tail = 2K + 4K + F + (K + 15)``. In the comb with blobs each tooth costs a step and a read
 ahead that lands in time, and each blob a step and an extract, 4 cycles for
 6 pixels. Moving stripes make every other row open a label (``e``) on each
 run, or take a partial run once the labels are given, 3 cycles a run of 5
@@ -380,7 +383,7 @@ stays near empty whatever the lag.
      - Measured peak
    * - legal nested arches, one read a lookup, dense rows after
      - 2,304 / 4,096 / 7,680
-     - lag 226 / 385 / 695
+     - lag 227 / 386 / 696
      - 4-13 / 6-22 / 11-41
      - 2 / 7 / 17
    * - the same with a blob in the chain (M1)
@@ -390,7 +393,7 @@ stays near empty whatever the lag.
      - 7 / 17
    * - a column between each two right legs (N2)
      - 2,304 / 4,096 / 7,680
-     - lag 352 / 604 / 1,115
+     - lag 353 / 605 / 1,116
      - 6-15 / 9-25 / 17-47
      - 7 / 15 / 32
    * - an outer nest around two and four groups of nests, dense rows after
