@@ -1597,9 +1597,13 @@ module otg_labeler
         check_valid <= 1'b0;
       end
     end
+    if (phase == PH_TRANSLATE) begin
+      check_group <= root_flag[32 * ret_word.link[9:5] +: 32];
+    end else if (check_take) begin
+      check_group <= root_flag[32 * label_word[9:5] +: 32];
+    end
     if (check_take) begin
       check_label <= label_word[9:0];
-      check_group <= root_flag[32 * label_word[9:5] +: 32];
     end
     for (int k = 0; k < AHEAD; k++) begin
       if (label_take) begin
@@ -1649,11 +1653,27 @@ module otg_labeler
                             && stream_flight[2] == '0;
 
   // Answers: older pass reads dropped after a miss, the chase's reads, then
-  // the pass's own
-  assign link_root                = root_flag[ret_word.link];
-  assign translate_discard_return = phase == PH_TRANSLATE && ret_valid && translate_discard != '0;
-  assign translate_chase_return   = phase == PH_TRANSLATE && ret_valid && translate_discard == '0 && translate_chase;
-  assign translate_pass_return    = phase == PH_TRANSLATE && ret_valid && translate_discard == '0 && !translate_chase;
+  // the pass's own. Each answer is taken a cycle after it comes, when the root
+  // flags of its link's group have been read through the check stage's port,
+  // which the scan alone uses otherwise.
+  logic       translate_answer;
+  logic [9:0] answer_label;
+  logic [9:0] answer_link;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      translate_answer <= 1'b0;
+    end else begin
+      translate_answer <= phase == PH_TRANSLATE && ret_valid;
+    end
+    answer_label <= ret_label;
+    answer_link  <= ret_word.link;
+  end
+
+  assign link_root                = check_group[answer_link[4:0]];
+  assign translate_discard_return = phase == PH_TRANSLATE && translate_answer && translate_discard != '0;
+  assign translate_chase_return   = phase == PH_TRANSLATE && translate_answer && translate_discard == '0 && translate_chase;
+  assign translate_pass_return    = phase == PH_TRANSLATE && translate_answer && translate_discard == '0 && !translate_chase;
 
   // Entry that holds the label itself or its parent; a label is on the stack
   // once at most
@@ -1663,14 +1683,14 @@ module otg_labeler
     memo_parent_index = '0;
     memo_hit_value    = memo_value[0];
     for (int k = 0; k < MEMO_DEPTH; k++) begin
-      if (5'(k) < memo_count && memo_label[k] == ret_word.link) begin
+      if (5'(k) < memo_count && memo_label[k] == answer_link) begin
         memo_parent       = 1'b1;
         memo_parent_index = 4'(k);
         memo_hit_value    = memo_value[k];
       end
     end
     for (int k = 0; k < MEMO_DEPTH; k++) begin
-      if (5'(k) < memo_count && memo_label[k] == ret_label) begin
+      if (5'(k) < memo_count && memo_label[k] == answer_label) begin
         memo_self      = 1'b1;
         memo_hit_value = memo_value[k];
       end
@@ -1678,12 +1698,12 @@ module otg_labeler
   end
 
   always_comb begin
-    translate_value    = ret_word.link;
-    translate_entry    = translate_chase ? chase_entry : ret_label;
+    translate_value    = answer_link;
+    translate_entry    = translate_chase ? chase_entry : answer_label;
     translate_dead     = !(translate_pass_return && translate_root[0]);
     translate_resolved = link_root;
     if (translate_pass_return && translate_root[0]) begin
-      translate_value    = ret_label;
+      translate_value    = answer_label;
       translate_resolved = 1'b1;
     end else if (memo_self || memo_parent) begin
       translate_value    = memo_hit_value;
@@ -2550,9 +2570,9 @@ module otg_labeler
             end
             if (translate_miss) begin
               translate_chase   <= 1'b1;
-              chase_entry       <= ret_label;
-              chase_parent      <= ret_word.link;
-              chase_label       <= ret_word.link;
+              chase_entry       <= answer_label;
+              chase_parent      <= answer_link;
+              chase_label       <= answer_link;
               translate_discard <= translate_flight - 5'd1 + 5'(translate_op);
             end
             if (chase_op) begin
@@ -2560,7 +2580,7 @@ module otg_labeler
             end
             if (translate_chase_return) begin
               chase_flight <= 1'b0;
-              chase_label  <= ret_word.link;
+              chase_label  <= answer_link;
               if (translate_resolved) begin
                 translate_chase  <= 1'b0;
                 translate_resume <= 1'b1;
