@@ -448,3 +448,136 @@ fix column gives the measured peak.
        only, and the list build reads only the roots' words, so a chain of
        dead labels costs it nothing.
      - none
+
+Review of the labeler's bound
+-----------------------------
+
+Release 1.2 replaced the labeler's list of costed shapes with one bound for
+every legal mask (plan, labeler worst case). A reviewer with the requirements
+and that plan alone looked for legal masks that break it. The plan did not yet
+state which label survives a merge, and the reviewer assumed the older one,
+so N1 and N2 were costed under a rule that the design does not follow. We
+built both as cases anyway. Every case below runs in the labeler's unit
+testbench at the contract rate, checked against the model, and the fix column
+gives its measured peak of the 66 queue words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - A reversed comb (the rightmost tooth the oldest) closed by a bar that
+       starts on a small arch, 999 merges in one row, each tooth a dead front
+       under the older-label rule, so the next row's lookup follows 999
+       links.
+     - high as costed
+     - No fault. A merge keeps the group that is on the row, so every tooth,
+       untouched in that row, is absorbed into the bar's group. The plan now
+       states the rule. Measured 1 word at every width up to 7,680.
+     - N1 reversed comb under one bar (128 to 7,680)
+   * - N2
+     - Nested arches closed by one bar with a column between each two right
+       legs, each column starting between the tops of its two arches, so
+       every link of the chain misses the pass's stack.
+     - high as costed
+     - No miss under the design's rule: each column is absorbed into the
+       bar's group, and the group then dies into the next arch, named
+       earlier in the list. Worked in the plan (lag 1,115 at 7,680).
+       Measured 7, 15 and 32 words at 2,304, 4,096 and 7,680.
+     - N2 arches with a column between the links (128 to 7,680)
+   * - N3
+     - A merge waits up to 7 cycles for reads ahead in flight, and a read
+       ahead waits for extracts, which the sums left out. The comb of one
+       dead label with blobs (M3) alternates the two.
+     - high
+     - A queue of 16 records the owner of each answer in issue order, so
+       merges and reads ahead no longer wait for each other. The comb with
+       blobs fell from 50 words to 1 at 7,680.
+     - comb with blobs (4,608, 7,680), random frames
+   * - N4
+     - A run that starts two pixels left of the run above opens a label
+       first (``e``), outside the plan's step limit, and once the labels are
+       given it becomes a partial run whose sums took 12 cycles in a
+       shift-and-add. Stripes moving two columns left every two rows
+       overran at 2,304 and 7,680.
+     - high
+     - ``e`` is counted against the 1,024 labels, as the labeling rules
+       demand, and a partial run's products are formed in the cycle after
+       its take. Measured 1 to 18 words from 128 to 7,680. The cases also
+       showed that a frame whose only unlabelled pixels lie left of partial
+       runs closed with its label overflow clear; such runs now set it.
+     - N4 moving stripes, partial runs after the label limit (128, 7,680)
+   * - N5
+     - A named dead front in every dense row at ``W = 136`` is 3 cycles a
+       row over by the sums, 3,069 cycles in a frame against 2,210.
+     - high as costed
+     - Left open in the sums, which take the densest possible closing rows
+       and a late read ahead in every row. The densest case built closes
+       each arch in a sparser row and measures 2 words at 136 and 1 at 128.
+     - small arches, one dead front a row named in the list (128, 136)
+   * - N6
+     - Lookup costs were in the plan's table without the conditions under
+       which they occur, and full-height dense stripes could go over if
+       reads ahead came late in rows with no merge.
+     - medium
+     - The plan charges a lookup only where a label died, and a read ahead
+       costs a row nothing unless the scan reaches the label within 7
+       cycles. Dense rows under a bar with no merge measure 1 to 2 words at
+       128 and 136 and 11 at 7,680.
+     - dense pairs and diagonal runs under a bar (128 to 7,680)
+   * - N7
+     - The stack's overflow and the restart after a chase were not given. A
+       refused push or a restart that re-reads a resolved entry would make
+       deep chains slow or livelock.
+     - medium
+     - The plan gives both: a full stack drops its bottom entry, a restart
+       skips the entries already resolved, and the chase's first parent is
+       pushed. The cases then showed an outer nest around groups of deep
+       nests chasing the whole outer chain once per group (55 words at
+       7,680), so every eighth dropped entry now has its root written into
+       its feature word, which bounds a chase at eight reads. Measured 16
+       and 17 words.
+     - arches around two and four groups of arches (128 to 7,680)
+   * - N8
+     - How an overrun is detected and the frame dropped was not stated in
+       the plan, and twice the contract rate cannot come from the source.
+     - medium
+     - The plan refers to the interface specification, which gives the drop,
+       its counter, its interrupt and its null record. An overrun comes from
+       a frame whose rows come faster than the input rules allow.
+     - arches at twice the contract rate (labeler unit testbench),
+       ``overflow``
+   * - N9
+     - No measured figures for M2 and M6, connectivity not stated, the
+       queue's capacity at other widths not derived.
+     - low
+     - All three are in the plan now, with every case's measured peak beside
+       its sum.
+     - the cases above
+
+The review's figures are the sums. The testbench also found one fault that
+the review did not: in random frames at ``W = 128`` and 136, the row-end pass
+could complete its last list word in the cycle after the one before it while
+that one still waited for its macro, and overwrote it (two pixels in the
+wrong component). Release 1.1 has it. The pass now keeps a second word for
+that case. The frame that showed it (seed 7988 at 136) stays in the
+testbench, but it passes on the new design with or without the second word,
+since the pass's timing moved, and a probe counted no use of the second word
+in 900 random frames. The race is therefore fixed by reading, and the
+testbench's assertion on an overwritten word still watches for it.
+
+The second review's findings now stand as follows. M1 is closed: arches with
+a blob in the chain measure 17 words at 7,680 and the walk is never needed
+after a pass. M2 is closed by the unnamed fronts kept off the stack (1 word,
+15 before at 128 with two unnamed fronts a row). M3 is closed by the answer
+queue (N3). M4 stays as answered. M6 is closed: the meshes built measure 1 to
+2 words. Of M5 and M7 to M11, the plan now has one model of a row's lag,
+says that the walk visits only named dead fronts, gives the cache's rule and
+the list build's order (roots only, in label order), and bounds a lookup in
+the scan at two reads, because after a pass every label of the row above is a
+root, and without one a named dead front points at its root.

@@ -275,14 +275,14 @@ Labeler overrun
 The labeler keeps the reduced rows that it has not labelled yet in a row
 queue of 66 words of 64 reduced pixels, with a descriptor for each finished
 row, so that a row whose equivalences take longer than its row time is paid
-for from the rows behind it. The plan bounds that work, and the costliest
-frames known that keep to the input rules (nested and mirrored arches, combs,
-dense rows) close without an overrun at every line length up to 7,680 pixels
-in simulation, with one open case. When a blob sits between two legs of
-nested arches that close in one reduced row, the labeler falls back to a
-slower row end, and at 7,680 pixels such a frame overruns. A frame that
-overruns, for that reason or because its rows come faster than the input
-rules allow, is dropped as described below.
+for from the rows behind it. The plan bounds that work for every frame that
+keeps to the input rules, and every such frame that was simulated (the
+costliest shapes known, among them nested, mirrored and chained arches, combs,
+meshes and moving stripes, and constrained-random frames) closes without an
+overrun at every line length up to 7,680 pixels. The bound's sums leave one
+shape unproved, a dense row that closes a small arch in every row at a line
+of 136 pixels, which closes in simulation. A frame whose rows come faster than
+the input rules allow overruns and is dropped as described below.
 
 The labeler overruns when a row word finds the queue full, or a finished row
 finds all 68 descriptors in use. The queue's input buffer passes each word
