@@ -747,6 +747,37 @@
       send_frame(frame, -1);
       wait_sets(40000, "arches before an object at the left edge");
     end
+
+    // Combs whose label dies under a bar that starts left of the first tooth,
+    // so that the bar's group looks the label up again from the third tooth on.
+    // One to four blocks on the left end in the teeth's last row, and each must
+    // stay an object of its own. Each block adds a cycle at the start of the
+    // bar's row, so the lookups come at four different cycles.
+    begin
+      bit       target[];
+      otg_frame frame;
+      otg_list  list;
+      target = new[64 * 74];
+      for (int band = 0; band < 8; band++) begin
+        int top;
+        top = 9 * band + 1;
+        for (int block = 0; block <= band % 4; block++)
+          mask_box(target, 64, 74, 3 * block, top + 2, 3 * block + 1, top + 5);
+        mask_box(target, 64, 74, 15, top, 36, top + 1);
+        for (int tooth = 0; tooth < 5; tooth++)
+          mask_box(target, 64, 74, 15 + 5 * tooth, top, 16 + 5 * tooth, top + 5);
+        mask_box(target, 64, 74, 13, top + 6, 45, top + 7);
+      end
+      frame = mask_frame(target, 64, 74);
+      cfg = small_config(frame.height);
+      cfg.diff_threshold = 255;
+      list = otg_labeler_model::process(frame, cfg);
+      if (list.candidates.size() != 28)
+        fail($sformatf("the comb frame gives %0d candidates, not 28", list.candidates.size()));
+      configure(cfg);
+      send_frame(frame, later_start(128));
+      wait_sets(40000, "combs under bars beside blocks");
+    end
   endtask
 
   // Early starts, the start at exactly G, cut frames and extra beats
