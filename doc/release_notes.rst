@@ -1,6 +1,104 @@
 tinikling-otg release notes
 ===========================
 
+Release 1.2
+-----------
+
+Release 1.2 is the next hand-off of tinikling-otg. It changes the labeler
+after RTL freeze so that its row work is bounded for every frame that keeps
+to the input rules, and no legal frame that we could build or draw at random
+overruns the row queue. Its reasons are the labeler's failing unit test and
+review findings M1, M2 and M6. It is built on the frozen outline with the
+same limits. The release layout is route_10, built by ``make signoff`` from a
+clean checkout of commit a04f85f (run ``closing_5``, SIGNOFF PASS, every own
+check passing). The release bars (``signoff run --release``) were not run on
+that build, so release 1.2 is not yet released by the sign-off command.
+
+Changes since 1.1:
+
+- The plan bounds a row's cycles by the counts that the mask limits, and
+  gives the condition for no overrun over any stretch of rows, worked at
+  ``W = 128``, 136, 2304, 4096 and 7680.
+- The labeler's row-end list pass never falls back to the walk. It keeps a
+  stack of 16 resolved dead labels in nesting order and reads a parent again
+  on a miss. A fresh front that no list entry names stays off the stack, and
+  a lone dead front needs no walk.
+- Extracts, reads ahead and lookups can be in flight together, so merges and
+  reads ahead no longer wait for each other.
+- A partial run after the label limit has its products in one cycle instead
+  of twelve, and sets the label overflow as the labeling rules demand (1.1
+  left it clear when partial runs were the only unlabelled pixels).
+- The pass's last list word can wait beside the one before it for its macro
+  (1.1 could overwrite it, which a random frame at ``W = 136`` showed).
+- The labeler's unit test has the review cases, the bound's worst cases at
+  each width and constrained-random legal frames (16 in CI, 600 in
+  ``make signoff``, which now runs the unit testbenches as an own check).
+- The overflow run sends combs whose label is looked up again at a row's
+  start, which the translation cache must get right.
+
+Ports, registers, pins, outline and hand-off views are the same as in 1.1.
+
+What was run
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Run
+     - Outcome
+   * - Labeler unit testbench at the contract rate
+     - commit 67a013f
+     - 218 frames pass with the defaults; 900 random frames over three seeds
+       pass, peak 26 of 66 words
+   * - Whole sign-off run with ``--record``, by ``make signoff``
+     - ``closing_5``, route_10, commit a04f85f
+     - SIGNOFF PASS, 28 checks passed; setup +16.0 ps, hold +8.5 ps; 273.8
+       mW and 2.21% IR drop in ``func``; mutants 26 of 30 and 14 of 20; own
+       checks pass (utilization 66.7%, unit testbenches with 600 random
+       labeler frames); 63 minutes
+   * - Power and IR drop of the self-test run
+     - ``power_mbist_3``, on route_10
+     - 276.3 mW, 2.22% IR drop
+   * - An earlier ``make signoff``
+     - ``closing_4b``, commit fca162e
+     - SIGNOFF PASS, own utilization check failed (67.6%)
+   * - Release bars, ``--release``
+     - not run
+     - the session's time ran out
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- DRC reads a sample of the die's windows, and no further draws were run on
+  route_10.
+- The kit has no layout of its memories and no antenna rules. The GDS holds
+  the memories as empty cells, and LVS takes them as black boxes with their
+  LEF pins.
+- Equivalence is proved with ``scan_en`` and ``test_mode`` held at 0.
+- The sign-off command's mutant check cannot see the self-test clock gate,
+  which only the self-test unit testbenches check.
+- The bound's sums leave one shape unproved: a small arch closing in every
+  dense row at ``W = 136``. The densest such case built closes at 2 words.
+
+Known limits
+~~~~~~~~~~~~
+
+The bound is a sum over counts that the RTL's coefficients make, checked
+against every case built and about 1,500 random frames on the release RTL. It is not a formal proof,
+and its argument that a dead label's parent comes earlier in the row's list
+rests on the planarity of the mask. Where that argument failed, the pass
+would still end correctly by reading links until a root, only more slowly. A
+frame that overruns, for any reason, is dropped with a null record, counted
+and flagged as in 1.0.
+
+The mutant check's survivors are listed with their reasons in the runs
+record.
+
+Power, IR drop and every path through a memory are estimates, because the
+memories have typical-only views. The sign-off command adds the
+specification's per-macro power to the memories' Liberty power.
+
 Release 1.1
 -----------
 

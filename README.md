@@ -7,7 +7,41 @@ motion vector per object and output phase into the converter's vector field.
 It is one flat ASAP7 block at 1.35 GHz with 39 SRAM macros, memory BIST and
 scan.
 
-<img src="doc/layout.png" alt="routed layout of route_9" width="360">
+<img src="doc/layout.png" alt="routed layout of route_10" width="360">
+
+## Release 1.2
+
+Release 1.2 is the layout route_10, built from a clean checkout of commit
+a04f85f by `make signoff` (flow, GDS, views, the sign-off command's whole run
+`closing_5` recorded in `runs/signoff.csv`, and every own check, the unit
+testbenches with 600 random labeler frames included). That run ended
+**SIGNOFF PASS** with 28 checks passed and every own check passing, in 63
+minutes. The release bars (`signoff run --release`) were **not run** on this
+build, so release 1.2 is closed by `closing_5` but not yet released by the
+sign-off command.
+
+Release 1.2 bounds the labeler's row work for every frame that keeps to the
+input rules (plan, labeler worst case) and changes the labeler to meet it:
+the row-end pass never falls back to the walk, merges and reads ahead no
+longer wait for each other, and partial runs after the label limit take one
+cycle. Every legal case built (nested, mirrored and chained arches, combs,
+meshes, moving stripes, the third review's cases) and about 1,500 random
+frames close at the contract rate at every width up to 7,680 pixels, the
+highest at 32 of 66 queue words, and the labeler's unit test passes. The
+bound's sums leave one shape unproved (a small arch closing in every dense
+row at W = 136), which closes in the testbench. The runs record is
+`runs/release_1_2.rst`.
+
+| Target | Required | Measured (route_10, run closing_5 on a04f85f unless named) |
+|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 0.741 ns, every mode and corner | setup WNS +11.6 ps, hold WNS +8.8 ps; sign-off slack 66 of 66 items (+16.0 ps, +8.5 ps) |
+| Labeler row queue, legal frames at the contract rate | no overrun up to W = 7680 | none dropped; peak 32 of 66 words (labeler unit testbench) |
+| Size | about 85,000 cells | 113,779 synthesized, 137,732 placed cells at `LANES = 2` |
+| Utilization | 66% in 3:2 | 66.7% (39,504 um2) |
+| Power | from the workload | 273.8 mW in `func`, 276.3 mW in `mbist` (run `power_mbist_3`), at TT |
+| Static IR drop | <= 3% per rail | 2.21% in `func`, 2.22% in `mbist` (worst rail) |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 14 of 20 |
+| Other targets | as in release 1.1 | every other sign-off check passes in `closing_5`; the 1.1 table below gives route_9's figures |
 
 ## Release 1.1
 
