@@ -519,7 +519,13 @@ gives its measured peak of the 66 queue words.
      - Left open in the sums, which take the densest possible closing rows
        and a late read ahead in every row. The densest case built closes
        each arch in a sparser row and measures 2 words at 136 and 1 at 128.
-     - small arches, one dead front a row named in the list (128, 136)
+       The class is wider than the finding: two named dead fronts in a row
+       also start the pass, which the sums put about 20 cycles over at both
+       widths. Lanes of small arches with two dead fronts and the pass in
+       most rows measure at most 66 and 69 cycles of work in a row (budgets
+       64 and 68), and 1 and 2 words. Still open in the sums.
+     - small arches, one dead front a row named in the list (128, 136);
+       small arches in eight and nine lanes (128, 136)
    * - N6
      - Lookup costs were in the plan's table without the conditions under
        which they occur, and full-height dense stripes could go over if

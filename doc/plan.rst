@@ -353,11 +353,18 @@ row come from the reads ahead, so such a row takes at most ``41 + 2 + 16 + 7``
 cycles at ``W = 128`` (45 steps at 136), because a row that closes an arch
 holds at most ``(R + 1)/3 - 1`` runs. That is 3 cycles over at both widths,
 so 1,023 such rows would need 3,069 cycles, against 4,192 at 128 and 2,210 at
-136. By these sums this is the one shape that the bound does not cover, at
-``W = 136`` only, and only where the reads ahead come 7 cycles late in every
-row. The unit test has the case with the
-densest rows that we could build (M2 with named fronts, and M6), and the
-measured figures are below.
+136. Two named dead fronts in a row start the pass, ``n + 15`` more, and by
+the sums such rows go over by about 20 cycles at both widths. In the densest
+arrangement we found, each arch that closes so takes a lane of 7 pixels for 5
+rows (its fresh label needs an empty row above it, then its top in two rows,
+its legs in one and the closing run in one more), so a row of 64 or 68 pixels
+closes at most 9 arches in 5 rows and holds about 15 runs, and the rows
+without a pass give cycles back. That is not proved for every mask, and the
+sums do not show it, so this class (named dead fronts in the rows of
+``W = 128`` and 136) is the one that the bound does not cover. The unit
+test has the densest cases of it that we could build: one arch closing in
+every row (M2 with named fronts), meshes (M6), and eight and nine lanes of
+arches with two dead fronts in most rows. The measured figures are below.
 
 Under the same rules a frame that comes faster than the input rules allow
 still overruns: at twice the contract rate a row has ``R/2`` cycles, and dense
@@ -421,6 +428,12 @@ stays near empty whatever the lag.
      - ``T - R`` up to 3, up to 3,069 in a frame
      - up to 48 / over
      - 1 / 2
+   * - small arches in eight and nine lanes, two named dead fronts and the
+       pass in most rows
+     - 128 / 136
+     - ``T - R`` about 20 in those rows
+     - over / over
+     - 1 / 2
    * - diagonal mesh, pitches 6 and 8 (M6)
      - 128 / 136
      - ``T - R < 0``
@@ -437,12 +450,17 @@ stays near empty whatever the lag.
      -
      - 1 / 2 / 1 / 29
 
-The arches and their variants lie inside their ranges. Two cases differ from
-the sums by more than a few words, and in both the sums are the looser side.
-The small arches take the densest rows that could close an arch and a read
-ahead 7 cycles late in every row, while the case built closes each arch in a
-row of fewer runs and its reads ahead land in time, so no row goes over its
-budget. The moving stripes keep the engine at about 0.8 cycles a pixel while
+The arches and their variants lie inside their ranges. Three cases differ
+from the sums by more than a few words, and in each the sums are the looser
+side. The small arches take the densest rows that could close an arch and a
+read ahead 7 cycles late in every row, while the case built closes each arch
+in a row of fewer runs and its reads ahead land in time, so no row goes over
+its budget. In the lanes of arches the sums charge a step for each run end
+and for each run above, while a run and the run above it that end together
+(the posts) retire in one step. The unit test counts the engine's work in
+each row (its cycles less those in which the scan waits for the row's next
+run): at most 66 cycles at ``W = 128`` and 69 at 136, against budgets of 64
+and 68, in rows that the rows after them make up for. The moving stripes keep the engine at about 0.8 cycles a pixel while
 the row's input comes at two pixels a cycle, so up to a third of a row waits
 in the queue within the row (18 words at 7,680), which a lag taken at the
 row's end does not count. No legal case, directed or random, has come within

@@ -78,8 +78,11 @@ What was not run
 - Equivalence is proved with ``scan_en`` and ``test_mode`` held at 0.
 - The sign-off command's mutant check cannot see the self-test clock gate,
   which only the self-test unit testbenches check.
-- The bound's sums leave one shape unproved: a small arch closing in every
-  dense row at ``W = 136``. The densest such case built closes at 2 words.
+- The bound's sums leave one class unproved: rows at ``W = 128`` and 136
+  that close small arches into dead fronts that the list names, one a row,
+  or two, which start the row-end pass. The densest such cases built (nine
+  lanes of arches at 136) take at most 69 cycles of work in a row against 68
+  and peak at 2 words.
 
 Known limits
 ~~~~~~~~~~~~

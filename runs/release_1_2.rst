@@ -223,8 +223,9 @@ Not run or not checked
 ----------------------
 
 - The release run was not run (above).
-- The bound's sums leave one shape unproved (N5), which closes in the
-  testbench.
+- The bound's sums leave one class unproved (N5, widened after closing_5 to
+  two named dead fronts a row, with lanes of small arches at 128 and 136 as
+  cases), which closes in the testbench.
 - DRC reads the sign-off command's own sample of windows, and no further
   draws were run.
 - The probe builds that counted misses, chases and stack use during the

@@ -103,7 +103,30 @@ module otg_labeler_tb;
     end
   end
 
+  // The engine's work in each row: its cycles from one row's scan to the
+  // next, less those in which the scan waits for the row's next run (T of the
+  // plan's labeler worst case)
+  int row_work = 0;
+  int row_work_max = 0;
+  bit row_scanned = 0;
+
+  always @(posedge clk) begin
+    if (u_dut.phase == u_dut.PH_SCAN && !row_scanned) begin
+      if (row_work > row_work_max) begin
+        row_work_max = row_work;
+      end
+      row_work = 0;
+    end
+    row_scanned = u_dut.phase == u_dut.PH_SCAN;
+    if ((u_dut.phase == u_dut.PH_SCAN && u_dut.cur_ok) || u_dut.phase == u_dut.PH_ROW_END
+        || u_dut.phase == u_dut.PH_COMPRESS || u_dut.phase == u_dut.PH_TRANSLATE) begin
+      row_work++;
+    end
+  end
+
   task automatic clear_row_stats();
+    row_work         = 0;
+    row_work_max     = 0;
     max_queue_words  = 0;
     row_done_cycle   = -1;
     row_backlog      = 0;
@@ -1245,6 +1268,7 @@ module otg_labeler_tb;
   int    result_peak[$];
   int    result_row[$];
   int    result_cycles[$];
+  int    result_work[$];
 
   // Engine row when the queue overruns
   int overrun_row = 0;
@@ -1329,18 +1353,20 @@ module otg_labeler_tb;
     result_peak.push_back(max_queue_words);
     result_row.push_back(overrun_row);
     result_cycles.push_back(cycle - start);
+    result_work.push_back(row_work_max);
   endtask
 
   task automatic print_results();
     if (result_name.size() == 0) begin
       return;
     end
-    $display("measured cases: name, W, mask, queue peak of %0d words or engine row at the drop, cycles",
+    $display("measured cases: name, W, mask, queue peak of %0d words or engine row at the drop, cycles, most work in a row",
              u_dut.QUEUE_WORDS);
     foreach (result_name[k]) begin
-      $display("  %-64s %5d  %-7s  %-22s %9d", result_name[k], result_width[k], result_legal[k] ? "legal" : "illegal",
+      $display("  %-64s %5d  %-7s  %-22s %9d %6d", result_name[k], result_width[k],
+               result_legal[k] ? "legal" : "illegal",
                result_dropped[k] ? $sformatf("dropped at row %0d", result_row[k]) : $sformatf("peak %0d", result_peak[k]),
-               result_cycles[k]);
+               result_cycles[k], result_work[k]);
     end
   endtask
 
@@ -1407,6 +1433,36 @@ module otg_labeler_tb;
       box(x, t + 2, x + 1, t + 2);
       box(x + 3, t + 2, x + 7, t + 3);
       given++;
+    end
+  endtask
+
+  // Posts at a pitch of 7 pixels with a small arch in each lane, as in
+  // closing_small_arches but with as many lanes as the row holds. Lane k opens
+  // an arch in row t where (t + k * step) % 5 = 0, so that most rows close two
+  // arches and the row-end pass runs, until the labels run out. Dense stripes
+  // fill the row right of the lanes.
+  task automatic lanes_of_small_arches(input int w, input int h, input int lanes, input int step);
+    int given;
+    new_mask(w, h);
+    box(0, 0, w - 1, 1);
+    for (int k = 0; k <= lanes; k++) begin
+      box(7 * k, 2, 7 * k + 1, h - 1);
+    end
+    for (int i = 7 * lanes + 3; i + 1 < w; i += 3) begin
+      box(i, 2, i + 1, h - 1);
+    end
+    given = 1;
+    for (int t = 3; t + 4 < h && given < LABELS; t++) begin
+      for (int k = 0; k < lanes && given < LABELS; k++) begin
+        if ((t + k * step) % 5 == 0) begin
+          int x;
+          x = 7 * k + 3;
+          box(x, t, x + 2, t + 1);
+          box(x, t + 2, x + 1, t + 2);
+          box(x + 3, t + 2, x + 4, t + 3);
+          given++;
+        end
+      end
     end
   endtask
 
@@ -1924,6 +1980,10 @@ module otg_labeler_tb;
     run_bound("blob pairs, one merge a row, W 136", seq++);
     closing_small_arches(68, 2160);
     run_bound("small arches, one dead front a row named in the list, W 136", seq++);
+    lanes_of_small_arches(64, 2160, 8, 1);
+    run_bound("small arches in eight lanes, two dead fronts in most rows, W 128", seq++);
+    lanes_of_small_arches(68, 2160, 9, 2);
+    run_bound("small arches in nine lanes, two dead fronts in most rows, W 136", seq++);
     widening_stripes(68, 2160, 1, 16);
     run_bound("widening stripes, one dead label a row, W 136", seq++);
     widening_stripes(68, 2160, 2, 18);
