@@ -7,21 +7,22 @@ on ``clk`` at 1.35 GHz (741 ps) and its AHB-Lite register port on ``hclk`` at
 macros, each behind a wrapper with a self-test collar, and 16 scan chains.
 The behaviour at the ports and registers is specified in the interface
 specification. Every figure below names its source, which is the routed
-layout of run route_9 (release 1.1) or one of its sign-off runs, ``closing_4``
-(the whole run) and ``power_mbist_2`` (power and IR drop of the self-test).
+layout of run route_10 (release 1.2) or one of its sign-off runs,
+``closing_5`` (the whole sign-off run on a clean checkout of commit a04f85f)
+and ``power_mbist_3`` (power and IR drop of the self-test).
 
 Outline and pins
 ----------------
 
 The outline was fixed at RTL freeze. The die is 302.40 x 203.04 um
 (61,399 um2) and the core 298.08 x 198.72 um, 2.16 um inside the die on every
-side. The routed layout fills 65.8% of the core (route_9). Signals are routed
+side. The routed layout fills 66.7% of the core (route_10). Signals are routed
 on M2 to M7, and M8 and M9 carry only the supply.
 
 Data flows from west to east, so the pixel input is on the west edge, the
 vector output on the east edge, and everything else on the south edge. The
 north edge has no pins. Positions are from the die's south-west corner, read
-from the LEF of route_9.
+from the LEF of route_10.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +36,7 @@ from the LEF of route_9.
      - 84
      - west
      - M4, M6
-     - y 51.3 to 114.3
+     - y 77.8 to 114.3
    * - ``m_axis_vec_*``
      - 100
      - east
@@ -58,7 +59,7 @@ from the LEF of route_9.
      - straps, below
 
 Every signal pin sits on the die edge. ``clk`` is at x = 140.26 um and
-``hclk`` at x = 119.23 um.
+``hclk`` at x = 118.46 um.
 
 Abstract
 --------
@@ -80,9 +81,9 @@ The block's top two layers are its share of the chip grid. The flow settings
 give both M8 and M9 straps a width of 2.0 um with 1.0 um between the VDD and
 VSS strap of a pair, a pitch of 6.0 um and an offset of 1.0 um from the core
 edge to the centre of the first strap. M9 runs north to south and M8 east to
-west. In route_9 this puts the VSS straps at 3.16 + 6k um and the VDD straps at
-6.16 + 6k um from the die's south-west corner, in both axes. There are 50 M9
-straps of each rail (y 2.15 to 200.89 um) and 33 M8 straps of each rail
+west. In route_10 this puts the VSS straps at 3.16 + 6k um and the VDD straps
+at 6.16 + 6k um from the die's south-west corner, in both axes. There are 50
+M9 straps of each rail (y 2.15 to 200.89 um) and 33 M8 straps of each rail
 (x 2.16 to 300.24 um).
 
 The IR analysis takes the chip's bumps on a 50 um grid for each rail. The
@@ -99,7 +100,7 @@ x = 50i - 12.5 um and y = 50j - 12.5 um.
 The limit of 3% per rail is the block's own share of the static drop. It is
 measured from ideal supplies at the feed points, so the drop in the chip's
 grid and package up to the bumps adds to it and must be budgeted by the chip.
-The sign-off runs of route_9 read, at the typical corner (0.7 V):
+The sign-off runs of route_10 read, at the typical corner (0.7 V):
 
 .. list-table::
    :header-rows: 1
@@ -109,12 +110,12 @@ The sign-off runs of route_9 read, at the typical corner (0.7 V):
      - VDD drop
      - VSS drop
    * - ``func``
-     - ``closing_4``
-     - 1.45% (10.1 mV)
+     - ``closing_5``
+     - 1.44% (10.1 mV)
      - 2.21% (15.5 mV)
    * - ``mbist``
-     - ``power_mbist_2``
-     - 1.49% (10.4 mV)
+     - ``power_mbist_3``
+     - 1.48% (10.4 mV)
      - 2.22% (15.5 mV)
 
 The worst VDD point is the lower track-state memory on the east edge
@@ -141,27 +142,28 @@ self-test, both at 741 ps and 2.5 ns.
      - Clock trees
      - Other logic
    * - ``func``
-     - ``closing_4``
-     - 272.9 mW
-     - 215.8 mW
-     - 39.3 mW
-     - 15.9 mW
+     - ``closing_5``
+     - 273.8 mW
+     - 216.0 mW
+     - 40.3 mW
+     - 15.7 mW
      - 1.8 mW
    * - ``mbist``
-     - ``power_mbist_2``
-     - 275.6 mW
-     - 215.9 mW
-     - 40.5 mW
-     - 16.7 mW
+     - ``power_mbist_3``
+     - 276.3 mW
+     - 216.1 mW
+     - 41.4 mW
+     - 16.3 mW
      - 2.5 mW
 
-The memories take about 79% of the total in both modes. Of their 215.8 mW,
-about 155 mW is the Liberty power of the 39 macros (about 3.8 mW each at this
-clock, whatever their size, and 7.4 mW for each track-state register file).
-The rest, about 61 mW, is the specification's per-macro figure at full
-activity, which the sign-off command adds on top. Leakage is 5.3 mW of the
-total. The self-test runs its macros in three groups to bound the peak, so ``mbist`` draws barely more than ``func``. All of these are
-estimates for the same reason as the IR figures.
+The memories take about 79% of the total in ``func`` and 78% in ``mbist``.
+Of their 216.0 mW in ``func``, about 155 mW is the Liberty power of the 39
+macros (about 3.8 mW each at this clock, whatever their size, and 7.4 mW for
+each track-state register file). The rest, about 61 mW, is the
+specification's per-macro figure at full activity, which the sign-off command
+adds on top. Leakage is 5.3 mW of the total. The self-test runs its macros in
+three groups to bound the peak, so ``mbist`` draws barely more than ``func``.
+All of these are estimates for the same reason as the IR figures.
 
 Clocks
 ------
@@ -177,19 +179,19 @@ Clocks
    * - ``clk``
      - 741 ps
      - 22 / 8 ps
-     - 281.8, 301.4, 333.1 ps
-     - 173.9, 187.7, 219.2 ps
+     - 262.0, 282.5, 304.8 ps
+     - 161.2, 174.7, 193.1 ps
    * - ``hclk``
      - 2,500 ps
      - 75 / 8 ps
-     - 104.4, 106.6, 108.7 ps
-     - 61.8, 64.1, 66.2 ps
+     - 106.7, 108.4, 109.8 ps
+     - 63.6, 65.5, 67.0 ps
 
-The insertion delays are from the clock report of route_9. They are the late
+The insertion delays are from the clock report of route_10. They are the late
 arrival at every register clock pin from the clock port, with the 5% derate,
 at SS 0.63 V 100 C (slow) and FF 0.77 V 0 C (fast). The memories hang on
-buffers of their own and are clocked slightly earlier, by 15.8 ps (slow) and
-6.6 ps (fast) on average. The Liberty models carry the insertion delay as
+buffers of their own and are clocked slightly earlier, by 14.2 ps (slow) and
+8.2 ps (fast) on average. The Liberty models carry the insertion delay as
 their minimum and maximum clock tree paths, so the chip's clock tree can be
 balanced against them.
 
@@ -254,7 +256,7 @@ last test, and the end raises ``MBIST_DONE`` (bit 6 of ``IRQ_STATUS``).
 The self-test fits the chip's power-on slot of 16,000 core cycles (11.9 us).
 With no vector set in progress, which is the case after a core reset, it
 takes 7,693 cycles from the start being taken to ``done`` (testbench run
-``mbist``, in ``closing_4``). A start written while the core is in reset
+``mbist``, in ``closing_5``). A start written while the core is in reset
 is held and runs after the release. A power-on sequence is then:
 
 #. Release both resets as above.
@@ -278,13 +280,13 @@ shift both are 1, every clock gate is open, the reset synchronizers are
 bypassed and the memories are disabled. Shift runs at 100 MHz on both clock
 ports from one tester clock.
 
-There are 16 chains from ``scan_in[n]`` to ``scan_out[n]``, of 1,639 or 1,640
-flops each and 26,229 in all (route_9). They are stitched by location, so
+There are 16 chains from ``scan_in[n]`` to ``scan_out[n]``, of 1,668 or 1,669
+flops each and 26,701 in all (route_10). They are stitched by location, so
 both ends of every chain lie near the south edge. Chain 0 begins with the
 ``hclk`` flops and passes to the ``clk`` flops through one lockup latch
 (``scan_lockup_0``, a latch on ``hclk`` that is open while ``hclk`` is low).
 The synchronizer flops are on no chain. A shift simulation through all 16
-chains passes on the routed netlist of route_9 (1,896 shift cycles).
+chains passes on the routed netlist of route_10 (1,925 shift cycles).
 
 ``scan_out`` reads 0 whenever ``test_mode`` is 0, so the chip can share or
 leave open these pins in functional use.
@@ -347,7 +349,7 @@ port at its edge.
 
 The port registers of each clock share their clock arrival closely, so the
 chip can treat each interface as clocked at one point. The clock report of
-route_9 gives the largest distance of a port register's arrival from their
+route_10 gives the largest distance of a port register's arrival from their
 mean:
 
 .. list-table::
@@ -358,12 +360,12 @@ mean:
      - Fast
      - Limit
    * - ``clk``
-     - 24.2 ps
-     - 17.8 ps
+     - 14.4 ps
+     - 10.2 ps
      - 37.1 ps
    * - ``hclk``
-     - 2.2 ps
-     - 2.2 ps
+     - 1.7 ps
+     - 1.9 ps
      - 125.0 ps
 
 The limit is 5% of the period, and at least 30 ps.
