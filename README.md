@@ -28,8 +28,9 @@ cycle. Every legal case built (nested, mirrored and chained arches, combs,
 meshes, moving stripes, the third review's cases) and about 1,500 random
 frames close at the contract rate at every width up to 7,680 pixels, the
 highest at 32 of 66 queue words, and the labeler's unit test passes. The
-bound's sums leave one shape unproved (a small arch closing in every dense
-row at W = 136), which closes in the testbench. The runs record is
+bound's sums leave one class unproved (rows at W = 128 and 136 that close
+small arches into named dead fronts, one or two a row), whose densest cases
+built close in the testbench at 1 and 2 words. The runs record is
 `runs/release_1_2.rst`.
 
 | Target | Required | Measured (route_10, run closing_5 on a04f85f unless named) |
@@ -125,7 +126,7 @@ change.
 | `doc/design_review.rst` | review findings and what covers each |
 | `doc/mbist_map.rst` | self-test instance map, generated from the map view |
 | `doc/integration.rst` | outline, pins, grid, clocks, resets, test, power and port budgets for the chip |
-| `doc/release_notes.rst` | what releases 1.1 and 1.0 hold, what was run and their known limits |
+| `doc/release_notes.rst` | what releases 1.2, 1.1 and 1.0 hold, what was run and their known limits |
 | `runs/` | the runs table and records |
 | `tools/README.rst` | the tools, their versions and which runs each step |
 
@@ -151,11 +152,9 @@ folder outside the checkout.
 
 The test command runs its independent steps side by side, with the flow's
 thread count fixed at 8. CI last passed it on a clean checkout of commit
-8b84e6b (release 1.0's record) in 2,590 s (43 minutes). Release 1.1 adds the
-`arches` step beside the flow and two self-test unit testbenches. A trial on
-a fresh clone of commit cb3c443 passed all 23 steps in 21 minutes 38 s with
-nothing else running, and the unit tests of commit 44d9b46 end with 12
-passed and the labeler's open.
+689707e (release 1.2's record of `closing_5`) in 1,409 s (23 minutes). The
+labeler's unit testbench takes about 9 minutes of it, beside the flow, with
+16 random frames; `make signoff` gives it 600.
 
 `make gds` builds the layout to GDS, `make views` the hand-off views (GDS, LEF,
 Liberty for each corner, netlist, SPEF, DEF and SDC of each mode), and
