@@ -22,7 +22,7 @@ route_8,eco,2,6b827f1,25.7,0.0,8.9,25.7,0.0,0,0,38511,65.0,129060,25856,16,"clos
 trial_1,finish,2,875b3ed,22.0,0.0,6.7,22.0,0.0,0,0,,,,,16,"release 1.1 third labeler attempt (row-end list pass that resolves chains without the walk), committed flow in a clone; area not kept"
 trial_2,finish,2,91053e4,12.3,0.0,8.7,12.3,0.0,0,0,38975,65.8,132575,26285,16,"release 1.1 labeler with the reads ahead of the scan; worst path at the labeler's stream counters; DEF equal to route_9"
 route_9,finish,2,a91a9dd,12.3,0.0,8.7,12.3,0.0,0,0,38975,65.8,132575,26285,16,"release 1.1 closing build from a clean checkout by make signoff (run closing_4, SIGNOFF PASS, 28 passed, own checks pass, 54 min); sign-off slack +18.6 / +8.5 ps"
-trial_3,finish,2,working copy after 9ce0b39,20.1,0.0,8.8,20.1,0.0,0,0,,,113720,,16,"release 1.2 first labeler step (pass without the walk, memo of 8, unnamed fronts off the stack), committed flow in a clone; area not kept"
-trial_4,finish,2,working copy after 9e34516,16.1,0.0,8.8,11.0,0.0,0,0,,,114913,,16,"release 1.2 second step (stack of 16, answer queue, partial products in one cycle); area not kept"
-trial_5,finish,2,75ecdf4,12.7,0.0,6.3,12.7,0.0,0,0,40063,67.6,116109,26736,16,"release 1.2 third step; equal to closing_4b on fca162e, whose own utilization check failed at 67.6%"
-route_10,finish,2,a04f85f,11.6,0.0,8.8,11.6,0.0,0,0,39504,66.7,113779,26757,16,"release 1.2 closing build from a clean checkout by make signoff (run closing_5, SIGNOFF PASS, 28 passed, own checks pass, 63 min); sign-off slack +16.0 / +8.5 ps"
+trial_3,finish,2,working copy after 9ce0b39,20.1,0.0,8.8,20.1,0.0,0,0,,,113720,,16,"cells synthesized, not routed; release 1.2 first labeler step (pass without the walk, memo of 8, unnamed fronts off the stack), committed flow in a clone; area not kept"
+trial_4,finish,2,working copy after 9e34516,16.1,0.0,8.8,11.0,0.0,0,0,,,114913,,16,"cells synthesized, not routed; release 1.2 second step (stack of 16, answer queue, partial products in one cycle); area not kept"
+trial_5,finish,2,75ecdf4,12.7,0.0,6.3,12.7,0.0,0,0,40063,67.6,116109,26736,16,"cells synthesized, not routed; release 1.2 third step; equal to closing_4b on fca162e, whose own utilization check failed at 67.6%"
+route_10,finish,2,a04f85f,11.6,0.0,8.8,11.6,0.0,0,0,39504,66.7,137732,26757,16,"release 1.2 closing build from a clean checkout by make signoff (run closing_5, SIGNOFF PASS, 28 passed, own checks pass, 63 min); sign-off slack +16.0 / +8.5 ps"

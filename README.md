@@ -37,7 +37,7 @@ built close in the testbench at 1 and 2 words. The runs record is
 |---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 0.741 ns, every mode and corner | setup WNS +11.6 ps, hold WNS +8.8 ps; sign-off slack 66 of 66 items (+16.0 ps, +8.5 ps) |
 | Labeler row queue, legal frames at the contract rate | no overrun up to W = 7680 | none dropped; peak 32 of 66 words (labeler unit testbench) |
-| Size | about 85,000 cells | 113,779 synthesized, 137,732 placed cells at `LANES = 2` |
+| Size | about 85,000 cells | 113,779 synthesized, 137,732 routed cells at `LANES = 2` (fillers, decaps and taps aside) |
 | Utilization | 66% in 3:2 | 66.7% (39,504 um2) |
 | Power | from the workload | 273.8 mW in `func`, 276.3 mW in `mbist` (run `power_mbist_3`), at TT |
 | Static IR drop | <= 3% per rail | 2.21% in `func`, 2.22% in `mbist` (worst rail) |
