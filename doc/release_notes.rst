@@ -10,9 +10,10 @@ to the input rules, and no legal frame that we could build or draw at random
 overruns the row queue. Its reasons are the labeler's failing unit test and
 review findings M1, M2 and M6. It is built on the frozen outline with the
 same limits. The release layout is route_10, built by ``make signoff`` from a
-clean checkout of commit a04f85f (run ``closing_5``, SIGNOFF PASS, every own
-check passing). The release bars (``signoff run --release``) were not run on
-that build, so release 1.2 is not yet released by the sign-off command.
+clean checkout of commit a04f85f (run ``closing_5``) and rebuilt byte for
+byte from a clean checkout of commit df44666 (run ``closing_6``), both ending
+SIGNOFF PASS with every own check passing. The release bars then passed on
+closing_6's build (run ``release_3``, SIGNOFF PASS, 29 checks passed).
 
 Changes since 1.1:
 
@@ -31,8 +32,10 @@ Changes since 1.1:
 - The pass's last list word can wait beside the one before it for its macro
   (1.1 could overwrite it, which a random frame at ``W = 136`` showed).
 - The labeler's unit test has the review cases, the bound's worst cases at
-  each width and constrained-random legal frames (16 in CI, 600 in
-  ``make signoff``, which now runs the unit testbenches as an own check).
+  each width, lanes of small arches that close two named dead fronts in most
+  rows at ``W = 128`` and 136, and constrained-random legal frames (16 in CI,
+  600 in ``make signoff``, which now runs the unit testbenches as an own
+  check). It reports each case's queue peak and the most work in a row.
 - The overflow run sends combs whose label is looked up again at a row's
   start, which the translation cache must get right.
 
@@ -51,6 +54,10 @@ What was run
      - commit 67a013f
      - 218 frames pass with the defaults; 900 random frames over three seeds
        pass, peak 26 of 66 words
+   * - Labeler unit testbench with the lanes of small arches
+     - commit 978bae4
+     - 220 frames pass; the lanes peak at 1 and 2 words, with at most 66 and
+       69 cycles of work in a row against 64 and 68
    * - Whole sign-off run with ``--record``, by ``make signoff``
      - ``closing_5``, route_10, commit a04f85f
      - SIGNOFF PASS, 28 checks passed; setup +16.0 ps, hold +8.5 ps; 273.8
@@ -63,9 +70,14 @@ What was run
    * - An earlier ``make signoff``
      - ``closing_4b``, commit fca162e
      - SIGNOFF PASS, own utilization check failed (67.6%)
+   * - Whole sign-off run with ``--record``, by ``make signoff``
+     - ``closing_6``, commit df44666, route_10 rebuilt byte for byte
+     - SIGNOFF PASS, 28 checks passed, figures equal to closing_5's; mutants
+       26 of 30 and 15 of 20 (108 now killed); own checks pass; 72 minutes
    * - Release bars, ``--release``
-     - not run
-     - the session's time ran out
+     - ``release_3``, on closing_6's build
+     - SIGNOFF PASS, 29 checks passed, every figure within the record; 58
+       minutes
 
 What was not run
 ~~~~~~~~~~~~~~~~

@@ -131,7 +131,9 @@ Mutants
 
 ``signoff run --only mutants`` on trial_5's build (14 minutes at 6 jobs) and
 the whole run closing_5 both passed with 26 of 30 and 14 of 20 in control,
-the control share at its bar, with the same survivors:
+the control share at its bar, with the survivors below. With the strengthened
+overflow run, closing_6 and release_3 kill 108 and pass with 26 of 30 and 15
+of 20, the other nine surviving:
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +162,8 @@ the control share at its bar, with the same survivors:
      - at a row's start a stale entry can file the last group against the
        first label above; the overflow run now sends combs under bars beside
        blocks and fails on this fault (tests/cases/bench_cache_insert_always.patch),
-       added after closing_5, so closing_5 still counts it as a survivor
+       added after closing_5, so closing_5 still counts it as a survivor;
+       closing_6 and release_3 kill it
 
 make signoff (closing_5)
 ------------------------
@@ -212,17 +215,47 @@ random labeler frames included, 14 passed). Its figures are recorded in
 The self-test power run (``power_mbist_3``, ``--only power,ir`` with the
 self-test workload, 22 minutes at 2 jobs) gave 276.3 mW and 2.22% of drop.
 
+make signoff (closing_6)
+------------------------
+
+The release bars were not run on closing_5's build. After it, the overflow
+run was strengthened (mutant 108), the labeler's unit test gained the lanes
+of small arches (N5), and the integration notes took route_10's figures, so
+``make signoff SIGNOFF_CORES=12 THREADS=8`` ran again on a clean clone of
+commit df44666 (run closing_6). It rebuilt route_10 exactly: the DEF and the
+routed netlist are byte for byte those of closing_5 (route_11 in the runs
+table). It passed in 72 minutes with every own check passing (the unit
+testbenches with 600 random labeler frames included, 14 passed), and its
+recorded figures equal closing_5's in ``runs/signoff.csv``::
+
+   PASS  slack        66 of 66 items passed, 1203 s
+   PASS  mutants      2 of 2 items passed, 2844 s
+   PASS  rtl          7 of 7 items passed, 3545 s
+   SIGNOFF PASS tinikling_otg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   utilization 66.7% of the core (39504 um2), target 66%
+   unit tests: 14 passed, 0 open, 0 failed
+
 Release run (release_3)
 -----------------------
 
-Not run. The session's time ran out after closing_5 and the self-test power
-run, so the release bars (``signoff run --release``) were not run on route_10,
-and release 1.2 is not yet recorded as released by the sign-off command.
+``signoff run signoff/tinikling_otg.toml --release -j 12`` then ran in the
+same clone on closing_6's build, with an output folder of its own, and took
+58 minutes::
+
+   PASS  mutants      2 of 2 items passed, 2947 s
+   PASS  rtl          7 of 7 items passed, 3473 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS tinikling_otg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal closing_6's: setup +16.0 ps and hold +8.5 ps, 273.8 mW and
+2.21% of drop in ``func``, mutants 26 of 30 and 15 of 20 in control. Release
+1.2 is released by the sign-off command.
 
 Not run or not checked
 ----------------------
 
-- The release run was not run (above).
+- The self-test power run was not repeated on closing_6's build, whose layout
+  is route_10's; its figures are power_mbist_3's.
 - The bound's sums leave one class unproved (N5, widened after closing_5 to
   two named dead fronts a row, with lanes of small arches at 128 and 136 as
   cases), which closes in the testbench.

@@ -26,3 +26,4 @@ trial_3,finish,2,working copy after 9ce0b39,20.1,0.0,8.8,20.1,0.0,0,0,,,113720,,
 trial_4,finish,2,working copy after 9e34516,16.1,0.0,8.8,11.0,0.0,0,0,,,114913,,16,"cells synthesized, not routed; release 1.2 second step (stack of 16, answer queue, partial products in one cycle); area not kept"
 trial_5,finish,2,75ecdf4,12.7,0.0,6.3,12.7,0.0,0,0,40063,67.6,116109,26736,16,"cells synthesized, not routed; release 1.2 third step; equal to closing_4b on fca162e, whose own utilization check failed at 67.6%"
 route_10,finish,2,a04f85f,11.6,0.0,8.8,11.6,0.0,0,0,39504,66.7,137732,26757,16,"release 1.2 closing build from a clean checkout by make signoff (run closing_5, SIGNOFF PASS, 28 passed, own checks pass, 63 min); sign-off slack +16.0 / +8.5 ps"
+route_11,finish,2,df44666,11.6,0.0,8.8,11.6,0.0,0,0,39504,66.7,137732,26757,16,"release 1.2 closing build from a clean checkout by make signoff (run closing_6, SIGNOFF PASS, 28 passed, own checks pass, 72 min); DEF and netlist byte for byte those of route_10; release bars passed on this build (run release_3, 29 passed, 58 min)"

@@ -11,14 +11,16 @@ scan.
 
 ## Release 1.2
 
-Release 1.2 is the layout route_10, built from a clean checkout of commit
-a04f85f by `make signoff` (flow, GDS, views, the sign-off command's whole run
-`closing_5` recorded in `runs/signoff.csv`, and every own check, the unit
-testbenches with 600 random labeler frames included). That run ended
-**SIGNOFF PASS** with 28 checks passed and every own check passing, in 63
-minutes. The release bars (`signoff run --release`) were **not run** on this
-build, so release 1.2 is closed by `closing_5` but not yet released by the
-sign-off command.
+Release 1.2 is the layout route_10. `make signoff` (flow, GDS, views, the
+sign-off command's whole run recorded in `runs/signoff.csv`, and every own
+check, the unit testbenches with 600 random labeler frames included) built
+it from a clean checkout of commit a04f85f (run `closing_5`) and rebuilt it
+byte for byte from a clean checkout of commit df44666 (run `closing_6`, 72
+minutes). Both ended **SIGNOFF PASS** with 28 checks passed and every own
+check passing. The release bars then ran on closing_6's build in a run of
+their own, `release_3`, which ended **SIGNOFF PASS** with 29 checks passed
+and every figure within the record. The block is signed off by the sign-off
+command.
 
 Release 1.2 bounds the labeler's row work for every frame that keeps to the
 input rules (plan, labeler worst case) and changes the labeler to meet it:
@@ -33,7 +35,7 @@ small arches into named dead fronts, one or two a row), whose densest cases
 built close in the testbench at 1 and 2 words. The runs record is
 `runs/release_1_2.rst`.
 
-| Target | Required | Measured (route_10, run closing_5 on a04f85f unless named) |
+| Target | Required | Measured (route_10, runs closing_6 on df44666 and release_3, unless named) |
 |---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 0.741 ns, every mode and corner | setup WNS +11.6 ps, hold WNS +8.8 ps; sign-off slack 66 of 66 items (+16.0 ps, +8.5 ps) |
 | Labeler row queue, legal frames at the contract rate | no overrun up to W = 7680 | none dropped; peak 32 of 66 words (labeler unit testbench) |
@@ -41,8 +43,8 @@ built close in the testbench at 1 and 2 words. The runs record is
 | Utilization | 66% in 3:2 | 66.7% (39,504 um2) |
 | Power | from the workload | 273.8 mW in `func`, 276.3 mW in `mbist` (run `power_mbist_3`), at TT |
 | Static IR drop | <= 3% per rail | 2.21% in `func`, 2.22% in `mbist` (worst rail) |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 14 of 20 |
-| Other targets | as in release 1.1 | every other sign-off check passes in `closing_5`; the 1.1 table below gives route_9's figures |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 (14 of 20 in `closing_5`, before the overflow run caught mutant 108) |
+| Other targets | as in release 1.1 | every other sign-off check passes in `closing_6` and `release_3`; the 1.1 table below gives route_9's figures |
 
 ## Release 1.1
 
