@@ -397,30 +397,30 @@ fix column gives the measured peak.
        a second pass follow. By the plan's figures that row needs about 9,600
        cycles at ``W = 7680``.
      - high
-     - Open. Measured as stated: the legal frame is dropped at 7,680, and
-       4,096 peaks at 59 of 66 words. Proposed fix, not made: the pass
-       writes each resolved root back into the dead label's word and, on a
-       parent it has not just resolved, reads that parent's word again
-       instead of giving up, so the walk is never needed.
-     - labeler unit testbench (arches with a blob in the chain), failing and
-       listed as an open item
+     - Closed in release 1.2. The pass never falls back to the walk: it
+       keeps a stack of the entries it has not resolved and skips those
+       already resolved after a chase. Measured 7 words at 4,096 and 17 at
+       7,680 (59 and a dropped frame in release 1.1).
+     - labeler unit testbench (arches with a blob in the chain), passing
    * - M2
      - Vertical stripes at ``W = 128`` whose rows each create and kill two
        labels that no list entry names, so the pass runs and translates
        nothing, about 27 cycles over budget a row, full after about 156 rows.
      - high
-     - Open, not built. A fix would start the pass only for dead fronts that
-       the list names.
-     - not covered by a case
+     - Closed in release 1.2. A front that no list entry names is kept off
+       the stack and costs the row end nothing, and the pass starts only for
+       named dead fronts. Widening stripes with one to three unnamed fronts a
+       row measure 1 word at 128 and 2 at 136 (15 at 128 before the fix).
+     - widening stripes, one to three unnamed fronts a row (128, 136)
    * - M3
      - A comb of one dead label inside an arch, each tooth joined in the next
        row to a new blob beside it, so lookups and merges alternate and,
        because a merge waits for the reads ahead and a read ahead waits for
        extracts, block each other.
      - high
-     - No change. Measured: 29 words at ``W = 4608`` and 51 at 7,680, kept
-       (12 at 2,304 in a run outside the testbench). The margin at 7,680 is
-       small.
+     - Closed in release 1.2 by the answer queue (N3): merges and reads
+       ahead no longer wait for each other. Measured 1 word at 4,608 and
+       7,680 (29 and 51 in release 1.1).
      - labeler unit testbench (comb with blobs)
    * - M4
      - The plan does not say how an overrun leaves the pass, the reads ahead
@@ -436,18 +436,19 @@ fix column gives the measured peak.
        80 cycles every other row against 64 with no merge, and fill the
        queue after about 700 rows (320 at ``W = 136``).
      - medium
-     - Open, not built. The dense legal pairs and the full-height cases at
-       128 and 136 stay at 1 to 2 words, but none is a diagonal mesh.
-     - not covered by a case
+     - Closed in release 1.2. Diagonal meshes of pitches 6 and 8 were built
+       at both widths and measure 1 to 2 words.
+     - diagonal mesh, pitches 6 and 8 (128, 136)
    * - M5, M7 to M11
      - The plan's cost sums mix two models of a row's lag, and leave out
        which labels the walk visits, the cache's rules, the two-link
        argument, the list build's order and some figures.
      - low to medium
-     - Not answered in the plan in this release. The walk visits dead fronts
-       only, and the list build reads only the roots' words, so a chain of
-       dead labels costs it nothing.
-     - none
+     - Answered in the plan in release 1.2: one model of a row's lag, the
+       walk visits only named dead fronts, the cache's rule, the list
+       build's order (roots only, in label order), and a lookup in the scan
+       bounded at two reads.
+     - the plan (labeler worst case)
 
 Review of the labeler's bound
 -----------------------------
