@@ -60,6 +60,34 @@ module otg_mbist_collar
   always_ff @(posedge clk) begin
     select <= bist.run;
     select_last <= select;
+  end
+
+  // Self-test clock, open through a run and until its operations have drained
+  // The enable omits bist.run, which reaches the collar as a multicycle path.
+  // A closed gate skips only cycles in which the bus carries no operation, so
+  // the operation and compare bits hold the zeros that they would load.
+  localparam int TEST_FLOPS = ADDR_BITS + 9;
+
+  logic test_clk;
+  logic compare_macro;
+  logic compare_out;
+
+  if (TEST_FLOPS >= 16) begin : g_test_gate
+    logic test_active;
+
+    assign test_active = select | bist.reset | test_read | test_write | compare_macro | compare_out;
+
+    otg_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (test_active),
+      .test_enable (test_mode),
+      .gclk        (test_clk)
+    );
+  end else begin : g_test_clock
+    assign test_clk = clk;
+  end
+
+  always_ff @(posedge test_clk) begin
     test_read <= hit & ~bist.we;
     test_write <= hit & bist.we;
     test_compare <= hit & ~bist.we & bist.compare;
@@ -86,13 +114,11 @@ module otg_mbist_collar
   end
 
   // Compare pipeline, in step with the macro and the output register
-  logic compare_macro;
-  logic compare_out;
   logic expect_macro;
   logic expect_out;
   logic mismatch;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge test_clk) begin
     compare_macro <= test_compare & select;
     compare_out <= compare_macro;
     expect_macro <= test_data;

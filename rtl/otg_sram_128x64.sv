@@ -28,6 +28,20 @@ module otg_sram_128x64
     request_read <= rd_en;
     request_read_addr <= rd_addr;
     request_write <= wr_en;
+  end
+
+  // Write address and data, loaded only with a write
+  // The write port is enabled only with request_write, so the value they hold between writes is never used.
+  logic write_clk;
+
+  otg_clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (wr_en),
+    .test_enable (test_mode),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     request_write_addr <= wr_addr;
     request_wdata <= wdata;
   end
@@ -79,11 +93,21 @@ module otg_sram_128x64
 
   // Output register, loaded only by a read so that rdata holds between reads
   logic read_issued;
+  logic read_clk;
 
   always_ff @(posedge clk) begin
     read_issued <= mem_read;
-    if (read_issued)
-      rdata <= macro_rdata;
+  end
+
+  otg_clock_gate u_gate_rdata (
+    .clk         (clk),
+    .enable      (read_issued),
+    .test_enable (test_mode),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata <= macro_rdata;
   end
 
 endmodule

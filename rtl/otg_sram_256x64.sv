@@ -3,7 +3,8 @@ module otg_sram_256x64
   import otg_pkg::*;
 #(
   parameter int INDEX = 0,
-  parameter int SESSION = 1
+  parameter int SESSION = 1,
+  parameter bit GATE_REQUEST = 1'b1
 ) (
   input  logic        clk,
   input  logic        test_mode,
@@ -25,8 +26,31 @@ module otg_sram_256x64
   always_ff @(posedge clk) begin
     request_ce <= ce;
     request_we <= we;
-    request_addr <= addr;
-    request_wdata <= wdata;
+  end
+
+  // Address and write data, loaded only with a request
+  // The macro is enabled only with request_ce, so the value they hold between requests is never used.
+  // A caller whose ce settles late in the cycle keeps them on the free clock, because a gate's
+  // enable must settle a tree's latency earlier than a register's input.
+  if (GATE_REQUEST) begin : g_request_gate
+    logic request_clk;
+
+    otg_clock_gate u_gate_request (
+      .clk         (clk),
+      .enable      (ce),
+      .test_enable (test_mode),
+      .gclk        (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      request_addr <= addr;
+      request_wdata <= wdata;
+    end
+  end else begin : g_request_free
+    always_ff @(posedge clk) begin
+      request_addr <= addr;
+      request_wdata <= wdata;
+    end
   end
 
   // Self-test collar
@@ -71,12 +95,22 @@ module otg_sram_256x64
   );
 
   // Output register, loaded only by a read so that rdata holds between reads
-  logic        read_issued;
+  logic read_issued;
+  logic read_clk;
 
   always_ff @(posedge clk) begin
     read_issued <= mem_read;
-    if (read_issued)
-      rdata <= macro_rdata;
+  end
+
+  otg_clock_gate u_gate_rdata (
+    .clk         (clk),
+    .enable      (read_issued),
+    .test_enable (test_mode),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata <= macro_rdata;
   end
 
 endmodule

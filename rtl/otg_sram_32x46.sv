@@ -25,6 +25,20 @@ module otg_sram_32x46
   always_ff @(posedge clk) begin
     request_ce <= ce;
     request_we <= we;
+  end
+
+  // Address and write data, loaded only with a request
+  // The macro is enabled only with request_ce, so the value they hold between requests is never used.
+  logic request_clk;
+
+  otg_clock_gate u_gate_request (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (test_mode),
+    .gclk        (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     request_addr <= addr;
     request_wdata <= wdata;
   end
@@ -71,12 +85,22 @@ module otg_sram_32x46
   );
 
   // Output register, loaded only by a read so that rdata holds between reads
-  logic        read_issued;
+  logic read_issued;
+  logic read_clk;
 
   always_ff @(posedge clk) begin
     read_issued <= mem_read;
-    if (read_issued)
-      rdata <= macro_rdata;
+  end
+
+  otg_clock_gate u_gate_rdata (
+    .clk         (clk),
+    .enable      (read_issued),
+    .test_enable (test_mode),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata <= macro_rdata;
   end
 
 endmodule
