@@ -126,8 +126,9 @@ module otg_labeler
 
   for (genvar m = 0; m < 3; m++) begin : g_row_macro
     otg_sram_256x64 #(
-      .INDEX   (MACRO_LABEL_ROW + m),
-      .SESSION (1)
+      .INDEX        (MACRO_LABEL_ROW + m),
+      .SESSION      (1),
+      .GATE_REQUEST (1'b0)
     ) u_row (
       .clk       (clk),
       .test_mode (test_mode),
@@ -274,9 +275,20 @@ module otg_labeler
     end
   end
 
-  // Frame configuration taken with the first reduced row
-  always_ff @(posedge clk) begin
-    if (take_valid && red_row_first && !input_open) begin
+  // Frame configuration taken with the first reduced row. The gate opens
+  // between frames and the exact condition stays below, to keep the input
+  // pins out of the enable.
+  logic input_cfg_clk;
+
+  otg_clock_gate u_gate_input_cfg (
+    .clk         (clk),
+    .enable      (!input_open),
+    .test_enable (test_mode),
+    .gclk        (input_cfg_clk)
+  );
+
+  always_ff @(posedge input_cfg_clk) begin
+    if (take_valid && red_row_first) begin
       input_cfg <= frame_cfg;
       input_seq <= frame_seq;
     end
@@ -314,7 +326,16 @@ module otg_labeler
   end
 
   // The words themselves have no reset, so the reset stays out of their enables
-  always_ff @(posedge clk) begin
+  logic spill_word_clk;
+
+  otg_clock_gate u_gate_spill_word (
+    .clk         (clk),
+    .enable      (pack_flush || spill_take),
+    .test_enable (test_mode),
+    .gclk        (spill_word_clk)
+  );
+
+  always_ff @(posedge spill_word_clk) begin
     case ({pack_flush, spill_take})
       2'b10: begin
         spill_word[spill_count[0]] <= pack_word;
@@ -789,17 +810,31 @@ module otg_labeler
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < STREAMS; s++) begin
+  // A pop needs a word in the FIFO, so a FIFO that is empty and takes no
+  // word is left unclocked.
+  for (genvar s = 0; s < STREAMS; s++) begin : g_stream_word_gate
+    logic                         gclk;
+    logic [STREAM_DEPTH-1:0][63:0] words;
+
+    otg_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stream_push[s] || stream_count[s] != '0),
+      .test_enable (test_mode),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
       for (int k = 0; k < STREAM_DEPTH; k++) begin
         if (stream_pop[s] && k < STREAM_DEPTH - 1) begin
-          stream_word[s][k] <= stream_word[s][k + 1];
+          words[k] <= words[k + 1];
         end
         if (stream_push[s] && 3'(k) == stream_count[s] - 3'(stream_pop[s])) begin
-          stream_word[s][k] <= stream_push_word[s];
+          words[k] <= stream_push_word[s];
         end
       end
     end
+
+    assign stream_word[s] = words;
   end
 
   // Run extraction of the current row and of the previous row
@@ -946,7 +981,17 @@ module otg_labeler
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clocked while it holds a run or takes one, since a pop needs a run
+  logic cur_fifo_clk;
+
+  otg_clock_gate u_gate_cur_fifo (
+    .clk         (clk),
+    .enable      (mul3_valid || cur_count != '0),
+    .test_enable (test_mode),
+    .gclk        (cur_fifo_clk)
+  );
+
+  always_ff @(posedge cur_fifo_clk) begin
     for (int k = 0; k < CUR_DEPTH; k++) begin
       if (cur_pop && k < CUR_DEPTH - 1) begin
         cur_fifo[k] <= cur_fifo[k + 1];
@@ -1605,6 +1650,20 @@ module otg_labeler
     if (check_take) begin
       check_label <= label_word[9:0];
     end
+  end
+
+  // The labels change only on a push, a returned read or a take, and a take
+  // needs the scan and a waiting label.
+  logic ahead_label_clk;
+
+  otg_clock_gate u_gate_ahead_label (
+    .clk         (clk),
+    .enable      (check_valid || ret_valid || (scanning && ahead_count != '0)),
+    .test_enable (test_mode),
+    .gclk        (ahead_label_clk)
+  );
+
+  always_ff @(posedge ahead_label_clk) begin
     for (int k = 0; k < AHEAD; k++) begin
       if (label_take) begin
         if (k < AHEAD - 1) begin
@@ -1997,6 +2056,19 @@ module otg_labeler
     end else begin
       emit_ret <= phase == PH_EMIT && ret_valid;
     end
+  end
+
+  // The word is read only while emit_ret is set, so it loads only with it.
+  logic emit_word_clk;
+
+  otg_clock_gate u_gate_emit_word (
+    .clk         (clk),
+    .enable      (phase == PH_EMIT && ret_valid),
+    .test_enable (test_mode),
+    .gclk        (emit_word_clk)
+  );
+
+  always_ff @(posedge emit_word_clk) begin
     emit_word <= ret_word;
   end
 
@@ -2025,6 +2097,8 @@ module otg_labeler
   otg_labeler_divider u_divider (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .in_active (emit_ret),
     .in_valid  (div_valid),
     .in_index  (cand_count[7:0]),
     .in_sum_x  (emit_word.sum_x),
@@ -2105,12 +2179,6 @@ module otg_labeler
       absorb_pending_label <= absorb_label;
       touch_pending <= touch_now;
       touch_pending_label <= touch_label;
-      if (absorb_pending) begin
-        root_flag[absorb_pending_label] <= 1'b0;
-      end
-      if (touch_pending) begin
-        touched_flag[touch_pending_label] <= 1'b1;
-      end
 
       // Outstanding extracts follow every merge
       for (int k = 0; k < EXTRACTS; k++) begin
@@ -2128,7 +2196,6 @@ module otg_labeler
 
       // Returned features of an absorbed group
       if (extract_return && return_to_acc) begin
-        acc        <= acc_sum;
         acc_filled <= 1'b1;
       end
 
@@ -2166,7 +2233,6 @@ module otg_labeler
           acc_fresh  <= acc_switch_fresh;
           acc_filled <= 1'b0;
         end
-        acc <= acc_step;
         if (do_end) begin
           acc_filled <= 1'b1;
         end
@@ -2298,8 +2364,6 @@ module otg_labeler
 
           PH_FRAME_INIT: begin
             frame_active <= 1'b1;
-            engine_cfg   <= input_cfg;
-            engine_seq   <= input_seq;
             labels_given <= '0;
             labels_out   <= 1'b0;
             first_row    <= 1'b1;
@@ -2308,8 +2372,6 @@ module otg_labeler
             prev_runs    <= '0;
             stack_depth  <= '0;
             compress_last_valid <= 1'b0;
-            root_flag    <= '1;
-            first_flag   <= '0;
             cache_valid  <= '0;
             cache_victim <= '0;
             acc_valid    <= 1'b0;
@@ -2318,7 +2380,6 @@ module otg_labeler
           end
 
           PH_ROW_START: begin
-            touched_flag  <= '0;
             group_valid   <= 1'b0;
             run_partial    <= 1'b0;
             partial_select <= '0;
@@ -2417,7 +2478,6 @@ module otg_labeler
                     translate_hold  <= 1'b0;
                     phase           <= PH_ORDER;
                   end else begin
-                    touched_flag <= '0;
                     group_valid  <= 1'b0;
                     run_partial    <= 1'b0;
                     partial_select <= '0;
@@ -2481,21 +2541,11 @@ module otg_labeler
           PH_TRANSLATE: begin
             translate_flight <= translate_flight + 5'(translate_op)
                               - 5'(translate_pass_return || translate_discard_return);
-            for (int k = 0; k < TRANSLATE_FLIGHT; k++) begin
-              if ((translate_pass_return || translate_discard_return) && k < TRANSLATE_FLIGHT - 1) begin
-                translate_root[k] <= translate_root[k + 1];
-              end
-              if (translate_op && 5'(k) == translate_flight - 5'(translate_pass_return || translate_discard_return)) begin
-                translate_root[k] <= flag_group[translate_check_label[4:0]];
-              end
-            end
 
             if (translate_pop) begin
-              translate_word      <= stream_word[2][0][59:0];
               translate_left      <= (translate_remaining > 11'd6) ? 3'd6 : 3'(translate_remaining);
               translate_remaining <= (translate_remaining > 11'd6) ? translate_remaining - 11'd6 : '0;
             end else if (translate_take || translate_skip_take) begin
-              translate_word <= {10'd0, translate_word[59:10]};
               translate_left <= translate_left - 3'd1;
             end
             if (translate_skip_take) begin
@@ -2503,7 +2553,6 @@ module otg_labeler
             end
             if (translate_take) begin
               translate_check_valid <= 1'b1;
-              translate_check_label <= translate_word[9:0];
               flag_group            <= root_flag[32 * translate_word[9:5] +: 32];
             end else if (translate_op) begin
               translate_check_valid <= 1'b0;
@@ -2511,7 +2560,6 @@ module otg_labeler
 
             if (translate_grant) begin
               translate_out_valid   <= translate_spare_valid;
-              translate_out_word    <= translate_spare_word;
               translate_spare_valid <= 1'b0;
               if (translate_out_macro == 2'd2) begin
                 translate_out_macro <= 2'd0;
@@ -2522,20 +2570,6 @@ module otg_labeler
             end
 
             if (memo_write) begin
-              for (int k = 0; k < MEMO_DEPTH; k++) begin
-                if (memo_shift && k < MEMO_DEPTH - 1) begin
-                  memo_label[k] <= memo_label[k + 1];
-                  memo_value[k] <= memo_value[k + 1];
-                end
-                if (memo_second && 5'(k) == memo_place - 5'(memo_shift)) begin
-                  memo_label[k] <= chase_parent;
-                  memo_value[k] <= translate_value;
-                end
-                if (5'(k) == memo_place + 5'(memo_second) - 5'(memo_shift)) begin
-                  memo_label[k] <= translate_entry;
-                  memo_value[k] <= translate_value;
-                end
-              end
               memo_count <= memo_place + 5'(memo_second) + 5'd1 - 5'(memo_shift);
               if (memo_shift) begin
                 memo_drops <= memo_drops + 3'd1;
@@ -2544,7 +2578,6 @@ module otg_labeler
 
             // Resolved entries, in list order
             if (translate_place) begin
-              translate_acc      <= translate_merged;
               translate_returned <= translate_returned + 11'd1;
               if (translate_slot == 3'd5 || translate_returned + 11'd1 == prev_runs) begin
                 translate_slot      <= '0;
@@ -2553,10 +2586,8 @@ module otg_labeler
                 // while that one still waits for its macro.
                 if (translate_out_valid && !translate_grant) begin
                   translate_spare_valid <= 1'b1;
-                  translate_spare_word  <= {4'd0, translate_merged};
                 end else begin
                   translate_out_valid <= 1'b1;
-                  translate_out_word  <= {4'd0, translate_merged};
                 end
               end else begin
                 translate_slot <= translate_slot + 3'd1;
@@ -2600,7 +2631,6 @@ module otg_labeler
             if (translate_done) begin
               stack_depth      <= '0;
               translate_hold   <= 1'b0;
-              touched_flag     <= '0;
               group_valid      <= 1'b0;
               run_partial      <= 1'b0;
               partial_select   <= '0;
@@ -2612,9 +2642,6 @@ module otg_labeler
 
           // Each root's word is copied to its first label
           PH_ORDER: begin
-            if (ret_valid) begin
-              first_flag[ret_word.link] <= 1'b1;
-            end
             walk_flight <= walk_flight + 3'(walk_issue) - 3'(ret_valid);
             if (walk_advance) begin
               walk_flag_valid <= walk < labels_given;
@@ -2669,8 +2696,6 @@ module otg_labeler
           PH_CLOSE: begin
             list_close     <= 1'b1;
             list_count     <= cand_count;
-            list_cfg       <= engine_cfg;
-            list_seq       <= engine_seq;
             label_overflow <= labels_out;
             cand_overflow  <= cand_lost;
             frame_active   <= 1'b0;
@@ -2701,6 +2726,221 @@ module otg_labeler
       cache_insert       = 1'b1;
       cache_insert_key   = p_head.label;
       cache_insert_value = ret_word.link;
+    end
+  end
+
+  // Gated banks of the engine
+  // The enables are built from the engine's own registers. The reset and the
+  // cut of a frame come from outside, so they stay in the registers' code,
+  // which then keeps the whole load condition.
+  logic frame_init;
+  logic touched_clear;
+  logic touched_clear_phase;
+  logic root_clear;
+  logic touched_set;
+  logic first_set;
+
+  assign frame_init          = rst_n && !abort && phase == PH_FRAME_INIT;
+  assign touched_clear_phase = phase == PH_ROW_START || translate_done
+                            || (phase == PH_COMPRESS && compress_state == COMPRESS_READ && stack_depth == '0
+                                && !last_row);
+  assign touched_clear       = rst_n && !abort && touched_clear_phase;
+  assign root_clear          = rst_n && absorb_pending;
+  assign touched_set         = rst_n && touch_pending;
+  assign first_set           = rst_n && phase == PH_ORDER && ret_valid;
+
+  // Flags in groups of 32 labels; a whole-array write opens every group
+  for (genvar g = 0; g < LABELS / 32; g++) begin : g_root_flag_gate
+    logic        gclk;
+    logic [31:0] flags;
+
+    otg_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (phase == PH_FRAME_INIT || (absorb_pending && absorb_pending_label[9:5] == 5'(g))),
+      .test_enable (test_mode),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      if (frame_init) begin
+        flags <= '1;
+      end else if (root_clear && absorb_pending_label[9:5] == 5'(g)) begin
+        flags[absorb_pending_label[4:0]] <= 1'b0;
+      end
+    end
+
+    assign root_flag[32 * g +: 32] = flags;
+  end
+
+  for (genvar g = 0; g < LABELS / 32; g++) begin : g_touched_flag_gate
+    logic        gclk;
+    logic [31:0] flags;
+
+    otg_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (touched_clear_phase || (touch_pending && touch_pending_label[9:5] == 5'(g))),
+      .test_enable (test_mode),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      if (touched_clear) begin
+        flags <= '0;
+      end else if (touched_set && touch_pending_label[9:5] == 5'(g)) begin
+        flags[touch_pending_label[4:0]] <= 1'b1;
+      end
+    end
+
+    assign touched_flag[32 * g +: 32] = flags;
+  end
+
+  for (genvar g = 0; g < LABELS / 32; g++) begin : g_first_flag_gate
+    logic        gclk;
+    logic [31:0] flags;
+
+    otg_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (phase == PH_FRAME_INIT || (phase == PH_ORDER && ret_valid && ret_word.link[9:5] == 5'(g))),
+      .test_enable (test_mode),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      if (frame_init) begin
+        flags <= '0;
+      end else if (first_set && ret_word.link[9:5] == 5'(g)) begin
+        flags[ret_word.link[4:0]] <= 1'b1;
+      end
+    end
+
+    assign first_flag[32 * g +: 32] = flags;
+  end
+
+  // Frame configuration, taken at frame start and handed on at the close
+  logic engine_cfg_clk;
+  logic list_cfg_clk;
+
+  otg_clock_gate u_gate_engine_cfg (
+    .clk         (clk),
+    .enable      (phase == PH_FRAME_INIT),
+    .test_enable (test_mode),
+    .gclk        (engine_cfg_clk)
+  );
+
+  always_ff @(posedge engine_cfg_clk) begin
+    if (frame_init) begin
+      engine_cfg <= input_cfg;
+      engine_seq <= input_seq;
+    end
+  end
+
+  otg_clock_gate u_gate_list_cfg (
+    .clk         (clk),
+    .enable      (phase == PH_CLOSE),
+    .test_enable (test_mode),
+    .gclk        (list_cfg_clk)
+  );
+
+  always_ff @(posedge list_cfg_clk) begin
+    if (rst_n) begin
+      list_cfg <= engine_cfg;
+      list_seq <= engine_seq;
+    end
+  end
+
+  // Accumulator, loaded by a scan step or a returned extract
+  logic acc_clk;
+
+  otg_clock_gate u_gate_acc (
+    .clk         (clk),
+    .enable      (scanning || ret_valid),
+    .test_enable (test_mode),
+    .gclk        (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
+    if (rst_n) begin
+      if (extract_return && return_to_acc) begin
+        acc <= acc_sum;
+      end
+      if (step) begin
+        acc <= acc_step;
+      end
+    end
+  end
+
+  // Memo stack, written only on a translation answer
+  logic memo_clk;
+
+  otg_clock_gate u_gate_memo (
+    .clk         (clk),
+    .enable      (translate_answer),
+    .test_enable (test_mode),
+    .gclk        (memo_clk)
+  );
+
+  always_ff @(posedge memo_clk) begin
+    if (rst_n && !abort && phase == PH_TRANSLATE && memo_write) begin
+      for (int k = 0; k < MEMO_DEPTH; k++) begin
+        if (memo_shift && k < MEMO_DEPTH - 1) begin
+          memo_label[k] <= memo_label[k + 1];
+          memo_value[k] <= memo_value[k + 1];
+        end
+        if (memo_second && 5'(k) == memo_place - 5'(memo_shift)) begin
+          memo_label[k] <= chase_parent;
+          memo_value[k] <= translate_value;
+        end
+        if (5'(k) == memo_place + 5'(memo_second) - 5'(memo_shift)) begin
+          memo_label[k] <= translate_entry;
+          memo_value[k] <= translate_value;
+        end
+      end
+    end
+  end
+
+  // List translation words, clocked only in the translation phase
+  logic translate_clk;
+
+  otg_clock_gate u_gate_translate (
+    .clk         (clk),
+    .enable      (phase == PH_TRANSLATE),
+    .test_enable (test_mode),
+    .gclk        (translate_clk)
+  );
+
+  always_ff @(posedge translate_clk) begin
+    if (rst_n && !abort) begin
+      for (int k = 0; k < TRANSLATE_FLIGHT; k++) begin
+        if ((translate_pass_return || translate_discard_return) && k < TRANSLATE_FLIGHT - 1) begin
+          translate_root[k] <= translate_root[k + 1];
+        end
+        if (translate_op && 5'(k) == translate_flight - 5'(translate_pass_return || translate_discard_return)) begin
+          translate_root[k] <= flag_group[translate_check_label[4:0]];
+        end
+      end
+
+      if (translate_pop) begin
+        translate_word <= stream_word[2][0][59:0];
+      end else if (translate_take || translate_skip_take) begin
+        translate_word <= {10'd0, translate_word[59:10]};
+      end
+      if (translate_take) begin
+        translate_check_label <= translate_word[9:0];
+      end
+
+      if (translate_grant) begin
+        translate_out_word <= translate_spare_word;
+      end
+      if (translate_place) begin
+        translate_acc <= translate_merged;
+        if (translate_slot == 3'd5 || translate_returned + 11'd1 == prev_runs) begin
+          if (translate_out_valid && !translate_grant) begin
+            translate_spare_word <= {4'd0, translate_merged};
+          end else begin
+            translate_out_word <= {4'd0, translate_merged};
+          end
+        end
+      end
     end
   end
 

@@ -4,7 +4,10 @@ module otg_labeler_divider
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
+  // in_valid can be set only while in_active is
+  input  logic        in_active,
   input  logic        in_valid,
   input  logic [7:0]  in_index,
   input  logic [26:0] in_sum_x,
@@ -42,6 +45,21 @@ module otg_labeler_divider
   assign quot_x[0] = '0;
   assign quot_y[0] = '0;
 
+  // Each stage's data is clocked only when the stage before it is valid, and
+  // the first stage while an input can come. Held data is never read, because
+  // the next stage loads it only with this stage's valid set and the outputs
+  // are used only with out_valid.
+  logic [STAGES-1:0] stage_clk;
+
+  for (genvar s = 0; s < STAGES; s++) begin : g_stage_gate
+    otg_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (s == 0 ? in_active : valid[s]),
+      .test_enable (test_mode),
+      .gclk        (stage_clk[s])
+    );
+  end
+
   // Restoring stages
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
     logic [15:0] trial_x;
@@ -62,16 +80,34 @@ module otg_labeler_divider
       end
     end
 
-    always_ff @(posedge clk) begin
-      index[s+1]  <= index[s];
-      cand[s+1]   <= cand[s];
-      low_x[s+1]  <= {low_x[s][12:0], 1'b0};
-      low_y[s+1]  <= {low_y[s][12:0], 1'b0};
-      quot_x[s+1] <= {quot_x[s][12:0], ~diff_x[16]};
-      quot_y[s+1] <= {quot_y[s][12:0], ~diff_y[16]};
-      rem_x[s+1]  <= diff_x[16] ? trial_x[14:0] : diff_x[14:0];
-      rem_y[s+1]  <= diff_y[16] ? trial_y[14:0] : diff_y[14:0];
+    logic [7:0]  index_q;
+    otg_cand_t   cand_q;
+    logic [13:0] low_x_q;
+    logic [13:0] low_y_q;
+    logic [13:0] quot_x_q;
+    logic [13:0] quot_y_q;
+    logic [14:0] rem_x_q;
+    logic [14:0] rem_y_q;
+
+    always_ff @(posedge stage_clk[s]) begin
+      index_q  <= index[s];
+      cand_q   <= cand[s];
+      low_x_q  <= {low_x[s][12:0], 1'b0};
+      low_y_q  <= {low_y[s][12:0], 1'b0};
+      quot_x_q <= {quot_x[s][12:0], ~diff_x[16]};
+      quot_y_q <= {quot_y[s][12:0], ~diff_y[16]};
+      rem_x_q  <= diff_x[16] ? trial_x[14:0] : diff_x[14:0];
+      rem_y_q  <= diff_y[16] ? trial_y[14:0] : diff_y[14:0];
     end
+
+    assign index[s+1]  = index_q;
+    assign cand[s+1]   = cand_q;
+    assign low_x[s+1]  = low_x_q;
+    assign low_y[s+1]  = low_y_q;
+    assign quot_x[s+1] = quot_x_q;
+    assign quot_y[s+1] = quot_y_q;
+    assign rem_x[s+1]  = rem_x_q;
+    assign rem_y[s+1]  = rem_y_q;
   end
 
   // Result
