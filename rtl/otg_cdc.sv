@@ -126,11 +126,20 @@ module otg_cdc
 
   // The load is also gated by the reset level itself, because the cycle
   // after an asynchronous assertion may see only some flops reset.
-  always_ff @(posedge clk) begin
+  logic cfg_clk;
+
+  otg_clock_gate u_gate_core_cfg (
+    .clk         (clk),
+    .enable      (~core_rst_n | (core_link_rst_n & cfg_take)),
+    .test_enable (test_mode),
+    .gclk        (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
     if (!core_rst_n) begin
       core_cfg <= '0;
       cfg_loaded <= 1'b0;
-    end else if (core_link_rst_n & cfg_take) begin
+    end else begin
       core_cfg <= fabric_cfg;
       cfg_loaded <= 1'b1;
     end
@@ -179,10 +188,17 @@ module otg_cdc
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (core_link_rst_n & status_launch) begin
-      status_hold <= core_status;
-    end
+  logic status_hold_clk;
+
+  otg_clock_gate u_gate_status_hold (
+    .clk         (clk),
+    .enable      (core_link_rst_n & status_launch),
+    .test_enable (test_mode),
+    .gclk        (status_hold_clk)
+  );
+
+  always_ff @(posedge status_hold_clk) begin
+    status_hold <= core_status;
   end
 
   logic status_request_sync;
@@ -208,10 +224,20 @@ module otg_cdc
     end
   end
 
-  always_ff @(posedge hclk) begin
+  // Fabric status on its own gate in the hclk domain
+  logic fabric_status_clk;
+
+  otg_clock_gate u_gate_fabric_status (
+    .clk         (hclk),
+    .enable      (~hresetn | (fabric_link_rst_n & status_take)),
+    .test_enable (test_mode),
+    .gclk        (fabric_status_clk)
+  );
+
+  always_ff @(posedge fabric_status_clk) begin
     if (!hresetn) begin
       fabric_status <= '0;
-    end else if (fabric_link_rst_n & status_take) begin
+    end else begin
       fabric_status <= status_hold;
     end
   end
@@ -325,11 +351,18 @@ module otg_cdc
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (core_link_rst_n & end_launch) begin
-      fabric_mbist_fail <= mbist_fail;
-      fabric_mbist_cycles <= mbist_cycles;
-    end
+  logic mbist_result_clk;
+
+  otg_clock_gate u_gate_mbist_result (
+    .clk         (clk),
+    .enable      (core_link_rst_n & end_launch),
+    .test_enable (test_mode),
+    .gclk        (mbist_result_clk)
+  );
+
+  always_ff @(posedge mbist_result_clk) begin
+    fabric_mbist_fail <= mbist_fail;
+    fabric_mbist_cycles <= mbist_cycles;
   end
 
   logic end_request_sync;

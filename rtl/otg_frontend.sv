@@ -71,6 +71,7 @@ module otg_frontend
   otg_frontend_control u_control (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_mode         (test_mode),
     .cfg_loaded        (cfg_loaded),
     .cfg_pending       (cfg_pending),
     .s_axis_pix_tvalid (s_axis_pix_tvalid),

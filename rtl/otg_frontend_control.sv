@@ -8,6 +8,7 @@ module otg_frontend_control
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        cfg_loaded,
   input  otg_cfg_t    cfg_pending,
 
@@ -52,12 +53,19 @@ module otg_frontend_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s_axis_pix_tvalid & ready_q) begin
-      beat_data_q <= s_axis_pix_tdata;
-      beat_sof_q  <= s_axis_pix_tuser;
-      beat_eol_q  <= s_axis_pix_tlast;
-    end
+  logic beat_clk;
+
+  otg_clock_gate u_gate_beat_data (
+    .clk         (clk),
+    .enable      (s_axis_pix_tvalid & ready_q),
+    .test_enable (test_mode),
+    .gclk        (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data_q <= s_axis_pix_tdata;
+    beat_sof_q  <= s_axis_pix_tuser;
+    beat_eol_q  <= s_axis_pix_tlast;
   end
 
   // The reset term drops ready in the first cycle of a reset, before the
@@ -183,11 +191,20 @@ module otg_frontend_control
       last_index_q <= index;
   end
 
-  always_ff @(posedge clk) begin
+  logic frame_cfg_clk;
+
+  otg_clock_gate u_gate_frame_cfg (
+    .clk         (clk),
+    .enable      (~rst_n | take),
+    .test_enable (test_mode),
+    .gclk        (frame_cfg_clk)
+  );
+
+  always_ff @(posedge frame_cfg_clk) begin
     if (!rst_n) begin
       frame_cfg <= '0;
       frame_seq <= '0;
-    end else if (take) begin
+    end else begin
       frame_cfg <= cfg_pending;
       frame_seq <= sequence_q;
     end
@@ -225,13 +242,22 @@ module otg_frontend_control
       item_valid <= (frame_beat & ~line_error) | flush_q;
   end
 
-  always_ff @(posedge clk) begin
+  logic item_clk;
+
+  otg_clock_gate u_gate_item (
+    .clk         (clk),
+    .enable      (flush_q | frame_beat),
+    .test_enable (test_mode),
+    .gclk        (item_clk)
+  );
+
+  always_ff @(posedge item_clk) begin
     if (flush_q) begin
       item_index  <= index_q;
       item_line   <= line_q;
       item_last   <= flush_line_end;
       item_pixels <= '0;
-    end else if (frame_beat) begin
+    end else begin
       item_index  <= index;
       item_line   <= line;
       item_last   <= beat_eol_q;

@@ -114,19 +114,43 @@ module otg_labeler_features
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < DEPTH; k++) begin
-      if (issue && k < DEPTH - 1) begin
-        queue_kind[k]  <= queue_kind[k + 1];
-        queue_label[k] <= queue_label[k + 1];
-        queue_data[k]  <= queue_data[k + 1];
-      end
-      if (op_valid && 4'(k) == queue_count - 4'(issue)) begin
-        queue_kind[k]  <= op_kind;
-        queue_label[k] <= op_label;
-        queue_data[k]  <= op_data;
+  // Queue entries, one clock gate each
+  // The gate opens for the entry that a new operation would take, whether or
+  // not one comes, because op_valid arrives late from the labeler's control.
+  // The load condition stays in the entry's code.
+  for (genvar k = 0; k < DEPTH; k++) begin : g_queue_gate
+    logic         entry_clk;
+    logic         entry_push;
+    logic         entry_shift;
+    logic [1:0]   entry_kind;
+    logic [9:0]   entry_label;
+    logic [127:0] entry_data;
+
+    assign entry_push  = 4'(k) == queue_count - 4'(issue);
+    assign entry_shift = issue && k < DEPTH - 1;
+
+    otg_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_shift || entry_push),
+      .test_enable (test_mode),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (op_valid && entry_push) begin
+        entry_kind  <= op_kind;
+        entry_label <= op_label;
+        entry_data  <= op_data;
+      end else if (entry_shift) begin
+        entry_kind  <= queue_kind[(k + 1) % DEPTH];
+        entry_label <= queue_label[(k + 1) % DEPTH];
+        entry_data  <= queue_data[(k + 1) % DEPTH];
       end
     end
+
+    assign queue_kind[k]  = entry_kind;
+    assign queue_label[k] = entry_label;
+    assign queue_data[k]  = entry_data;
   end
 
   // Pipeline: stages 1 to 3 wait for the read, stage 4 adds, stage 5 writes,
@@ -199,7 +223,6 @@ module otg_labeler_features
     stage_writes[1] <= queue_kind[0] != OP_READ;
     stage_label[1]  <= queue_label[0];
     stage_kind[1]   <= queue_kind[0];
-    stage_data[1]   <= queue_data[0];
     stage_match[1]  <= head_match;
     for (int k = 2; k <= 3; k++) begin
       stage_match[k] <= stage_match[k - 1];
@@ -208,18 +231,62 @@ module otg_labeler_features
       stage_writes[k] <= stage_writes[k - 1];
       stage_label[k]  <= stage_label[k - 1];
       stage_kind[k]   <= stage_kind[k - 1];
-      stage_data[k]   <= stage_data[k - 1];
     end
     stage4_base     <= base;
     stage4_forward  <= stage_match[3][0];
     stage_writes[5] <= stage_writes[4];
     stage_label[5]  <= stage_label[4];
-    stage_result[5] <= result;
     for (int k = 6; k <= 7; k++) begin
       stage_writes[k] <= stage_writes[k - 1];
       stage_label[k]  <= stage_label[k - 1];
-      stage_result[k] <= stage_result[k - 1];
     end
+  end
+
+  // Stage data and results, gated by the valid bit of the stage before
+  // A word left behind by a bubble is never read: the next stage takes it
+  // only under its own valid bit, and forwarding selects only valid stages.
+  logic [7:1]        stage_load;
+  logic [4:1][127:0] stage_data_next;
+  logic [7:5][127:0] stage_result_next;
+
+  assign stage_load        = {stage_valid[6:1], issue};
+  assign stage_data_next   = {stage_data[3:1], queue_data[0]};
+  assign stage_result_next = {stage_result[6:5], 128'(result)};
+
+  for (genvar k = 1; k <= 4; k++) begin : g_stage_data_gate
+    logic         data_clk;
+    logic [127:0] data;
+
+    otg_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_load[k]),
+      .test_enable (test_mode),
+      .gclk        (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      data <= stage_data_next[k];
+    end
+
+    assign stage_data[k] = data;
+  end
+
+  for (genvar k = 5; k <= 7; k++) begin : g_stage_result_gate
+    logic         result_clk;
+    logic [127:0] data;
+
+    otg_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_load[k]),
+      .test_enable (test_mode),
+      .gclk        (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      data <= stage_result_next[k];
+    end
+
+    assign stage_result[k] = data;
   end
 
   // Returned words

@@ -429,6 +429,7 @@ module tinikling_otg #(
   otg_counters u_counters (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
     .sof_taken       (sof_taken),
     .sof_dropped     (sof_dropped),
     .frame_cut       (frame_cut),
