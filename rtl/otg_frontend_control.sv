@@ -53,19 +53,14 @@ module otg_frontend_control
     end
   end
 
-  logic beat_clk;
-
-  otg_clock_gate u_gate_beat_data (
-    .clk         (clk),
-    .enable      (s_axis_pix_tvalid & ready_q),
-    .test_enable (test_mode),
-    .gclk        (beat_clk)
-  );
-
-  always_ff @(posedge beat_clk) begin
-    beat_data_q <= s_axis_pix_tdata;
-    beat_sof_q  <= s_axis_pix_tuser;
-    beat_eol_q  <= s_axis_pix_tlast;
+  // The pixel port registers stay on the free clock: they load in most cycles of a
+  // line, and a gate would take the tree's latency off the input budget.
+  always_ff @(posedge clk) begin
+    if (s_axis_pix_tvalid & ready_q) begin
+      beat_data_q <= s_axis_pix_tdata;
+      beat_sof_q  <= s_axis_pix_tuser;
+      beat_eol_q  <= s_axis_pix_tlast;
+    end
   end
 
   // The reset term drops ready in the first cycle of a reset, before the
