@@ -50,7 +50,7 @@ build/place/inputs.md5: $(FLOORPLAN_DB) FORCE
 	$(call stamp,build/floorplan/$(DESIGN).def $(SDC) $(SETTINGS) flow/place.tcl flow/scan_stitch.tcl,place)
 
 build/cts/inputs.md5: $(PLACE_DB) FORCE
-	$(call stamp,build/place/$(DESIGN).def $(SDC) $(SETTINGS) flow/scenes.tcl flow/cts.tcl,cts)
+	$(call stamp,build/place/$(DESIGN).def $(SDC) $(SETTINGS) flow/scenes.tcl flow/cts.tcl flow/scan_reorder.tcl build/place/scan_chains.txt,cts)
 
 build/route/inputs.md5: $(CTS_DB) FORCE
 	$(call stamp,build/cts/$(DESIGN).def $(SDC) $(SETTINGS) flow/scenes.tcl flow/route.tcl,route)

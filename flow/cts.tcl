@@ -95,6 +95,30 @@ foreach hook $memory_hooks {
 }
 global_connect
 
+# A memory behind a clock gate would miss every access in a cycle in which its
+# bank's gate is shut, so each memory's clock must come from the free tree.
+foreach hook $memory_hooks {
+  set net [[lindex $hook 0] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      error "memory clock [[[lindex $hook 0] getInst] getName] is behind the clock gate [[$driver getInst] getName]"
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+}
+
+# Scan chains by leaf net
+source flow/scan_reorder.tcl
+
 # Constraints again, with the port budgets taken from the built tree
 set ::clock_tree_built 1
 foreach mode {func mbist shift} {
@@ -106,7 +130,9 @@ set_mode func
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+set_dont_use $hold_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

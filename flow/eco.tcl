@@ -63,7 +63,9 @@ foreach mode {func mbist shift} {
 }
 set_mode func
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $out_dir/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1

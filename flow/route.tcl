@@ -20,7 +20,9 @@ write_guides $out_dir/$design.guide
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

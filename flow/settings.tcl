@@ -149,6 +149,8 @@ set clock_slew_limit 280
 # Timing repair
 set setup_margin 5
 set hold_margin 3
+set eco_hold_margin 8
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Fillers
 # Each gap is filled in the threshold flavour of its neighbours, so every flavour needs its own.
