@@ -227,7 +227,7 @@ check_final: $(FINAL_DEF)
 # The sign-off command refuses --release together with --record, so a release run is one of its own after this.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?= --record
-OWN_CHECKS := check_final check_views clock_report equivalence_final xcheck xcheck_final scan_check check_cases unit_signoff
+OWN_CHECKS := check_final check_views clock_report equivalence_final xcheck xcheck_final scan_check check_cases unit_signoff flop_census
 
 .PHONY: own_checks
 own_checks: $(OWN_CHECKS)
@@ -241,6 +241,7 @@ signoff: $(FINAL_GDS)
 	cat build/own_checks.log
 	@test "$$(cat build/own_checks.status)" = 0 || { echo "own checks failed"; exit 1; }
 	grep '^SIGNOFF PASS' build/signoff.txt
+	$(MAKE) power_by_unit
 
 # Floorplan and scan targets on the placed design
 check_floorplan: $(PLACE_DB)
@@ -264,6 +265,21 @@ vt_mix: $(PLACE_DB)
 	python3 scripts/vt_mix.py build/place/$(DESIGN).v
 	! python3 scripts/vt_mix.py tests/cases/vt_mix_slvt_heavy.v > build/place/vt_mix_bad.txt
 	@echo "the SLVT-heavy case fails as it must"
+
+# Flops and clock gates by unit in the routed netlist, and register and clock-tree power
+# by unit from the sign-off command's power run; each with a bad case that must fail
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+
+.PHONY: flop_census power_by_unit
+flop_census: $(FINAL_DEF)
+	python3 scripts/flop_census.py build/finish/$(DESIGN).v --csv build/finish/flop_census.csv
+	! python3 scripts/flop_census.py tests/cases/flop_census_no_flops.v > build/finish/flop_census_bad.txt 2>&1
+	@echo "the netlist without flops fails as it must"
+
+power_by_unit:
+	python3 scripts/power_by_unit.py $(SIGNOFF_DIR) --csv $(SIGNOFF_DIR)/power_by_unit.csv
+	! python3 scripts/power_by_unit.py tests/cases/power_by_unit_mismatch > $(SIGNOFF_DIR)/power_by_unit_bad.txt 2>&1
+	@echo "the table whose sums miss the report fails as it must"
 
 # Unit testbenches; LABELER_PLUSARGS=+random_frames=200 gives the labeler a longer random run
 LABELER_PLUSARGS ?=
