@@ -4,9 +4,10 @@
 Usage: power_by_unit.py SIGNOFF_DIR [--csv OUT]
 
 SIGNOFF_DIR is the sign-off command's design folder (it holds power/instances.tsv
-and report.json). Registers are grouped by the top-level unit in their name, clock
-gates with them, and clock buffers by the clock net that they drive. The sums must
-match the report's sequential and clock power within 0.5%, or the script fails.
+and report.json). Registers are grouped by the top-level unit in their name, and
+clock buffers by the clock net that they drive; the report counts clock gates as
+clock power, so they form a branch of their own. The sums must match the report's
+sequential and clock power within 0.5%, or the script fails.
 """
 import argparse
 import collections
@@ -15,7 +16,7 @@ import re
 import sys
 from pathlib import Path
 
-SEQUENTIAL = re.compile(r"^(DFF|SDF|DLL|DHL|ICG)")
+SEQUENTIAL = re.compile(r"^(DFF|SDF|DLL|DHL)")
 CLOCK_BUFFER = re.compile(r"^clkbuf_")
 FLOP = re.compile(r"^(DFF|SDF)")
 
@@ -66,8 +67,11 @@ def main():
                 entry["register_mw"] += milliwatts
                 if FLOP.match(cell):
                     entry["flops"] += 1
-                elif cell.startswith("ICG"):
-                    entry["gates"] += 1
+            elif cell.startswith("ICG"):
+                units[unit_of(name)]["gates"] += 1
+                entry = branches["clock gates"]
+                entry["buffers"] += 1
+                entry["clock_mw"] += milliwatts
             elif CLOCK_BUFFER.match(name):
                 entry = branches[clock_branch(name)]
                 entry["buffers"] += 1
@@ -88,7 +92,7 @@ def main():
     for unit, entry in sorted(units.items(), key=lambda item: -item[1]["register_mw"]):
         print(f"{unit:16s} {entry['flops']:6d} {entry['gates']:5d} {entry['register_mw']:12.2f}")
         rows.append(("unit", unit, entry["flops"], entry["gates"], f"{entry['register_mw']:.3f}"))
-    print(f"{'clock branch':16s} {'buffers':>6s} {'':>5s} {'clock mW':>12s}")
+    print(f"{'clock branch':16s} {'cells':>6s} {'':>5s} {'clock mW':>12s}")
     for branch, entry in sorted(branches.items(), key=lambda item: -item[1]["clock_mw"]):
         print(f"{branch:16s} {entry['buffers']:6d} {'':>5s} {entry['clock_mw']:12.2f}")
         rows.append(("clock", branch, entry["buffers"], "", f"{entry['clock_mw']:.3f}"))
