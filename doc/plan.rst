@@ -537,7 +537,124 @@ registers but the reset synchronizer's reset synchronously, because the kit's
 scan flops have no asynchronous reset.
 
 Clock gates: one per lane, one for the association tree, one for the track
-unit and one for the self-test controller. All are open in test mode.
+unit and one for the self-test controller, and from release 1.3 one for each
+register bank that loads in few cycles (clock gating, below). All are open in
+test mode.
+
+Clock gating
+------------
+
+In release 1.2 the registers and clock trees drew 56.0 mW of the 273.8 mW
+in ``func`` at TT with the workload, and almost all of it at the flops'
+clock pins, since a flop that holds its value costs nearly as much as one
+that loads. Most banks load in a few percent of the cycles: a label's flags
+when a merge touches that label, a queue entry when an operation is
+issued, a memory's input registers when the memory is accessed. Release 1.3
+therefore gates each such bank's clock.
+
+Every gate is an ``otg_clock_gate``, the kit's latch-based cell. The latch
+is open while the clock is low, so the gate passes the rising edge of a
+cycle exactly when the enable is high in that cycle, which is the cycle in
+which the bank's load condition would have selected new data. A gate's
+enable is either the bank's load condition, and the register's code then
+has no condition of its own, or a wider condition that is quicker to
+compute, and the register keeps its load condition inside. Either way every
+gated register holds the same value as in release 1.2 in every cycle,
+except registers that had no enable before. Pipeline stages (the feature
+unit's stage words, the divider's stages and the labeler's emit word) now
+hold their word through a bubble, which no reader takes because each reader
+is qualified by that stage's valid bit. The memories' request address and
+data hold while the memory is not enabled, and the collars' address, data
+and expected words while the collar is not selected, when no one reads
+them. Equivalence cannot compare the two releases directly, because it
+compares the memories at their pins, where the held request registers
+differ while the memory is disabled. The testbenches, which are the same
+for both releases, pass on both.
+
+The smallest bank worth a gate is 16 flops. A gate costs about as much
+clock power as two flops plus its share of the tree, so 16 flops that are
+idle in most cycles save about 14 flops' worth. The flag arrays of 1,024
+bits are gated in groups of 32 by label (``label[9:5]``), which is also how
+the labeler reads them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 10 36
+
+   * - Unit
+     - Banks
+     - Gates
+     - Enable
+   * - labeler
+     - root, touched and first flags, in groups of 32 labels
+     - 96
+     - a write to the group, frame start, row start or the list order
+   * - labeler
+     - row FIFO words, current runs, read-ahead labels, accumulator,
+       spill and emit words, configurations, translation words and memo
+     - 13
+     - the bank's phase or its FIFO's occupancy
+   * - labeler divider
+     - 14 pipeline stages
+     - 14
+     - the stage before is valid
+   * - feature unit
+     - queue entries, stage words and results
+     - 15
+     - an issue to the entry, the stage's valid bit
+   * - front end, crossing, counters
+     - frame configuration, item, status and configuration copies,
+       self-test result, event counters
+     - 12
+     - the take or launch of the handshake, an event
+   * - memory wrappers
+     - read register, request address and data, collar test registers
+     - 98
+     - a read issued, a memory access, a self-test operation
+
+The 39 memory wrappers run on the free clock, also inside the association
+lanes, so no new gate sits behind another. The label rows' request
+registers stay on the free clock: their memory enable is decoded late in
+the cycle from the labeler's run state, and as a gate's enable it missed
+setup by 34 ps at the clock tree step.
+
+Every register of the block resets synchronously, so a gated register that
+has a reset must see the clock edges of that reset. The enable of such a
+bank includes its reset (``~rst_n | load``), so it is open for every cycle
+of a reset of any length, whether ``rst_n`` or ``hresetn`` comes alone or
+both come together, and after the reset the bank holds the same value as in
+release 1.2 for its first access. The labeler's gated banks have no reset: their
+load conditions carry ``rst_n`` as a guard, so a gate that opens during a
+reset loads nothing, as in release 1.2. An enable is formed from registers,
+or from a port only where the port already reaches a register in the same
+cycle, and never from a memory's read data.
+
+With ``test_mode`` high, for scan shift and capture, every gate is open
+through its scan enable, so the chains shift through gated flops as
+through the others, and a capture clocks every flop. In the ``mbist`` mode
+the wrappers' read registers load on every read that the self-test issues,
+since ``read_issued`` follows the macro's read, and a collar's test
+registers load while the collar is selected or the self-test resets, so
+the self-test runs at 1.35 GHz exactly as before.
+
+A gate is placed next to its bank and becomes a node of the tree one or two
+levels above its bank's leaf nets. Its enable is launched at a leaf, about
+330 ps into the tree at SS, and must settle before the gate's own clock,
+which arrives about 150 ps earlier, less the gate's setup of about 40 ps.
+An enable therefore has about 530 ps where a register's input has 720, and
+the enables are a decode of a few registers and an OR. They are timed at SS
+with the built tree in every mode. Where a load condition is decoded late in
+the cycle, the gate opens on a wider condition from registers (the row FIFO
+words open while their FIFO holds a word, the accumulator while the row is
+scanned), or the bank stays on the free clock.
+
+These banks of 16 flops or more stay on the free clock: the pixel port
+registers, which load in most cycles of a line and would lose the gate's
+latency from their input budget, the vector output registers, the labeler's
+descriptor words, whose load depends on input pins alone, the label rows'
+request registers, the register file and the short collars of the
+association banks (14 flops).
+
 
 Timing budget
 -------------
@@ -558,10 +675,18 @@ Test
 
 Scan uses 16 chains within 10% of each other in length. Flops are swapped
 to scan flops after the floorplan and stitched by location after global
-placement. The synchronizer flops stay out of the chains. In the ``shift``
-mode ``test_mode`` and ``scan_en`` are 1, every clock gate is open, the reset
-synchronizer is bypassed and the macros are disabled. A chain that passes from
-``hclk`` flops to ``clk`` flops does so through a lockup latch.
+placement. Once the clock tree is built, each chain keeps its flops but
+takes the ``clk`` flops of one leaf net together (clock trees, hold), and
+its ``hclk`` flops and lockup latch stay where they were. The synchronizer
+flops stay out of the chains. In the ``shift`` mode ``test_mode`` and
+``scan_en`` are 1, every clock gate is open, the reset synchronizer is
+bypassed and the macros are disabled. A chain that passes from ``hclk``
+flops to ``clk`` flops does so through a lockup latch.
+
+The clock gates open on ``test_mode``, not on ``scan_en``, so a capture
+clocks every flop whatever the enables. Their enable logic is therefore not
+observed by a capture, which a pattern set for stuck-at faults would have
+to allow for.
 
 The self-test instance map, with each macro's fail bit, is in the self-test
 map document.
@@ -686,6 +811,72 @@ upper net to 148 fF and a 322 ps slew, and split the vector port registers by
 Clock gates sit near the root of their branch. Their enable paths lose the
 tree's latency (about 200 ps) and meet timing with that in.
 
+Hold
+~~~~
+
+Hold binds only at the fast corner, and route_10 carried 11,945 hold
+buffers (995 um2, 2.5% of the core's cells and macros) for it. They fall
+into four classes by the endpoint that they protect:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Class
+     - Buffers
+     - Cause
+   * - memory inputs
+     - 4,696
+     - The memories' views ask 50 ps of hold. The memory's own clock buffer
+       gives back about 7 ps and the derate on the unshared clock path takes
+       about 6 ps of that again.
+   * - scan stitches
+     - 4,401
+     - Chains are stitched by location before the tree exists, so 14,463 of
+       26,331 stitches join flops on different leaf nets, with a median skew
+       of 14 ps on those that were buffered, 9 ps of it from the derate. No
+       stitch within one leaf net needed a buffer.
+   * - data inputs and the logic before them
+     - 2,843
+     - Launch and capture on different leaf nets, or on a gated and a free
+       branch (up to 21 ps before derate), and the pixel inputs, whose
+       minimum input delay is taken from a register 24 ps earlier on the
+       tree than the front end's first registers.
+   * - other
+     - 5
+     - scan enables and logic that reaches no flop
+
+The repair also padded endpoints that met hold by little, on placement
+estimates at the clock tree step (8,694 buffers for 2,791 failing
+endpoints), and again after global routing and in the last repair. About
+5,500 of the buffers protect paths that would meet the 3 ps margin on the
+final parasitics without them.
+
+The flow fixes each class at its cause:
+
+- Once the tree is built, each chain keeps its flops but takes the flops
+  of one leaf net together, at the place of the first of them. A chain then
+  changes leaf net about once for each leaf net that it crosses (2,226
+  times in all, against 16,324 as stitched).
+- Hold repair uses the kit's delay cells (``HB1xp67`` to ``HB4xp67``, RVT),
+  which give up to twice a buffer's delay in the same area. They stay
+  barred everywhere else.
+- Before routing, hold repair mends only the endpoints that miss its 3 ps
+  margin. The last repair, on extracted parasitics, mends those that miss
+  8 ps, since sign-off read about 2 ps less hold than the flow. No endpoint
+  is padded on an estimate.
+
+With the clock gates in, the layout has 4,960 hold buffers (408 um2):
+2,877 on memory inputs, 629 on scan stitches, 1,440 on data inputs and
+the logic before them, and 14 others. Only stitches between leaf nets
+still need them (605 of 2,664). The same flow on release 1.2's RTL, without
+the gates, left 2,799.
+
+The memory inputs keep their hook two levels above the leaf net. On
+release 1.2's RTL a third level took another 1,071 buffers off (2,799 to
+1,728), but the flow's setup slack fell from +15.9 to +7.3 ps, so the
+memories' own inputs would bind.
+
 Implementation flow
 -------------------
 
@@ -716,3 +907,8 @@ from a report, a review or a failing test, and its commit message names it.
 Testbench, constraints and flow may still change. CI runs the coverage check
 from the freeze on.
 
+
+Release 1.3 changes the RTL after freeze for clock gating alone. Its reason
+is release 1.2's power report, in which registers and clock trees drew 56.0
+of the 273.8 mW in ``func`` while most banks loaded in a few percent of the
+cycles. The testbenches stay as they were in release 1.2.
