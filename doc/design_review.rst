@@ -588,3 +588,177 @@ says that the walk visits only named dead fronts, gives the cache's rule and
 the list build's order (roots only, in label order), and bounds a lookup in
 the scan at two reads, because after a pass every label of the row above is a
 root, and without one a named dead front points at its root.
+
+Review of the clock gating
+--------------------------
+
+Release 1.3 gates the clocks of 248 register banks and fixes hold at its
+causes (plan, clock gating, and clock trees, hold). A reviewer with the
+requirements and those sections of the plan alone looked for faults in the
+resets, scan, the self-test, the enables' timing, hold on gated branches
+and the crossings. Several findings assumed a design that the plan did not
+yet describe fully, and the fix column says where the design already
+differs. The runs named are in the runs record of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A gate whose reset term is ``~rst_n`` misses a bank that the other
+       domain's reset clears: after ``hresetn`` alone the core's copy of
+       the configuration would keep its old value, and after ``rst_n``
+       alone the fabric's status copy.
+     - high as costed
+     - No fault. Each gate's reset term is exactly its bank's reset in
+       release 1.2: the core reset for the core's configuration copy,
+       ``hresetn`` for the fabric's status copy. Neither copy is cleared by
+       the other domain's reset in release 1.2 either: the link reset only
+       holds back a load, and it stands in the enable as in the load.
+     - top-level tests ``core_reset``, ``fabric_reset``, ``reset_min`` and
+       ``reset_sweep``
+   * - G2
+     - The plan gives no minimum reset length, so a short ``rst_n`` could
+       end before a gated bank on ``hclk`` sees an edge.
+     - medium
+     - No change. The interface specification gives the lengths (``rst_n``
+       16 ``clk`` and 4 ``hclk`` cycles, ``hresetn`` 4 ``hclk`` and 16
+       ``clk`` cycles), and a gate with a reset is open in every cycle of
+       its bank's reset, so gating adds no edge to them.
+     - ``reset_min``, ``reset_sweep``
+   * - G3
+     - A memory hung on the nearest flop's leaf net could hang behind a
+       gate, and then miss an access whenever that gate is shut.
+     - high as costed
+     - No fault. The tree step takes the nearest flop on the memory's own
+       clock net, and every wrapper runs on the free clock. The step now
+       stops if a memory's clock comes through a gate. In the routed
+       layout all 39 memories trace to the ``clk`` port through buffers
+       only.
+     - tree step check; top-level test ``mbist``
+   * - G4
+     - Hook and hold figures were from release 1.2 and named no run.
+     - low
+     - The plan names the runs, and the runs record gives release 1.3's
+       hold buffers by class.
+     - runs record
+   * - G5
+     - The gates open on ``test_mode``, so a capture does not observe their
+       enable logic: a stuck enable passes a stuck-at pattern set.
+     - medium
+     - Kept: the specification has every gate open in test mode, as the
+       four gates of release 1.2 were. The plan's test section states the
+       limit. This project runs no pattern generation.
+     - none
+   * - G6
+     - Re-ordering after the tree could split a chain's ``hclk`` flops and
+       need a second lockup latch.
+     - medium
+     - No fault. The re-order moves only ``clk`` flops, and each chain's
+       ``hclk`` flops and lockup latch stay at its start. The plan's test
+       section says so.
+     - scan shift simulation of every chain on the routed netlist
+   * - G7
+     - If the collar's select drops before the last reads are compared,
+       the compare registers' gate shuts and a fault in the last word goes
+       unreported.
+     - medium
+     - No fault. The collar's gate is also open while a read or compare is
+       in flight (``test_read``, ``compare_macro``, ``compare_out``), and
+       the fail bit stays on the free clock. The self-test unit test's fail
+       bits and cycle counts equal release 1.2's.
+     - self-test unit testbench with its injected faults; ``mbist``
+   * - G8
+     - The collar select, now a gate enable at 1.35 GHz, is not timed in
+       the plan.
+     - medium
+     - The enable is formed in the collar from its own registers and the
+       self-test's reset, and is timed at SS in the ``mbist`` mode like
+       every other enable.
+     - flow and sign-off setup in ``mbist``
+   * - G9
+     - No enable budget at SS, and the plan placed the gates in two ways.
+       The label rows' enable already missed.
+     - medium
+     - The plan gives the budget (about 530 ps for an enable, against 720
+       for a register input) and one placement. The label rows' request
+       registers, whose enable missed by 34 ps at the tree step, are back
+       on the free clock, and a bank whose load is decoded late opens on a
+       wider condition from registers.
+     - flow and sign-off setup in every mode
+   * - G10
+     - The pixel port registers gated on the ports lose the gate's latency
+       from their input budget, and load in most cycles of a line.
+     - medium
+     - Fixed: they are on the free clock again.
+     - sign-off port budgets and skew
+   * - G11
+     - Hold on gated branches at the fast corner is not quantified.
+     - medium
+     - Measured: release 1.3's layout has 4,960 hold buffers, 1,113 on
+       data inputs and 327 on logic before them. The gates are LVT cells.
+     - runs record; sign-off hold
+   * - G12
+     - Margins of 3 ps before routing and 5 after push repair into the
+       routed layout.
+     - medium
+     - Kept on purpose: repair on estimates mends only real misses, and
+       the repair on extracted parasitics aims at 8 ps, because sign-off
+       read about 2 ps less hold than the flow in two runs. It added 445
+       buffers, and the router left no violation.
+     - flow and sign-off hold
+   * - G13
+     - RVT delay cells could take setup from the memory inputs.
+     - medium
+     - Measured: setup at SS is positive in every mode after repair, and
+       no memory input is among the worst paths.
+     - flow and sign-off setup
+   * - G14
+     - The register-equivalence argument is incomplete: read registers,
+       readers that take a bubble, counters' clears, and no proof between
+       the releases.
+     - medium
+     - The read registers load on ``read_issued`` as in release 1.2. The
+       exceptions (stage words, emit word, request and collar words) are
+       listed in the plan with their readers' qualifier, and counters have
+       no clear other than their reset. Equivalence between the releases
+       cannot be run, since the memories' pins differ while disabled.
+     - the locked testbenches, unchanged, on both releases
+   * - G15
+     - Banks without reset that now hold stay unknown after reset until
+       their first load.
+     - low
+     - No change. A held word is read only under its stage's valid bit or
+       its memory's enable, which reset, so no control output is unknown.
+     - four-state simulation after reset, on the RTL and the routed
+       netlist
+   * - G16
+     - ``hresetn`` feeds a gate's enable and might be untimed.
+     - low
+     - No fault: ``hresetn`` has its input delay and a maximum delay to
+       ``hclk``.
+     - sign-off's constrained and slack checks
+   * - G17
+     - A crossing bank's enable from the other domain would be an
+       unsynchronized capture.
+     - low
+     - No fault: each crossing gate's enable comes from its own domain,
+       after the synchronizer where the request crosses.
+     - sign-off crossings check
+   * - G18
+     - Size and the reason for the change unproved.
+     - low
+     - 104,671 synthesized cells, against 113,779 in release 1.2. Power
+       before and after is in the runs record.
+     - runs record
+   * - G19
+     - The wrapper gate count did not reconcile, and the ungated banks were
+       not named.
+     - low
+     - The plan lists the gates by bank and names the ungated banks.
+     - none
