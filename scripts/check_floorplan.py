@@ -249,7 +249,7 @@ def check_chains(design, chains, failures, notes):
     masters = {name: values[0] for name, values in design["components"].items()}
 
     def next_stage(net, end_port, seen):
-        # Loads of a chain net, through buffers and inverters: a scan input, a lockup latch or the end port
+        # Loads of a chain net, through buffers, delay cells and inverters: a scan input, a lockup latch or the end port
         for inst, pin in design["nets"].get(net, []):
             if inst == "PIN":
                 if pin.replace("\\", "") == end_port:
@@ -263,7 +263,7 @@ def check_chains(design, chains, failures, notes):
         for inst, pin in design["nets"].get(net, []):
             master = masters.get(inst, "")
             # The AND gate is the test_mode gate in front of scan_out
-            through = master.startswith(("BUF", "INV")) and pin == "A"
+            through = master.startswith(("BUF", "INV", "HB")) and pin == "A"
             through = through or (master.startswith("AND2") and pin in ("A", "B"))
             if through and inst not in seen:
                 seen.add(inst)
