@@ -204,3 +204,278 @@ routing for 167 failing endpoints, and 424 in the last repair, which padded
 549 endpoints that met hold narrowly. Taking each chain's buffers out of its
 worst path, about 5,500 buffers protect paths that meet the 3 ps margin
 without them.
+
+Hold, first attempts on release 1.2's RTL
+-----------------------------------------
+
+Each trial below ran the committed flow from route_10's placement with one
+more change than the one before it, at 6 threads. Hold buffers are counted
+in the routed DEF (instances named ``hold``), the utilization is the
+legalizer's figure after the last repair, and slacks are the flow's worst
+over the six scenes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Hold buffers at the tree step
+     - Hold buffers routed
+     - Setup / hold (ps)
+     - Utilization
+   * - route_10
+     - release 1.2's flow
+     - 8,759
+     - 11,945
+     - +11.6 / +8.8
+     - 66.8%
+   * - 1
+     - repair mends only endpoints that miss the margin, before routing
+     - 6,754
+     - not routed
+     - +3.8 / +3.0 at the tree step
+     -
+   * - 2
+     - and the kit's delay cells for hold repair
+     - 3,567
+     - 6,901
+     - +9.5 / +8.9
+     - 66.0%
+   * - 3
+     - and the last repair mends only misses of 5 ps
+     - 3,567
+     - 4,164
+     - +9.5 / +5.1
+     - 65.8%
+   * - 4
+     - and chains stitched again by leaf net after the tree
+     - 2,514
+     - 2,799
+     - +15.9 / +5.3
+     - 65.7%
+   * - 5
+     - and the memories hooked three levels above their flop's leaf net
+     - 1,361
+     - 1,728
+     - +7.3 / +5.3
+     - 65.6%
+
+The first trial showed that most of the tree step's buffers padded ends that
+met the margin on estimates: only 2,791 endpoints failed. The delay cells
+halved the count again, with ``HB1xp67`` to ``HB4xp67`` in place of BUFx2 and
+BUFx4 of the same area. The padding of the last repair (2,858 buffers in
+trial 2, for 18 failing endpoints) went with the third trial, and the
+re-order took the scan class from 4,401 buffers to a few hundred (14,280
+leaf-net changes along the chains to 1,643). The sign-off command's slack
+check on trials 2 and 3 read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Flow setup / hold (ps)
+     - Sign-off setup / hold (ps)
+   * - 2
+     - +9.5 / +8.9
+     - +16.2 / +8.6
+   * - 3
+     - +9.5 / +5.1
+     - +16.9 / +3.0
+
+The fifth trial's third hook level took 1,071 more buffers off the memory
+inputs but cost 8.6 ps of setup, and was not kept.
+
+Clock gating, integration
+-------------------------
+
+The three sets of gates (labeler and divider, feature unit with the front
+end, crossing and counters, memory wrappers) were written against release
+1.2's RTL, each passing the unit testbenches and the top-level tests
+``review``, ``core_reset``, ``fabric_reset``, ``reset_min``, ``reset_sweep``,
+``mbist`` and ``workload`` on its own, and were then built together with
+trial 4's flow.
+
+The first build missed setup at the tree step by 33.6 ps, at the enables of
+the label rows' request gates:
+
+::
+
+  Startpoint: u_labeler.prev_runs[0]$_DFFE_PP_
+  Endpoint: u_labeler.g_row_macro[1].u_row.u_gate_request.u_icg
+            (rising clock gating-check end-point clocked by clk)
+   331.7 ^ u_labeler.prev_runs[0]$_DFFE_PP_/CLK
+   904.9 v u_labeler.g_row_macro[1].u_row.u_gate_request.u_icg/ENA
+   926.6 ^ u_labeler.g_row_macro[1].u_row.u_gate_request.u_icg/CLK
+   -40.1   library setup time
+   -33.6   slack (VIOLATED)
+
+The row memories' enable is decoded from the labeler's run state through 28
+levels of logic, and the gate's clock arrives about 150 ps before the
+leaves'. Repair brought it to -5.1 ps after routing, and the label rows'
+request registers went back on the free clock (a wrapper parameter). The
+second build met setup (+18.8 ps) with 4,242 hold buffers. A review of the
+plan then put the pixel port registers back on the free clock (G10), and
+the last repair's margin went from 5 to 8 ps, because sign-off had read
+up to 2.2 ps less hold than the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Gates
+     - Hold buffers
+     - Flow setup / hold (ps)
+     - Sign-off setup / hold (ps)
+     - Utilization
+   * - first
+     - 252 new
+     - 4,232
+     - -5.1 / +5.1
+     - not run
+     - 64.7%
+   * - second, label rows free
+     - 249 new
+     - 4,242
+     - +18.8 / +5.1
+     - +25.4 / +3.5
+     - 64.9%
+   * - third, pixel ports free, last margin 8 ps
+     - 248 new
+     - 4,960
+     - +13.1 / +8.0
+     - +15.2 / +6.0
+     - 64.9%
+
+The third build's hold buffers by class: 2,877 on memory inputs, 629 on scan
+stitches (605 of the 2,664 stitches between leaf nets), 1,113 on data inputs,
+327 on logic before them and 14 others. The sign-off command's power run on
+it read 241.1 mW in ``func``, with registers at 15.53 mW and clock trees at
+8.58 mW (24.11 mW, against 56.01 mW on route_10).
+
+Equivalence between the releases was tried: release 1.3's RTL against
+route_10's synthesized netlist, with registers free. It found a difference
+at a difference-store memory's address pins, where the gated request
+register holds while the memory is disabled, as intended. It cannot show
+more, since the memories are compared at their pins.
+
+make signoff (closing_7)
+------------------------
+
+``make signoff SIGNOFF_CORES=12 THREADS=8`` ran on a clean clone of commit
+9324850, with ``build`` linked to a new folder, in 69 minutes. It built
+route_12, whose DEF and routed netlist are byte for byte those of the third
+build above. Every own check passed: the unit testbenches (14 passed, 600
+random labeler frames), the floorplan and utilization check (64.9%), the SLVT
+share (11.3%), the routed slack and router violations, the clock report
+(port-register skew 22.0 ps slow and 17.9 ps fast, limit 37.1), the views
+against the layout, equivalence of the final netlist, the four-state checks
+on the RTL and the routed netlist, the scan shift through all 16 chains
+(1,668 to 1,669 flops), the flop census and every bad case.
+
+The sign-off command passed 27 checks and failed one, the mutants:
+
+::
+
+  FAIL  mutants      1 of 2 items passed, 3257 s
+          fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+  SIGNOFF FAIL tinikling_otg (not signed off): 27 passed; failed: mutants; ...
+  figures: ... power_mw=241.08 period_ns=0.741 setup_slack_ns=0.015157 hold_slack_ns=0.006032 ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route_10 (closing_6)
+     - route_12 (closing_7)
+   * - Setup / hold slack at sign-off
+     - +16.0 / +8.5 ps
+     - +15.2 / +6.0 ps
+   * - Flow setup / hold slack
+     - +11.6 / +8.8 ps
+     - +13.1 / +8.0 ps
+   * - Power in ``func``
+     - 273.8 mW
+     - 241.1 mW
+   * - Registers / clock trees
+     - 40.3 / 15.7 mW
+     - 15.5 / 8.6 mW
+   * - Memories / other logic
+     - 216.0 / 1.8 mW
+     - 215.6 / 1.4 mW
+   * - IR drop in ``func``, VDD / VSS
+     - 1.44 / 2.21%
+     - 1.41 / 2.15%
+   * - Utilization (sign-off's figure)
+     - 66.7%
+     - 64.9%
+   * - Routed cells, fillers and taps aside
+     - 137,732
+     - 122,656
+   * - Synthesized cells
+     - 113,779
+     - 104,632
+   * - Association, one track, last vector, self-test (cycles)
+     - 17,665 / 140 / 19,000 / 7,693
+     - 17,665 / 140 / 19,000 / 7,693
+   * - Mutants, all / control
+     - 26 of 30 / 15 of 20
+     - 27 of 30 / 13 of 20
+
+Mutants
+~~~~~~~
+
+The draw changed with the RTL. Of release 1.2's survivors, 0, 7 (now 8),
+22 (now 23), 92, 93, 97, 98 and 105 (now 106) survive again for the reasons
+that release 1.2's record gives, and 25 (the self-test clock gate's enable)
+is no longer drawn. Two survivors are new, both in the control draw, and
+they take it from 15 to 13 of 20, under the bar of 14. The testbenches are
+kept unchanged in this release, so the item stands in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Why no run fails
+   * - 104
+     - the enable of a track-state collar's test gate held at 1
+     - a gate that stays open changes no value: the registers behind it keep
+       their load conditions, and in the cycles that the gate would have
+       shut they load what they hold, or words that no one reads. Only the
+       clock power differs, which no test of the function sees.
+   * - 95
+     - the touched flags of labels 96 to 127 clocked on every touch except
+       their own, so they are never set within a row
+     - with the fault made by hand, the labeler's unit testbench passes all 220
+       frames with the same lists, and its queue peaks rise (3 to 31 words
+       for arches with blobs at ``W = 2304``, 12 to 14 for deep nested arches
+       at 4,096). A label that should count as touched is absorbed into the
+       run's group instead of taking it, which is still a correct merge, only
+       slower at the row's end. A test would need a bound on a case's queue
+       peak, which the testbench, kept unchanged, does not set.
+
+With the item listed in ``signoff/pending`` (commit 36ed90d), the mutant check
+alone on closing_7's build (run ``mutants_7``, 18 minutes at 6 jobs) reads
+``OPEN  mutants      1 of 2 items passed``, with the same survivors. The
+release bars were not run, since they allow nothing open.
+
+Self-test power (power_mbist_4)
+-------------------------------
+
+``--only power,ir`` with the self-test workload (``-D power_test=mbist -D
+power_mode=mbist``) on closing_7's build, 23 minutes at 4 jobs, read 244.1 mW
+(registers 16.6 mW, clock trees 9.1 mW) and 1.45% VDD and 2.15% VSS of drop,
+against 276.3 mW, 1.48% and 2.22% for route_10 (``power_mbist_3``).
+
+Not run or not checked
+----------------------
+
+- The release bars (``--release``), because the mutant item is open.
+- A lockstep simulation of the two releases' registers, and equivalence
+  between them, which compares the memories at their pins.
+- A test that would catch mutants 95 and 104: the testbenches are kept as
+  they were in release 1.2.
+- DRC reads the sign-off command's sample of windows, as before.
+- The hold census by path (slack with and without the buffers, skew per
+  class) was made on route_10 only. On route_12 the buffers were counted by
+  class from the netlist.

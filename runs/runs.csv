@@ -27,3 +27,12 @@ trial_4,finish,2,working copy after 9e34516,16.1,0.0,8.8,11.0,0.0,0,0,,,114913,,
 trial_5,finish,2,75ecdf4,12.7,0.0,6.3,12.7,0.0,0,0,40063,67.6,116109,26736,16,"cells synthesized, not routed; release 1.2 third step; equal to closing_4b on fca162e, whose own utilization check failed at 67.6%"
 route_10,finish,2,a04f85f,11.6,0.0,8.8,11.6,0.0,0,0,39504,66.7,137732,26757,16,"release 1.2 closing build from a clean checkout by make signoff (run closing_5, SIGNOFF PASS, 28 passed, own checks pass, 63 min); sign-off slack +16.0 / +8.5 ps"
 route_11,finish,2,df44666,11.6,0.0,8.8,11.6,0.0,0,0,39504,66.7,137732,26757,16,"release 1.2 closing build from a clean checkout by make signoff (run closing_6, SIGNOFF PASS, 28 passed, own checks pass, 72 min); DEF and netlist byte for byte those of route_10; release bars passed on this build (run release_3, 29 passed, 58 min)"
+hold_1,cts,2,working copy after 0ee9fb9,3.8,0.0,3.0,3.8,0.0,,,,,,26757,16,"release 1.3 hold trial from route_10's placement: hold repair mends only missed endpoints; 6,754 hold buffers at the tree step against 8,759"
+hold_2,finish,2,working copy after 0ee9fb9,9.5,0.0,8.9,9.5,0.0,0,0,38988,65.8,,26757,16,"and the kit's delay cells for hold repair; 6,901 hold buffers; sign-off slack +16.2 / +8.6 ps"
+hold_3,finish,2,working copy after 0ee9fb9,9.5,0.0,5.1,9.5,0.0,0,0,38829,65.6,,26757,16,"and the last repair mends only misses of 5 ps; 4,164 hold buffers; sign-off slack +16.9 / +3.0 ps"
+hold_4,finish,2,working copy after 0ee9fb9,15.9,0.0,5.3,15.9,0.0,0,0,38772,65.5,,26757,16,"and chains stitched again by leaf net after the tree; 2,799 hold buffers"
+hold_5,finish,2,working copy after 0ee9fb9,7.3,0.0,5.3,7.3,0.0,0,0,38731,65.4,,26757,16,"and memories hooked a level higher; 1,728 hold buffers, setup 8.6 ps worse; not kept"
+gating_1,finish,2,working copy after a1cbadd,-5.1,-6.8,5.1,-5.1,-6.8,0,0,,64.7,,26758,16,"release 1.3 clock gates with hold_4's flow; the label rows' gate enables miss setup (-33.6 ps at the tree step); 4,232 hold buffers; utilization by the legalizer"
+gating_2,finish,2,working copy after a1cbadd,18.8,0.0,5.1,18.8,0.0,0,0,38317,64.7,,26758,16,"label rows' request registers on the free clock; 4,242 hold buffers; sign-off slack +25.4 / +3.5 ps"
+gating_3,finish,2,72d4027,13.1,0.0,8.0,13.1,0.0,0,0,38457,64.9,,26758,16,"pixel port registers on the free clock, last hold margin 8 ps; 4,960 hold buffers; sign-off slack +15.2 / +6.0 ps; 241.1 mW, registers and clock trees 24.1 mW"
+route_12,finish,2,9324850,13.1,0.0,8.0,13.1,0.0,0,0,38457,64.9,122656,26758,16,"release 1.3 closing build from a clean checkout by make signoff (run closing_7, 69 min): 27 checks passed, mutants failed at 13 of 20 in control (listed in signoff/pending, OPEN in run mutants_7), own checks pass; sign-off slack +15.2 / +6.0 ps; 241.1 mW in func, 244.1 mW in mbist (power_mbist_4); 4,960 hold buffers; DEF and netlist byte for byte those of gating_3"

@@ -6,17 +6,17 @@ tinikling_otg,bench_assoc_track_cycles,140
 tinikling_otg,bench_lanes,2
 tinikling_otg,bench_mbist_cycles,7693
 tinikling_otg,bench_vector_latency_cycles,19000
-tinikling_otg,cell_area_um2,20009.5
+tinikling_otg,cell_area_um2,18962.5
 tinikling_otg,core_area_um2,59234.5
 tinikling_otg,die_area_um2,61399.3
-tinikling_otg,excepted_endpoints,3988
+tinikling_otg,excepted_endpoints,3990
 tinikling_otg,exceptions,18
-tinikling_otg,hold_slack_ns,0.008475
+tinikling_otg,hold_slack_ns,0.006032
 tinikling_otg,max_delays_ns,2.241
 tinikling_otg,multicycles,7
 tinikling_otg,period_ns,0.741
-tinikling_otg,power_mw,273.834
-tinikling_otg,setup_slack_ns,0.015962
-tinikling_otg,synth_cells,113779
-tinikling_otg,timed_endpoints,168492
-tinikling_otg,wire_length_um,876454
+tinikling_otg,power_mw,241.076
+tinikling_otg,setup_slack_ns,0.015157
+tinikling_otg,synth_cells,104632
+tinikling_otg,timed_endpoints,169171
+tinikling_otg,wire_length_um,862300
