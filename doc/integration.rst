@@ -7,22 +7,22 @@ on ``clk`` at 1.35 GHz (741 ps) and its AHB-Lite register port on ``hclk`` at
 macros, each behind a wrapper with a self-test collar, and 16 scan chains.
 The behaviour at the ports and registers is specified in the interface
 specification. Every figure below names its source, which is the routed
-layout of run route_10 (release 1.2) or one of its sign-off runs,
-``closing_5`` (the whole sign-off run on a clean checkout of commit a04f85f)
-and ``power_mbist_3`` (power and IR drop of the self-test).
+layout of run route_12 (release 1.3) or one of its sign-off runs,
+``closing_7`` (the whole sign-off run on a clean checkout of commit 9324850)
+and ``power_mbist_4`` (power and IR drop of the self-test).
 
 Outline and pins
 ----------------
 
 The outline was fixed at RTL freeze. The die is 302.40 x 203.04 um
 (61,399 um2) and the core 298.08 x 198.72 um, 2.16 um inside the die on every
-side. The routed layout fills 66.7% of the core (route_10). Signals are routed
+side. The routed layout fills 64.9% of the core (route_12). Signals are routed
 on M2 to M7, and M8 and M9 carry only the supply.
 
 Data flows from west to east, so the pixel input is on the west edge, the
 vector output on the east edge, and everything else on the south edge. The
 north edge has no pins. Positions are from the die's south-west corner, read
-from the LEF of route_10.
+from the LEF of route_12.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +81,7 @@ The block's top two layers are its share of the chip grid. The flow settings
 give both M8 and M9 straps a width of 2.0 um with 1.0 um between the VDD and
 VSS strap of a pair, a pitch of 6.0 um and an offset of 1.0 um from the core
 edge to the centre of the first strap. M9 runs north to south and M8 east to
-west. In route_10 this puts the VSS straps at 3.16 + 6k um and the VDD straps
+west. In route_12 this puts the VSS straps at 3.16 + 6k um and the VDD straps
 at 6.16 + 6k um from the die's south-west corner, in both axes. There are 50
 M9 straps of each rail (y 2.15 to 200.89 um) and 33 M8 straps of each rail
 (x 2.16 to 300.24 um).
@@ -100,7 +100,7 @@ x = 50i - 12.5 um and y = 50j - 12.5 um.
 The limit of 3% per rail is the block's own share of the static drop. It is
 measured from ideal supplies at the feed points, so the drop in the chip's
 grid and package up to the bumps adds to it and must be budgeted by the chip.
-The sign-off runs of route_10 read, at the typical corner (0.7 V):
+The sign-off runs of route_12 read, at the typical corner (0.7 V):
 
 .. list-table::
    :header-rows: 1
@@ -110,13 +110,13 @@ The sign-off runs of route_10 read, at the typical corner (0.7 V):
      - VDD drop
      - VSS drop
    * - ``func``
-     - ``closing_5``
-     - 1.44% (10.1 mV)
-     - 2.21% (15.5 mV)
+     - ``closing_7``
+     - 1.41% (9.9 mV)
+     - 2.15% (15.0 mV)
    * - ``mbist``
-     - ``power_mbist_3``
-     - 1.48% (10.4 mV)
-     - 2.22% (15.5 mV)
+     - ``power_mbist_4``
+     - 1.45% (10.1 mV)
+     - 2.15% (15.1 mV)
 
 The worst VDD point is the lower track-state memory on the east edge
 (296.05, 99.07 um) and the worst VSS point the first bank of the second lane
@@ -142,24 +142,26 @@ self-test, both at 741 ps and 2.5 ns.
      - Clock trees
      - Other logic
    * - ``func``
-     - ``closing_5``
-     - 273.8 mW
-     - 216.0 mW
-     - 40.3 mW
-     - 15.7 mW
-     - 1.8 mW
+     - ``closing_7``
+     - 241.1 mW
+     - 215.6 mW
+     - 15.5 mW
+     - 8.6 mW
+     - 1.4 mW
    * - ``mbist``
-     - ``power_mbist_3``
-     - 276.3 mW
-     - 216.1 mW
-     - 41.4 mW
-     - 16.3 mW
-     - 2.5 mW
+     - ``power_mbist_4``
+     - 244.1 mW
+     - 215.7 mW
+     - 16.6 mW
+     - 9.1 mW
+     - 2.7 mW
 
-The memories take about 79% of the total in ``func`` and 78% in ``mbist``.
-Of their 216.0 mW in ``func``, about 155 mW is the Liberty power of the 39
-macros (about 3.8 mW each at this clock, whatever their size, and 7.4 mW for
-each track-state register file). The rest, about 61 mW, is the
+The memories take about 89% of the total in ``func`` and 88% in ``mbist``.
+Registers and clock trees draw 24.1 mW in ``func``, against 56.0 mW in
+release 1.2, since 20,982 of the 26,758 flops now sit behind a clock gate
+that is shut in most cycles. Of the memories' 215.6 mW in ``func``, about
+155 mW is the Liberty power of the 39 macros (about 3.8 mW each at this
+clock, whatever their size, and 7.4 mW for each track-state register file). The rest, about 61 mW, is the
 specification's per-macro figure at full activity, which the sign-off command
 adds on top. Leakage is 5.3 mW of the total. The self-test runs its macros in
 three groups to bound the peak, so ``mbist`` draws barely more than ``func``.
@@ -179,19 +181,23 @@ Clocks
    * - ``clk``
      - 741 ps
      - 22 / 8 ps
-     - 262.0, 282.5, 304.8 ps
-     - 161.2, 174.7, 193.1 ps
+     - 299.6, 328.0, 358.5 ps
+     - 184.6, 199.6, 219.2 ps
    * - ``hclk``
      - 2,500 ps
      - 75 / 8 ps
-     - 106.7, 108.4, 109.8 ps
-     - 63.6, 65.5, 67.0 ps
+     - 179.8, 185.2, 189.8 ps
+     - 102.1, 106.4, 110.9 ps
 
-The insertion delays are from the clock report of route_10. They are the late
+The insertion delays are from the clock report of route_12. They are the late
 arrival at every register clock pin from the clock port, with the 5% derate,
 at SS 0.63 V 100 C (slow) and FF 0.77 V 0 C (fast). The memories hang on
-buffers of their own and are clocked slightly earlier, by 14.2 ps (slow) and
-8.2 ps (fast) on average. The Liberty models carry the insertion delay as
+buffers of their own and are clocked slightly earlier, by 8.4 ps (slow) and
+3.7 ps (fast) on average. Release 1.3's clock gates add a gate and a subtree
+to most branches, so ``clk`` arrives about 45 ps (slow) later than in
+release 1.2, and ``hclk`` about 75 ps later, since its tree now balances a
+gated branch (the crossing's status copy of 347 flops) against the free
+registers. The hand-off views carry the new arrivals. The Liberty models carry the insertion delay as
 their minimum and maximum clock tree paths, so the chip's clock tree can be
 balanced against them.
 
@@ -256,7 +262,7 @@ last test, and the end raises ``MBIST_DONE`` (bit 6 of ``IRQ_STATUS``).
 The self-test fits the chip's power-on slot of 16,000 core cycles (11.9 us).
 With no vector set in progress, which is the case after a core reset, it
 takes 7,693 cycles from the start being taken to ``done`` (testbench run
-``mbist``, in ``closing_5``). A start written while the core is in reset
+``mbist``, in ``closing_7``). A start written while the core is in reset
 is held and runs after the release. A power-on sequence is then:
 
 #. Release both resets as above.
@@ -281,12 +287,14 @@ bypassed and the memories are disabled. Shift runs at 100 MHz on both clock
 ports from one tester clock.
 
 There are 16 chains from ``scan_in[n]`` to ``scan_out[n]``, of 1,668 or 1,669
-flops each and 26,701 in all (route_10). They are stitched by location, so
-both ends of every chain lie near the south edge. Chain 0 begins with the
+flops each and 26,702 in all (route_12). They are stitched by location, so
+both ends of every chain lie near the south edge, and once the clock tree is
+built each chain takes the flops of one leaf net together. Chain 0 begins with the
 ``hclk`` flops and passes to the ``clk`` flops through one lockup latch
 (``scan_lockup_0``, a latch on ``hclk`` that is open while ``hclk`` is low).
 The synchronizer flops are on no chain. A shift simulation through all 16
-chains passes on the routed netlist of route_10 (1,925 shift cycles).
+chains passes on the routed netlist of route_12 (1,925 shift cycles). Every
+clock gate is open while ``test_mode`` is 1.
 
 ``scan_out`` reads 0 whenever ``test_mode`` is 0, so the chip can share or
 leave open these pins in functional use.
@@ -349,7 +357,7 @@ port at its edge.
 
 The port registers of each clock share their clock arrival closely, so the
 chip can treat each interface as clocked at one point. The clock report of
-route_10 gives the largest distance of a port register's arrival from their
+route_12 gives the largest distance of a port register's arrival from their
 mean:
 
 .. list-table::
@@ -360,12 +368,12 @@ mean:
      - Fast
      - Limit
    * - ``clk``
-     - 14.4 ps
-     - 10.2 ps
+     - 22.0 ps
+     - 17.9 ps
      - 37.1 ps
    * - ``hclk``
-     - 1.7 ps
-     - 1.9 ps
+     - 5.6 ps
+     - 4.5 ps
      - 125.0 ps
 
 The limit is 5% of the period, and at least 30 ps.
