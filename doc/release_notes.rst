@@ -1,6 +1,130 @@
 tinikling-otg release notes
 ===========================
 
+Release 1.3
+-----------
+
+Release 1.3 is the next hand-off of tinikling-otg. It keeps release 1.2's
+function, ports, registers, outline and limits, and recovers power and area
+in two places that release 1.2's reports showed: it gates the clocks of
+register banks that load in few cycles, and it fixes hold at its causes
+instead of padding it with buffers. Its reason for an RTL change after
+freeze is release 1.2's power report, in which registers and clock trees
+drew 56.0 of the 273.8 mW in ``func``. The testbenches are those of release
+1.2, unchanged. The release layout is route_12, built by ``make signoff``
+from a clean checkout of commit 9324850 (run ``closing_7``). Every own check
+passed, and the sign-off command passed every check but the mutants: two new
+survivors that the clock gates brought leave 13 of 20 control mutants caught
+against 14, and the testbenches are kept unchanged in this release. The item
+stands in ``signoff/pending``, so release 1.3 is not signed off.
+
+Changes since 1.2:
+
+- 248 clock gates, one for each enable group of 16 flops or more, all
+  through the clock-gate wrapper and open in test mode: the labeler's flags
+  in groups of 32 labels, its FIFOs, configurations and working words, the
+  divider's 14 stages, the feature queue and stages, the front end's frame
+  configuration and item, the crossing's copies, the counters, and in every
+  memory wrapper the read register, the request registers and the collar's
+  test registers. 20,982 of 26,758 flops sit behind a gate (4,455 in 1.2).
+- The pixel port registers, the vector output, the register file and the
+  label rows' request registers stay on the free clock.
+- Scan chains are stitched again once the clock tree is built, so that each
+  takes the flops of one leaf net together.
+- Hold repair uses the kit's delay cells, and mends only endpoints that
+  miss its margin: 3 ps before routing and 8 ps on the extracted routed
+  layout.
+- The clock tree step stops if a memory's clock comes through a clock gate.
+- Own scripts count flops and clock gates by unit (an own check of ``make
+  signoff``) and group register and clock-tree power by unit from the
+  sign-off power run.
+- The clock insertion delays in the hand-off views are about 45 ps (``clk``)
+  and 77 ps (``hclk``) longer, since most branches now pass a gate.
+
+Ports, registers, pins and outline are the same as in 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 (route_10)
+     - 1.3 (route_12)
+   * - Registers and clock trees in ``func``
+     - 56.0 mW
+     - 24.1 mW
+   * - Power in ``func``
+     - 273.8 mW
+     - 241.1 mW
+   * - Hold buffers
+     - 11,945 (995 um2)
+     - 4,960 (408 um2)
+   * - Utilization of the core
+     - 66.7%
+     - 64.9%
+   * - Synthesized cells
+     - 113,779
+     - 104,671
+
+What was run
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Run
+     - Outcome
+   * - Unit testbenches and the top-level tests, on each set of gates alone
+       and on all of them together
+     - working copies before commit 917093e
+     - every unit testbench passes; ``review``, ``core_reset``,
+       ``fabric_reset``, ``reset_min``, ``reset_sweep``, ``mbist``,
+       ``workload``, ``arches`` and the others pass
+   * - Hold trials on release 1.2's RTL, and three builds with the gates
+     - runs record of release 1.3
+     - hold buffers 11,945 to 4,960; the label rows' and pixel ports' gates
+       taken out
+   * - Whole sign-off run with ``--record``, by ``make signoff``
+     - ``closing_7``, route_12, commit 9324850
+     - SIGNOFF FAIL on the mutants alone: 27 checks passed, control mutants 13
+       of 20 against 14 (27 of 30 in all); setup +15.2 ps, hold +6.0 ps;
+       241.1 mW and 2.15% IR drop in ``func``; every own check passes
+       (utilization 64.9%, unit testbenches with 600 random labeler
+       frames); 69 minutes
+   * - Power and IR drop of the self-test run
+     - ``power_mbist_4``, on closing_7's build
+     - 244.1 mW, 2.15% IR drop
+   * - Mutant check alone, with the item in ``signoff/pending``
+     - ``mutants_7``, on closing_7's build, commit 36ed90d
+     - OPEN, the same 13 of 20 and 27 of 30
+   * - Release bars, ``--release``
+     - not run
+     - the release bars allow nothing open, and the mutants are
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- Equivalence between the releases: it compares the memories at their
+  pins, where the gated request registers hold while a memory is disabled.
+  The testbenches, unchanged, pass on both.
+- A lockstep simulation of both releases' registers. The gated pipeline
+  stages, request words and collar words hold other values than in 1.2 in
+  cycles in which no one reads them.
+- Pattern generation: the gates open on ``test_mode``, so a capture does not
+  observe their enable logic.
+- As in 1.2: DRC reads a sample of the die's windows, the memories are
+  black boxes in the GDS and LVS, equivalence holds ``scan_en`` and
+  ``test_mode`` at 0, and the bound's sums leave the class of small arches
+  at ``W = 128`` and 136 unproved.
+
+Known limits
+~~~~~~~~~~~~
+
+Release 1.2's known limits stand. The memory inputs carry 2,877 of the 4,960
+hold buffers, since the memories ask 50 ps of hold and are clocked only a
+few ps before their flops. A hook one level higher took about a thousand of
+them off on release 1.2's RTL but cost 8.6 ps of setup, and was left out.
+
 Release 1.2
 -----------
 

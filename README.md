@@ -7,7 +7,44 @@ motion vector per object and output phase into the converter's vector field.
 It is one flat ASAP7 block at 1.35 GHz with 39 SRAM macros, memory BIST and
 scan.
 
-<img src="doc/layout.png" alt="routed layout of route_10" width="360">
+<img src="doc/layout.png" alt="routed layout of route_12" width="360">
+
+## Release 1.3
+
+Release 1.3 is the layout route_12. It gates the clocks of 248 register banks
+that load in few cycles and fixes hold at its causes, with release 1.2's
+function, testbenches, outline and limits. `make signoff` (flow, GDS, views,
+the sign-off command's whole run recorded in `runs/signoff.csv`, and every
+own check) built it from a clean checkout of commit 9324850 (run
+`closing_7`). The sign-off command passed 27 checks and failed one: the
+mutant check caught 13 of its 20 control mutants, one under its bar of 14,
+after two new survivors that the clock gates brought and that the
+testbenches, kept unchanged in this release, do not catch. Every own check
+passed. The item stands in `signoff/pending`, under which the mutant check
+reads OPEN (run `mutants_7` on the same build). Release 1.3 is therefore
+**not signed off**: with that item listed, closing_7's checks give SIGNOFF
+OPEN, not PASS, and the release bars, which allow nothing open, were not
+run. Every recovery target
+below is met. The runs record is `runs/release_1_3.rst`.
+
+Release 1.3's own targets, against route_10 (release 1.2) as measured
+before the change:
+
+| Target | Required | Measured (route_12, run closing_7 on 9324850, unless named) |
+|---|---|---|
+| Routed utilization, project's check | at most 66.0% of the frozen core | 64.9% (38,457 um2), against 66.7% |
+| Hold buffers | at most half of route_10's 11,945 | 4,960 (408 um2), against 11,945 (995 um2) |
+| Registers and clock trees, `func`, TT, workload | down by a quarter, to 42.0 mW | 24.1 mW (registers 15.5, clock trees 8.6), against 56.0 mW |
+| `mbist` power | no higher than route_10's 276.3 mW | 244.1 mW (run `power_mbist_4`) |
+| Static IR drop, both modes | no higher than route_10's, within 3% per rail | `func` 1.41% VDD, 2.15% VSS (route_10 1.44%, 2.21%); `mbist` 1.45%, 2.15% (1.48%, 2.22%) |
+| Setup and hold at sign-off | positive in every mode and corner | setup +15.2 ps, hold +6.0 ps (route_10 +16.0, +8.5); 66 of 66 items |
+| Flow setup slack | at least +5 ps | +13.1 ps (hold +8.0 ps) |
+| Router violations | none | none |
+| Scan chains | 16 within 10% | 1,668 to 1,669 flops |
+| SLVT share | at most 25% | 11.3% |
+| Port-register skew | within 5% of the period (37.1 ps) | 22.0 ps (slow), 17.9 ps (fast) |
+| Association, one track, latency, self-test cycles | as in release 1.2 | 17,665, 140, 19,000 and 7,693, as in release 1.2 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, **13 of 20** in control (open, listed in `signoff/pending`; the survivors' reasons are in the runs record) |
 
 ## Release 1.2
 
@@ -128,7 +165,7 @@ change.
 | `doc/design_review.rst` | review findings and what covers each |
 | `doc/mbist_map.rst` | self-test instance map, generated from the map view |
 | `doc/integration.rst` | outline, pins, grid, clocks, resets, test, power and port budgets for the chip |
-| `doc/release_notes.rst` | what releases 1.2, 1.1 and 1.0 hold, what was run and their known limits |
+| `doc/release_notes.rst` | what releases 1.3, 1.2, 1.1 and 1.0 hold, what was run and their known limits |
 | `runs/` | the runs table and records |
 | `tools/README.rst` | the tools, their versions and which runs each step |
 
