@@ -38,7 +38,9 @@ collar inside:
 
 A single-port wrapper has ``clk``, ``test_mode``, ``ce``, ``we``, ``addr``,
 ``wdata``, ``rdata``, ``bist`` and ``fail``, and the parameters ``INDEX`` (its
-bit in the self-test map) and ``SESSION`` (1 to 3). The two-port wrapper has
+bit in the self-test map) and ``SESSION`` (1 to 3). The 256x64 wrapper also
+has ``GATE_REQUEST`` (1 by default), which at 0 keeps its request registers
+on the free clock, as the label rows need. The two-port wrapper has
 ``rd_en``, ``rd_addr``, ``rdata``, ``wr_en``, ``wr_addr`` and ``wdata`` in
 place of the first group.
 
@@ -177,4 +179,5 @@ configuration set, the status copy, the events and the self-test request and
 result between the clocks, holding both halves of every crossing in reset
 while either reset is asserted. ``otg_counters`` holds the core's counters,
 turns unit pulses into the event bits, and pulses ``status_capture`` at each
-``set_done`` and self-test end.
+``set_done`` and self-test end. It takes ``test_mode`` for its clock gates,
+as every unit with clock gates does.
