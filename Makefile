@@ -270,7 +270,10 @@ vt_mix: $(PLACE_DB)
 # by unit from the sign-off command's power run; each with a bad case that must fail
 SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 
-.PHONY: flop_census power_by_unit
+.PHONY: flop_census power_by_unit hold_census
+hold_census: $(FINAL_DEF)
+	python3 scripts/hold_census.py build/finish/$(DESIGN).v --json build/finish/hold_census.json
+
 flop_census: $(FINAL_DEF)
 	python3 scripts/flop_census.py build/finish/$(DESIGN).v --csv build/finish/flop_census.csv
 	! python3 scripts/flop_census.py tests/cases/flop_census_no_flops.v > build/finish/flop_census_bad.txt 2>&1

@@ -141,9 +141,10 @@ values in the same cycles.
 Hold buffers
 ~~~~~~~~~~~~
 
-Route_10 holds 11,945 hold buffers (995 um2). A script traced each one to
-the endpoints it protects and timed the paths through it in the six
-scenes, on the final database and parasitics. Fast-corner hold sets them
+Route_10 holds 11,945 hold buffers (995 um2). ``scripts/hold_census.py``
+(``make hold_census``) traces each one to the endpoints it protects, and a
+script for the router's shell, not kept, timed the paths through them in
+the six scenes, on the final database and parasitics. Fast-corner hold sets them
 all: the worst slack with them in place is 10.0 to 18.6 ps at the fast
 corner and 35 to 63 ps at the slow one.
 
