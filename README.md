@@ -194,7 +194,8 @@ thread count fixed at 8. CI last passed it on a clean checkout of commit
 689707e (release 1.2's record of `closing_5`) in 1,409 s (23 minutes). The
 labeler's unit testbench takes about 9 minutes of it, beside the flow, with
 16 random frames; `make signoff` gives it 600. A trial through the CI script
-on a fresh clone of commit 17603e7 passed all 23 steps in 23 minutes 51 s.
+on a fresh clone of commit 9a565e1 (release 1.3) passed all 23 steps in 32
+minutes 11 s, the mutant check reading OPEN on the listed item.
 
 `make gds` builds the layout to GDS, `make views` the hand-off views (GDS, LEF,
 Liberty for each corner, netlist, SPEF, DEF and SDC of each mode), and
