@@ -191,7 +191,7 @@ folder outside the checkout.
 
 The test command runs its independent steps side by side, with the flow's
 thread count fixed at 8. CI last passed it on a clean checkout of commit
-689707e (release 1.2's record of `closing_5`) in 1,409 s (23 minutes). The
+0ee9fb9 (release 1.2) in 1,446 s (24 minutes). The
 labeler's unit testbench takes about 9 minutes of it, beside the flow, with
 16 random frames; `make signoff` gives it 600. A trial through the CI script
 on a fresh clone of commit 9a565e1 (release 1.3) passed all 23 steps in 32
