@@ -77,9 +77,12 @@ signoff_step() {
 
 mkdir -p build/signoff build/ci
 
-# The RTL checks and the unit testbenches need no layout, so they run beside the flow
-background_step "sign-off of the RTL, testbench, coverage and mutants" \
-  signoff_step ci_function 4 --only lock,design,bench,coverage,mutants
+# The RTL checks and the unit testbenches need no layout, so they run beside the flow.
+# The mutants are the longest step, so they get a run of their own with more jobs
+# and start at once instead of after the bench and coverage.
+background_step "sign-off of the mutants" signoff_step ci_mutants 6 --only mutants
+background_step "sign-off of the RTL, testbench and coverage" \
+  signoff_step ci_function 2 --only lock,design,bench,coverage
 background_step "unit testbenches" make unit
 background_step "testbench run arches: legal nested arches on an 8K line" make bench_arches
 background_step "four-state reset on the RTL" make xcheck CHECK_THREADS=2
