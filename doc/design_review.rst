@@ -753,8 +753,8 @@ differs. The runs named are in the runs record of release 1.3.
    * - G18
      - Size and the reason for the change unproved.
      - low
-     - 104,671 synthesized cells, against 113,779 in release 1.2. Power
-       before and after is in the runs record.
+     - 104,632 synthesized cells in route_12 (run closing_7), against
+       113,779 in release 1.2. Power before and after is in the runs record.
      - runs record
    * - G19
      - The wrapper gate count did not reconcile, and the ungated banks were

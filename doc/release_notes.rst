@@ -16,7 +16,9 @@ from a clean checkout of commit 9324850 (run ``closing_7``). Every own check
 passed, and the sign-off command passed every check but the mutants: two new
 survivors that the clock gates brought leave 13 of 20 control mutants caught
 against 14, and the testbenches are kept unchanged in this release. The item
-stands in ``signoff/pending``, so release 1.3 is not signed off.
+stands in ``signoff/pending``, so release 1.3 is not signed off. The release
+bars, run on the same build (``release_4``), passed every check but the same
+mutant item.
 
 Changes since 1.2:
 
@@ -63,7 +65,7 @@ Ports, registers, pins and outline are the same as in 1.2.
      - 64.9%
    * - Synthesized cells
      - 113,779
-     - 104,671
+     - 104,632
 
 What was run
 ~~~~~~~~~~~~
@@ -98,8 +100,10 @@ What was run
      - ``mutants_7``, on closing_7's build, commit 36ed90d
      - OPEN, the same 13 of 20 and 27 of 30
    * - Release bars, ``--release``
-     - not run
-     - the release bars allow nothing open, and the mutants are
+     - ``release_4``, on closing_7's build, commit 8a0f541
+     - SIGNOFF FAIL on the mutants alone, which a release run allows no
+       open item for: 28 checks passed, the record 23 of 23 and the goals
+       5 of 5; 50 minutes
 
 What was not run
 ~~~~~~~~~~~~~~~~

@@ -457,8 +457,34 @@ kept unchanged in this release, so the item stands in ``signoff/pending``.
 
 With the item listed in ``signoff/pending`` (commit 36ed90d), the mutant check
 alone on closing_7's build (run ``mutants_7``, 18 minutes at 6 jobs) reads
-``OPEN  mutants      1 of 2 items passed``, with the same survivors. The
-release bars were not run, since they allow nothing open.
+``OPEN  mutants      1 of 2 items passed``, with the same survivors.
+
+The mutant check cannot replace 104 as an equivalent mutant on this design.
+Its proof that a mutant changes no output was cut off after 20 s of CPU for
+every survivor, with an empty log, and its second analysis, of how far the
+change spreads, found it spreading by the 12th cycle. The limit stayed at 20 s
+when ``patience`` was raised from 3 to 10 in a scratch copy of the
+configuration, so that change was not kept.
+
+Release run (release_4)
+-----------------------
+
+The release bars allow nothing open, so they cannot pass while the mutant
+item stands. They were run anyway, to show what else they find:
+``signoff run signoff/tinikling_otg.toml --release -j 12`` on closing_7's
+build, in the same clone brought to commit 8a0f541 (which changes documents
+and scripts only), with an output folder of its own, took 50 minutes::
+
+   PASS  gatesim      24 of 24 items passed, 2536 s
+   PASS  drc          3 of 3 items passed, 2565 s
+   FAIL  mutants      1 of 2 items passed, 2989 s
+           fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL tinikling_otg (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every bar but the control mutants passed, and every recorded figure is
+within the record. The mutant draw and its survivors are closing_7's.
 
 Self-test power (power_mbist_4)
 -------------------------------
@@ -468,10 +494,23 @@ power_mode=mbist``) on closing_7's build, 23 minutes at 4 jobs, read 244.1 mW
 (registers 16.6 mW, clock trees 9.1 mW) and 1.45% VDD and 2.15% VSS of drop,
 against 276.3 mW, 1.48% and 2.22% for route_10 (``power_mbist_3``).
 
+Gated registers in the shift mode
+---------------------------------
+
+The kit's clock gate passes no rising edge in some timers when its enable or
+test pin is held at 1, which would leave the gated registers untimed in the
+flow's shift scenes (``test_mode`` at 1). A probe of route_12's repaired
+database in the flow's timer found a clock on all 26,797 register clock pins
+in both the ``func`` and the ``shift`` mode, and a touched-flag register
+behind its gate timed in ``shift`` (hold +24.2 ps at the fast corner,
+through the gate's GCLK pin). The flow therefore repairs hold on those
+paths, and no change followed.
+
 Not run or not checked
 ----------------------
 
-- The release bars (``--release``), because the mutant item is open.
+- A passing run of the release bars: release_4 fails on the mutant item, as
+  it must while the item is open.
 - A lockstep simulation of the two releases' registers, and equivalence
   between them, which compares the memories at their pins.
 - A test that would catch mutants 95 and 104: the testbenches are kept as

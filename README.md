@@ -23,9 +23,10 @@ testbenches, kept unchanged in this release, do not catch. Every own check
 passed. The item stands in `signoff/pending`, under which the mutant check
 reads OPEN (run `mutants_7` on the same build). Release 1.3 is therefore
 **not signed off**: with that item listed, closing_7's checks give SIGNOFF
-OPEN, not PASS, and the release bars, which allow nothing open, were not
-run. Every recovery target
-below is met. The runs record is `runs/release_1_3.rst`.
+OPEN, not PASS. The release bars, which allow nothing open, ran on the same
+build at commit 8a0f541 (run `release_4`) and failed on that item alone,
+with 28 checks passed and every recorded figure within the record. Every
+recovery target below is met. The runs record is `runs/release_1_3.rst`.
 
 Release 1.3's own targets, against route_10 (release 1.2) as measured
 before the change:
