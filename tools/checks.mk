@@ -1,4 +1,5 @@
-# Own checks: four-state reset in Poppy, scan shift in Poppy, equivalence in eqcheck
+# Own checks: four-state reset in Poppy, scan shift in Poppy, equivalence in eqcheck,
+# and the testbench traced on two RTL trees in Poppy
 # Included by the Makefile after DESIGN, LANES and the stage files are set.
 
 CHECK_THREADS ?= 4
@@ -8,7 +9,7 @@ SCAN_NETLIST ?= $(FINAL_NETLIST)
 # The scan instance map, once placement writes one: rows of chain, position and instance
 SCAN_MAP ?=
 
-.PHONY: xcheck xcheck_netlist xcheck_final scan_check equivalence equivalence_place equivalence_final check_cases
+.PHONY: xcheck xcheck_netlist xcheck_final scan_check equivalence equivalence_place equivalence_final check_cases lockstep
 
 # Four-state reset on the RTL, the synthesized netlist and the routed netlist
 xcheck:
@@ -34,8 +35,14 @@ equivalence_place: $(PLACE_DB)
 equivalence_final: $(FINAL_DEF)
 	LANES=$(LANES) THREADS=$(CHECK_THREADS) tools/eqcheck/run.sh $(FINAL_NETLIST) final
 
+# The testbench's signals on release 1.2's RTL and on rtl/, run for run and change for change
+LOCKSTEP_BASE ?= df44666
+lockstep:
+	tools/lockstep.sh $(LOCKSTEP_BASE)
+
 # Known bad inputs, each of which must fail its check
 check_cases: $(SYNTH_NETLIST) $(FINAL_DEF)
+	tools/lockstep.sh case tests/cases/lockstep_hrdata_idle.patch config
 	LANES=$(LANES) THREADS=$(CHECK_THREADS) tools/xcheck.sh case tests/cases/xcheck_vector_valid_reset.patch
 	THREADS=$(CHECK_THREADS) tools/xcheck.sh case tests/cases/xcheck_scan_out_ungated.txt $(FINAL_NETLIST)
 	for case in tests/cases/scan_*.txt; do \
