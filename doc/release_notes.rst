@@ -104,6 +104,11 @@ What was run
      - SIGNOFF FAIL on the mutants alone, which a release run allows no
        open item for: 28 checks passed, the record 23 of 23 and the goals
        5 of 5; 50 minutes
+   * - The sign-off bench's twelve runs on the RTL of 1.2 and of 1.3, with
+       the testbench's signals traced and compared (``make lockstep``)
+     - ``lockstep_1``, commit 03c0f01
+     - equal in every time step outside test mode; in test mode the pixel
+       port's ready differs (see the known limits)
 
 What was not run
 ~~~~~~~~~~~~~~~~
@@ -111,9 +116,10 @@ What was not run
 - Equivalence between the releases: it compares the memories at their
   pins, where the gated request registers hold while a memory is disabled.
   The testbenches, unchanged, pass on both.
-- A lockstep simulation of both releases' registers. The gated pipeline
+- A comparison of both releases' internal registers. The gated pipeline
   stages, request words and collar words hold other values than in 1.2 in
-  cycles in which no one reads them.
+  cycles in which no one reads them. Only the ports and the testbench's
+  state were compared.
 - Pattern generation: the gates open on ``test_mode``, so a capture does not
   observe their enable logic.
 - As in 1.2: DRC reads a sample of the die's windows, the memories are
@@ -128,6 +134,14 @@ Release 1.2's known limits stand. The memory inputs carry 2,877 of the 4,960
 hold buffers, since the memories ask 50 ps of hold and are clocked only a
 few ps before their flops. A hook one level higher took about a thousand of
 them off on release 1.2's RTL but cost 8.6 ps of setup, and was left out.
+
+In test mode every gate is open, and a gated register with no load enable
+of its own behind the gate loads in every cycle. The stream ports are
+idle while the resets are held, as in 1.2, but once the resets are released
+in test mode ``s_axis_pix_tready`` can rise (two cycles after the release in
+the ``reset_sweep`` run), where 1.2 kept it low. ``test_mode`` must be 0 in
+functional use, and the block comes up as from power-on after both resets
+with ``test_mode`` at 0.
 
 Release 1.2
 -----------

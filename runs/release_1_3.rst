@@ -494,6 +494,43 @@ power_mode=mbist``) on closing_7's build, 23 minutes at 4 jobs, read 244.1 mW
 (registers 16.6 mW, clock trees 9.1 mW) and 1.45% VDD and 2.15% VSS of drop,
 against 276.3 mW, 1.48% and 2.22% for route_10 (``power_mbist_3``).
 
+Trace comparison with release 1.2 (lockstep_1)
+----------------------------------------------
+
+Equivalence between the releases is out of reach, so the twelve runs of the
+sign-off bench were run on release 1.2's RTL (commit df44666) and on 1.3's,
+with the testbench's own signals traced (the block's ports and the
+testbench's state, 216 signals), and the traces were compared after every
+time step (``make lockstep``, in the simulator, 9 minutes). The first
+comparison differed in one run::
+
+   reset_sweep +seed=3: trace_compare: DIFFERENT at 26763809, after 106201 equal time steps
+     otg_tb.s_axis_pix_tready: base 0, new 1
+
+That moment lies in the run's scan-mode stretch: both resets held for two
+cycles with ``test_mode`` at 1, then 40 cycles in test mode. With every gate
+open, a gated register of 1.3 with no load enable of its own behind the
+gate loads in every cycle. One of them is the crossing's core copy of the
+configuration with its loaded flag, so the flag rises after the release
+without a commit, and the pixel port's ready follows two cycles after the
+release, where 1.2 keeps it low. The interface
+specification requires ``test_mode`` at 0 in functional use, and the
+testbench checks only that the stream ports stay idle while the resets are
+held, which both releases do. The comparison therefore leaves out the steps
+in which ``test_mode`` is 1. The second comparison was equal in every run::
+
+   workload: trace_compare: EQUAL, 216 signals, 737305 time steps, 0 skipped while otg_tb.test_mode is 1
+   reset_sweep +seed=3: trace_compare: EQUAL, 216 signals, 109824 time steps, 109 skipped while otg_tb.test_mode is 1
+   review: trace_compare: EQUAL, 216 signals, 437967 time steps, 0 skipped while otg_tb.test_mode is 1
+   lockstep: the RTL of df44666 and rtl/ trace equal in 12 runs
+
+So in the bench's runs every port of 1.3 takes the values of 1.2 in every
+time step outside test mode. The two ``reset_min`` runs ran from zeros, not
+from a random start state, because the two builds draw their start values
+in a different order. The bad case (read data driven only in data phases)
+differs, as it must. The ``arches`` run, whose 7.5 million cycles are too
+long for the sign-off bench, was not part of lockstep_1.
+
 Gated registers in the shift mode
 ---------------------------------
 
@@ -511,8 +548,9 @@ Not run or not checked
 
 - A passing run of the release bars: release_4 fails on the mutant item, as
   it must while the item is open.
-- A lockstep simulation of the two releases' registers, and equivalence
-  between them, which compares the memories at their pins.
+- Equivalence between the two releases, which compares the memories at
+  their pins, and a comparison of their internal registers. Only the
+  testbench's signals were compared (lockstep_1).
 - A test that would catch mutants 95 and 104: the testbenches are kept as
   they were in release 1.2.
 - DRC reads the sign-off command's sample of windows, as before.

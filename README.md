@@ -26,7 +26,10 @@ reads OPEN (run `mutants_7` on the same build). Release 1.3 is therefore
 OPEN, not PASS. The release bars, which allow nothing open, ran on the same
 build at commit 8a0f541 (run `release_4`) and failed on that item alone,
 with 28 checks passed and every recorded figure within the record. Every
-recovery target below is met. The runs record is `runs/release_1_3.rst`.
+recovery target below is met. The sign-off bench's twelve runs, traced on
+release 1.2's RTL and on 1.3's, give the same port values in every time step
+outside test mode (`make lockstep`, run `lockstep_1`). The runs record is
+`runs/release_1_3.rst`.
 
 Release 1.3's own targets, against route_10 (release 1.2) as measured
 before the change:
@@ -176,8 +179,8 @@ The test command, which CI runs on a clean checkout, is
 
     make test
 
-It runs the sign-off command's RTL checks (design, testbench, coverage,
-mutants) beside the flow, the unit testbenches, the flow at full size through detailed
+It runs the sign-off command's RTL checks (design, testbench and coverage,
+and the mutants in a run of their own) beside the flow, the unit testbenches, the flow at full size through detailed
 routing and the repair stage, the own checks on the routed layout, and proves
 the final netlist equal to the RTL. It also runs the testbench's `arches` run
 (`make bench_arches`), which sends the labeler's hardest legal frame on an 8K
@@ -192,11 +195,12 @@ folder outside the checkout.
 
 The test command runs its independent steps side by side, with the flow's
 thread count fixed at 8. CI last passed it on a clean checkout of commit
-0ee9fb9 (release 1.2) in 1,446 s (24 minutes). The
-labeler's unit testbench takes about 9 minutes of it, beside the flow, with
-16 random frames; `make signoff` gives it 600. A trial through the CI script
-on a fresh clone of commit 9a565e1 (release 1.3) passed all 23 steps in 32
-minutes 11 s, the mutant check reading OPEN on the listed item.
+8a0f541 (release 1.3) in 1,819 s (30 minutes), with the mutants after the
+bench and coverage in one run of 4 jobs. They now run from the start in a
+run of their own with 6 jobs, and the test command passed all 24 steps in
+20 minutes 22 s on a fresh clone of commit 6168ba8, the mutant check reading
+OPEN on the listed item. The labeler's unit testbench takes about 9 minutes
+of it, beside the flow, with 16 random frames; `make signoff` gives it 600.
 
 `make gds` builds the layout to GDS, `make views` the hand-off views (GDS, LEF,
 Liberty for each corner, netlist, SPEF, DEF and SDC of each mode), and
