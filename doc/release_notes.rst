@@ -107,8 +107,12 @@ What was run
    * - The sign-off bench's twelve runs on the RTL of 1.2 and of 1.3, with
        the testbench's signals traced and compared (``make lockstep``)
      - ``lockstep_1``, commit 03c0f01
-     - equal in every time step outside test mode; in test mode the pixel
-       port's ready differs (see the known limits)
+     - equal in every time step outside test mode, and in the ``arches``
+       run too; in test mode the pixel port's ready differs (see the known
+       limits)
+   * - DRC on two more samples of windows (``--seed 2`` and ``--seed 3``)
+     - on closing_7's build
+     - both pass, 131 windows each
 
 What was not run
 ~~~~~~~~~~~~~~~~

@@ -529,7 +529,10 @@ time step outside test mode. The two ``reset_min`` runs ran from zeros, not
 from a random start state, because the two builds draw their start values
 in a different order. The bad case (read data driven only in data phases)
 differs, as it must. The ``arches`` run, whose 7.5 million cycles are too
-long for the sign-off bench, was not part of lockstep_1.
+long for the sign-off bench, was compared alone (``tools/lockstep.sh df44666
+arches``, 38 minutes, traces of 1.7 GB each) and is equal too::
+
+   arches: trace_compare: EQUAL, 216 signals, 21184402 time steps, 0 skipped while otg_tb.test_mode is 1
 
 Gated registers in the shift mode
 ---------------------------------
@@ -553,7 +556,11 @@ Not run or not checked
   testbench's signals were compared (lockstep_1).
 - A test that would catch mutants 95 and 104: the testbenches are kept as
   they were in release 1.2.
-- DRC reads the sign-off command's sample of windows, as before.
+- DRC reads samples of the die's windows. Besides release_4's draw, two
+  more (``--only drc --seed 2`` and ``--seed 3`` on closing_7's build, 20
+  minutes each) passed on 131 windows each, with 257,728 and 252,650 markers
+  in rules that stock blocks break too. The draws may overlap, and their
+  union was not counted.
 - The hold census by path (slack with and without the buffers, skew per
   class) was made on route_10 only. On route_12 the buffers were counted by
   class from the netlist.
