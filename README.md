@@ -26,10 +26,10 @@ reads OPEN (run `mutants_7` on the same build). Release 1.3 is therefore
 OPEN, not PASS. The release bars, which allow nothing open, ran on the same
 build at commit 8a0f541 (run `release_4`) and failed on that item alone,
 with 28 checks passed and every recorded figure within the record. Every
-recovery target below is met. The sign-off bench's twelve runs and the `arches`
-run, traced on release 1.2's RTL and on 1.3's, give the same port values in
-every time step outside test mode (`make lockstep`, run `lockstep_1`). The runs record is
-`runs/release_1_3.rst`.
+recovery target below is met. The sign-off bench's twelve runs and the
+`arches` run, traced on release 1.2's RTL and on 1.3's, give the same port
+values in every time step outside test mode (`make lockstep`, run
+`lockstep_1`). The runs record is `runs/release_1_3.rst`.
 
 Release 1.3's own targets, against route_10 (release 1.2) as measured
 before the change:
