@@ -197,8 +197,8 @@ The test command runs its independent steps side by side, with the flow's
 thread count fixed at 8. CI last passed it on a clean checkout of commit
 8a0f541 (release 1.3) in 1,819 s (30 minutes), with the mutants after the
 bench and coverage in one run of 4 jobs. They now run from the start in a
-run of their own with 6 jobs, and the test command passed all 24 steps in
-20 minutes 22 s on a fresh clone of commit 6168ba8, the mutant check reading
+run of their own with 6 jobs. The CI script then passed all 24 steps in 16
+minutes 33 s on a fresh clone of commit 6de8715, the mutant check reading
 OPEN on the listed item. The labeler's unit testbench takes about 9 minutes
 of it, beside the flow, with 16 random frames; `make signoff` gives it 600.
 
