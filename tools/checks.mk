@@ -1,5 +1,5 @@
 # Own checks: four-state reset in Poppy, scan shift in Poppy, equivalence in eqcheck,
-# and the testbench traced on two RTL trees in Poppy
+# and the testbench traced on two RTL trees or run on patched RTL in Poppy
 # Included by the Makefile after DESIGN, LANES and the stage files are set.
 
 CHECK_THREADS ?= 4
@@ -42,6 +42,7 @@ lockstep:
 
 # Known bad inputs, each of which must fail its check
 check_cases: $(SYNTH_NETLIST) $(FINAL_DEF)
+	THREADS=$(CHECK_THREADS) tools/bench_case.sh tests/cases/bench_*.patch
 	tools/lockstep.sh case tests/cases/lockstep_hrdata_idle.patch config
 	LANES=$(LANES) THREADS=$(CHECK_THREADS) tools/xcheck.sh case tests/cases/xcheck_vector_valid_reset.patch
 	THREADS=$(CHECK_THREADS) tools/xcheck.sh case tests/cases/xcheck_scan_out_ungated.txt $(FINAL_NETLIST)
