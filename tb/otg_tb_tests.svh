@@ -778,6 +778,37 @@
       send_frame(frame, later_start(128));
       wait_sets(40000, "combs under bars beside blocks");
     end
+
+    // An object whose first label is two links from its root: the first label
+    // is absorbed into a younger label on the row below, and that one into the
+    // root two rows later. In the row after that, a comb of four teeth on the
+    // left merges in consecutive cycles just before the object's run is loaded,
+    // and the run must keep its root. The area bound keeps the object only with
+    // that row's pixels (86 pixels, 74 without them).
+    begin
+      bit       target[];
+      otg_frame frame;
+      otg_list  list;
+      target = new[64 * 12];
+      for (int tooth = 0; tooth < 4; tooth++)
+        mask_box(target, 64, 12, 3 * tooth, 0, 3 * tooth + 1, 7);
+      mask_box(target, 64, 12, 0, 8, 10, 9);
+      mask_box(target, 64, 12, 22, 0, 23, 3);
+      mask_box(target, 64, 12, 12, 2, 13, 11);
+      mask_box(target, 64, 12, 17, 2, 18, 3);
+      mask_box(target, 64, 12, 17, 4, 23, 5);
+      mask_box(target, 64, 12, 12, 6, 23, 9);
+      frame = mask_frame(target, 64, 12);
+      cfg = small_config(frame.height);
+      cfg.diff_threshold = 255;
+      cfg.area_min       = 80;
+      list = otg_labeler_model::process(frame, cfg);
+      if (list.candidates.size() != 2)
+        fail($sformatf("the two-link frame gives %0d candidates, not 2", list.candidates.size()));
+      configure(cfg);
+      send_frame(frame, later_start(128));
+      wait_sets(40000, "an object two links from its root after a comb");
+    end
   endtask
 
   // Early starts, the start at exactly G, cut frames and extra beats
@@ -1123,6 +1154,7 @@
       wide.step();
     end
     wait_sets(30000, "wide frames with idle cycles");
+    check_row_end();
     check_counters("review");
   endtask
 
@@ -1215,4 +1247,65 @@
     check_irq_bits(overruns_seen != 0 ? 32'h1 << EVENT_LABELER_OVERRUN : 0, 32'h1 << EVENT_LABELER_OVERRUN,
                    "after the arches frame");
     check_counters("after the arches frame");
+  endtask
+
+  // Frame end after nested arches
+  // The legal nested arches close in the frame's last reduced row, and a short frame of the same
+  // width with an empty last row gives the time at which the list closes without them. The arches
+  // may add at most the closing row's tail, T_tail = 4K + F + 14 cycles with K = (R - 2) / 6 and
+  // F = 16 + W / 256. A row of small objects above the arches takes labels 0 to 78, so the arches
+  // take 79 to 119.
+  task automatic check_row_end();
+    otg_config_t cfg;
+    otg_frame    frame;
+    bit          arches[];
+    bit          target[];
+    logic [31:0] latency;
+    int          reduced_width;
+    int          nest_height;
+    int          height;
+    int          objects;
+    int          depth;
+    int          tail_bound;
+    int          close_after[2];
+    int          sets_before;
+
+    reduced_width = 248;
+    objects       = 79;
+    depth         = (reduced_width - 2) / 6;
+    nest_height   = 3 * depth + 2;
+    tail_bound    = 4 * depth + 16 + 2 * reduced_width / 256 + 14;
+    legal_arch_mask(arches, reduced_width, nest_height, 0);
+
+    // Without the arches, then with them
+    for (int pass = 0; pass < 2; pass++) begin
+      height = pass == 0 ? 5 : nest_height + 3;
+      target = new[reduced_width * height];
+      for (int n = 0; n < objects; n++)
+        mask_box(target, reduced_width, height, 3 * n, 0, 3 * n + 1, 1);
+      if (pass == 1)
+        foreach (arches[n])
+          target[n + 3 * reduced_width] = arches[n];
+      frame = mask_frame(target, reduced_width, height);
+      cfg   = small_config(frame.height);
+      cfg.diff_threshold = 255;
+      cfg.area_min       = 8;
+      configure(cfg);
+      sets_before  = sets_seen;
+      next_outcome = OUTCOME_KEPT;
+      send_frame(frame, later_start(driving_frame.width > frame.width ? driving_frame.width : frame.width));
+      next_outcome = OUTCOME_TAKEN;
+      while (sets_seen == sets_before)
+        @(posedge clk);
+      close_after[pass] = int'(cycle - last_beat_cycle);
+      wait_hclk(30);
+      ahb_read(REG_VECTOR_LATENCY, latency);
+      close_after[pass] -= int'(latency);
+    end
+
+    $display("review: row end at W %0d, list closed %0d cycles after the last beat without the arches and %0d with them, bound %0d",
+             2 * reduced_width, close_after[0], close_after[1], close_after[0] + tail_bound);
+    if (close_after[1] > close_after[0] + tail_bound)
+      fail($sformatf("row end: the arches closed the list %0d cycles later than the frame without them, against a tail of %0d",
+                     close_after[1] - close_after[0], tail_bound));
   endtask
