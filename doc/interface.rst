@@ -880,6 +880,26 @@ lost, and the counters still count them. The AHB slave accepts a transfer in
 the first ``hclk`` cycle after ``hresetn`` rises. The pixel input accepts a
 beat from the first cycle after the automatic copy completes.
 
+Test mode
+---------
+
+With ``test_mode`` at 1 the block is in scan test. Every clock gate is open,
+both resets reach their registers straight from their pins instead of through
+the synchronizers, and no memory is read or written. ``scan_en`` at 1 shifts
+the chains, and at 0 a cycle of ``clk`` or ``hclk`` captures.
+
+While both resets are held in test mode, ``s_axis_pix_tready`` and
+``m_axis_vec_tvalid`` are low. Once the resets are released with
+``test_mode`` still at 1, the block runs from whatever its flops hold, with
+its memories neither read nor written, and only ``scan_out`` is defined. The
+other outputs can change in any cycle. For example, from the reset state
+``s_axis_pix_tready`` rises two cycles after the release, because the
+crossing's copy of the configuration set loads with its gate open. A system
+in scan test must therefore ignore ``s_axis_pix_tready``,
+``m_axis_vec_tvalid`` and ``irq`` and send no pixel beat and no AHB transfer.
+Functional use begins only after ``test_mode`` has returned to 0 and both
+resets have been applied, as after power-up.
+
 Where requests meet
 -------------------
 

@@ -466,6 +466,27 @@ in the queue within the row (18 words at 7,680), which a lag taken at the
 row's end does not count. No legal case, directed or random, has come within
 30 words of the queue's 66.
 
+At the frame's end
+^^^^^^^^^^^^^^^^^^
+
+The row queue cannot be seen at the ports, but the end of a frame can, since
+the list closes only after the last reduced row and its row end. When that
+row closes nested arches by one bar, its tail ``T_tail = 4K + F + 14`` from the
+worked cases comes on top of the time at which the list of a frame of the
+same width closes when its last row is empty. The rows of the nest before it
+give cycles back, so nothing else adds to it, and since the closing row cannot
+start its tail before ``R/2`` the sum is the looser side.
+
+The top-level testbench checks this in its review run at ``W = 496`` (``R =
+248``, ``K = 41``, ``F = 17``), where ``T_tail`` is 195 cycles. A short frame of
+the same width goes first. The arches frame starts with a row of 79 small
+objects, so that the arches take labels 79 to 119 and the closing bar meets
+labels of two flag groups. Its list must close at most 195 cycles after the
+short frame's, each counted from the frame's last beat (the time of the set's
+last record less ``VECTOR_LATENCY``). The two close 751 and 823 cycles after
+their last beats, so the arches add 72 cycles. The plan states no margin
+beyond that of the sums.
+
 Earlier attempts
 ^^^^^^^^^^^^^^^^
 
@@ -647,6 +668,38 @@ with the built tree in every mode. Where a load condition is decoded late in
 the cycle, the gate opens on a wider condition from registers (the row FIFO
 words open while their FIFO holds a word, the accumulator while the row is
 scanned), or the bank stays on the free clock.
+
+A gate passes no edge in a cycle whose enable is low, and with ``test_mode``
+at 0 that gives each gated bank a shut condition that follows from the table:
+
+- A collar's test registers have no edge outside a self-test. The gate
+  opens while the collar is selected, while the self-test's reset flag is
+  set, and while a test read, write or compare is in the collar's pipeline,
+  so after the edges that follow a reset a collar's test clock stays still
+  until the next self-test starts.
+- A wrapper's request registers have an edge only in a cycle that accesses
+  its memory, and its read register only in the cycle after a read is
+  issued. An idle block therefore clocks neither.
+- A flag group of 32 labels has an edge only at the frame's start (root and
+  first flags), at a row's start and when the row end's translation or
+  compression finishes (touched flags), in the cycle after a step writes a
+  flag of one of its own labels, and, for the first flags, when the list
+  order reads one of its labels. A touch of any other label leaves the
+  group's clock still.
+- A divider stage or a feature stage word has an edge only in the cycle
+  after the stage before it holds a valid word, and a feature queue entry
+  only when an operation is issued to it or the queue shifts.
+- The crossing's copies and the event counters have an edge only in the
+  cycle of their handshake's take or launch, or of their event, and those
+  with a reset also in every cycle of it.
+
+None of this shows at the ports, because every gated register holds its
+value in a shut cycle and its load condition guards it in an open one. A
+gate held open therefore costs only clock power. A gate that stays shut
+where it should open loses a load, and a flag group whose touches go
+unrecorded still labels correctly but slows the row end, which the
+top-level testbench sees in the time at which the list closes (Labeler
+worst case, At the frame's end).
 
 These banks of 16 flops or more stay on the free clock: the pixel port
 registers, which load in most cycles of a line and would lose the gate's
