@@ -8,8 +8,10 @@ macros, each behind a wrapper with a self-test collar, and 16 scan chains.
 The behaviour at the ports and registers is specified in the interface
 specification. Every figure below names its source, which is the routed
 layout of run route_12 (release 1.3) or one of its sign-off runs,
-``closing_7`` (the whole sign-off run on a clean checkout of commit 9324850)
-and ``power_mbist_4`` (power and IR drop of the self-test).
+``closing_7`` (the whole sign-off run on a clean checkout of commit 9324850),
+``closing_8`` (the same layout rebuilt byte for byte from commit 02d1073,
+which ended SIGNOFF PASS) and ``power_mbist_4`` (power and IR drop of the
+self-test).
 
 Outline and pins
 ----------------
@@ -298,6 +300,12 @@ clock gate is open while ``test_mode`` is 1.
 
 ``scan_out`` reads 0 whenever ``test_mode`` is 0, so the chip can share or
 leave open these pins in functional use.
+
+Once the resets are released with ``test_mode`` still at 1, only ``scan_out``
+is defined, and ``s_axis_pix_tready``, ``m_axis_vec_tvalid`` and ``irq`` can
+change in any cycle (interface specification, Test mode). The chip must not
+act on them in scan test, and it brings the block back to functional use with
+``test_mode`` at 0 and both resets applied.
 
 Port budgets
 ------------

@@ -10,15 +10,15 @@ in two places that release 1.2's reports showed: it gates the clocks of
 register banks that load in few cycles, and it fixes hold at its causes
 instead of padding it with buffers. Its reason for an RTL change after
 freeze is release 1.2's power report, in which registers and clock trees
-drew 56.0 of the 273.8 mW in ``func``. The testbenches are those of release
-1.2, unchanged. The release layout is route_12, built by ``make signoff``
-from a clean checkout of commit 9324850 (run ``closing_7``). Every own check
-passed, and the sign-off command passed every check but the mutants: two new
-survivors that the clock gates brought leave 13 of 20 control mutants caught
-against 14, and the testbenches are kept unchanged in this release. The item
-stands in ``signoff/pending``, so release 1.3 is not signed off. The release
-bars, run on the same build (``release_4``), passed every check but the same
-mutant item.
+drew 56.0 of the 273.8 mW in ``func``. The release layout is route_12. It
+was first built by ``make signoff`` from a clean checkout of commit 9324850
+(run ``closing_7``), where the mutant check caught 13 of 20 control mutants
+against 14. The top-level testbench then gained two checks in existing runs,
+and ``make signoff`` on a clean checkout of commit 02d1073 (run
+``closing_8``) rebuilt route_12 byte for byte and ended SIGNOFF PASS with
+every own check passing, 15 of 20 control mutants caught. The release bars
+then passed on that build (run ``release_5``, SIGNOFF PASS, 29 checks
+passed), so release 1.3 is signed off.
 
 Changes since 1.2:
 
@@ -44,6 +44,22 @@ Changes since 1.2:
   and 77 ps (``hclk``) longer, since most branches now pass a gate.
 
 Ports, registers, pins and outline are the same as in 1.2.
+
+Testbench and documents since ``closing_7``, with the RTL, constraints and
+flow unchanged:
+
+- The review run ends with nested arches that close in the frame's last
+  row. Their list must close at most the closing row's tail (195 cycles at
+  ``W = 496``) after that of a short frame without them.
+- The overflow run ends with an object whose first label is two links from
+  its root, after a comb that merges just before the object's run is
+  loaded.
+- ``make check_cases`` runs each bench bad case in ``tests/cases/`` on a
+  patched copy of the RTL, the two new ones and the labeler cache case of
+  1.2.
+- The plan gives each gated bank's shut condition and the list close after
+  nested arches, and the interface specification says what the ports do
+  in test mode once the resets are released.
 
 .. list-table::
    :header-rows: 1
@@ -113,13 +129,29 @@ What was run
    * - DRC on two more samples of windows (``--seed 2`` and ``--seed 3``)
      - on closing_7's build
      - both pass, 131 windows each
+   * - Mutant check with the new bench checks
+     - ``mutants_8``, commit cb071f0
+     - 27 of 30 and 15 of 20 in control; the pending row then removed
+   * - The new bench on the RTL of 1.2 and of 1.3 (``make lockstep``)
+     - ``lockstep_2``, commit cb071f0
+     - equal in all twelve runs outside test mode
+   * - Whole sign-off run with ``--record``, by ``make signoff``
+     - ``closing_8``, route_12 rebuilt byte for byte, commit 02d1073
+     - SIGNOFF PASS, 28 checks passed; every own check passes, the three
+       bench bad cases included; the bench's runs 41 s together; 70 minutes
+   * - Release bars, ``--release``
+     - ``release_5``, on closing_8's build, commit 02d1073
+     - SIGNOFF PASS, 29 checks passed, the record 23 of 23 and the goals 5 of
+       5; the bench's runs 38.7 s together; 48 minutes
 
 What was not run
 ~~~~~~~~~~~~~~~~
 
 - Equivalence between the releases: it compares the memories at their
   pins, where the gated request registers hold while a memory is disabled.
-  The testbenches, unchanged, pass on both.
+  The testbenches pass on both, the new checks included.
+- A test of a gate's shut condition, which the plan states. The sign-off
+  bench sees the ports, where a gate held open changes nothing.
 - A comparison of both releases' internal registers. The gated pipeline
   stages, request words and collar words hold other values than in 1.2 in
   cycles in which no one reads them. Only the ports and the testbench's
@@ -143,9 +175,14 @@ In test mode every gate is open, and a gated register with no load enable
 of its own behind the gate loads in every cycle. The stream ports are
 idle while the resets are held, as in 1.2, but once the resets are released
 in test mode ``s_axis_pix_tready`` can rise (two cycles after the release in
-the ``reset_sweep`` run), where 1.2 kept it low. ``test_mode`` must be 0 in
-functional use, and the block comes up as from power-on after both resets
-with ``test_mode`` at 0.
+the ``reset_sweep`` run), where 1.2 kept it low. The interface specification
+(Test mode) now states that only ``scan_out`` is defined then, and that the
+block comes up as from power-on after both resets with ``test_mode`` at 0.
+
+The mutant check leaves five control survivors. A collar's test gate held
+open changes no value and shows only in clock power, and no check at the
+ports can see it. The others are unreachable, redundant or equivalent at
+the ports, as the runs record explains.
 
 Release 1.2
 -----------

@@ -5,7 +5,8 @@ Release 1.3 keeps release 1.2's function, outline and limits, and recovers
 power and area in two places that route_10's reports showed: the clocks of
 register banks that load in few cycles, and the hold buffers. This record
 has the measurement on route_10 that came first, each attempt that decided
-something, and the sign-off runs.
+something, the sign-off runs, and the tests that were added afterwards for the
+gates' survivors with the runs that signed the release off.
 
 Measurement on route_10
 -----------------------
@@ -429,8 +430,10 @@ The draw changed with the RTL. Of release 1.2's survivors, 0, 7 (now 8),
 22 (now 23), 92, 93, 97, 98 and 105 (now 106) survive again for the reasons
 that release 1.2's record gives, and 25 (the self-test clock gate's enable)
 is no longer drawn. Two survivors are new, both in the control draw, and
-they take it from 15 to 13 of 20, under the bar of 14. The testbenches are
-kept unchanged in this release, so the item stands in ``signoff/pending``.
+they take it from 15 to 13 of 20, under the bar of 14. The testbenches were
+still those of release 1.2, so the item was listed in ``signoff/pending``.
+The checks added after closing_7 catch 92 and 95 (Mutants with the new
+checks).
 
 .. list-table::
    :header-rows: 1
@@ -453,7 +456,7 @@ kept unchanged in this release, so the item stands in ``signoff/pending``.
        at 4,096). A label that should count as touched is absorbed into the
        run's group instead of taking it, which is still a correct merge, only
        slower at the row's end. A test would need a bound on a case's queue
-       peak, which the testbench, kept unchanged, does not set.
+       peak, which the testbench of closing_7 does not set.
 
 With the item listed in ``signoff/pending`` (commit 36ed90d), the mutant check
 alone on closing_7's build (run ``mutants_7``, 18 minutes at 6 jobs) reads
@@ -534,6 +537,184 @@ arches``, 38 minutes, traces of 1.7 GB each) and is equal too::
 
    arches: trace_compare: EQUAL, 216 signals, 21184402 time steps, 0 skipped while otg_tb.test_mode is 1
 
+Tests for the gates' survivors
+------------------------------
+
+After closing_7 the top-level testbench was opened for additions, and two
+checks were added to existing runs of the sign-off bench. The twelve runs
+were all in use, so neither is a run of its own.
+``git diff 0ee9fb9 -- tb/otg_tb.sv tb/otg_tb_pkg.sv tb/otg_tb_tests.svh``
+shows 93 added lines and 0 removed, all in ``tb/otg_tb_tests.svh``.
+
+- The review run ends with the list close after nested arches (plan, Labeler
+  worst case, At the frame's end). A short frame of width 496 and then the
+  legal nested arches behind a row of 79 small objects are sent, and the
+  arches may delay the list close by at most the closing row's tail of 195
+  cycles. Measured, the two lists close 751 and 823 cycles after their last
+  beats, so the arches add 72.
+- The overflow run ends with an object whose first label is two links from
+  its root. A comb of four teeth merges in the cycles just before the
+  object's run of the row above is loaded, and the area window keeps the
+  object only with that row's pixels (86 pixels, 74 without them). Its
+  records are checked against the reference model like every other frame.
+
+Each check has a bad case in ``tests/cases/``, a patch of the RTL that names
+its run and the failure it must give. ``make check_cases`` now builds the
+bench on each patched copy in the simulator (``tools/bench_case.sh``) and
+requires that run to fail with that message. The cache case of release 1.2,
+``bench_cache_insert_always.patch``, had no runner until then and runs there
+too::
+
+   pass bench_cache_insert_always (+test=overflow failed as it must: BENCH FAIL frame 8 record 2: ...)
+   pass bench_previous_run_killed (+test=overflow failed as it must: BENCH FAIL frame 9 record 0: ...)
+   pass bench_touched_group_gate (+test=review failed as it must: BENCH FAIL row end: the arches closed the list 1070 cycles later than the frame without them, against a tail of 195 ...)
+
+A patch that changes only a comment, and one that names no message, both
+made the script fail, as they must.
+
+With the touched-flag group's gate inverted (mutant 95), the arches' list
+closes 1,070 cycles after the short frame's, against 72. The previous run
+that loses its root flag after any merge (mutant 92) gives the two-link
+object 74 pixels, so it leaves the list and the records change. It also
+delays the arches' list by 230 cycles, over the 195 allowed, so the review
+run catches it as well. Both checks pass on release 1.2's RTL too, with the
+same figures.
+
+The two frames add about 66,000 cycles to the review run and the one frame
+about 16,000 to the overflow run. ``signoff run --only design,bench`` on
+commit cb071f0 (run ``bench_1``, beside a mutant run) gave 39.1 s for the
+twelve runs together. closing_7 had given 44 s for the runs before the
+additions, with the whole sign-off command running beside them, so the
+figure depends on the load as much as on the runs.
+
+A collar's test gate held open (mutant 104) changes no value, and no check
+that the specification supports can see it. The plan now states each gated
+bank's shut condition (Clock gating), for example that a collar's test clock
+has no edge outside a self-test. But the sign-off bench may not reach inside
+the design, and the mutant check and the gate-level runs simulate flat
+netlists, in which a probe of a gated clock cannot be written. At the ports
+the only trace of the open gate is its clock power.
+
+Mutants with the new checks (mutants_8)
+---------------------------------------
+
+``signoff run --only mutants -j 6`` on commit cb071f0 (run ``mutants_8``, 16
+minutes, beside ``bench_1`` and ``make lockstep``) caught 27 of 30 over all
+modules and 15 of 20 in control. The RTL is closing_7's, so the draw is the
+same. 92 and 95 are now caught, both first by the review run. With the item
+still listed, the check failed only on the pending row, since nothing failed
+under it any more, so the row was removed (commit 02d1073)::
+
+   FAIL  mutants      2 of 3 items passed, 976 s
+           fail pending/*: nothing fails under the pending row tinikling_otg:mutants: remove the row
+   all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   control: 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Why no run fails
+   * - 0, 8, 23, 97
+     - as in release 1.2 (``list_half`` not cleared at the frame's start,
+       two wrapper output registers that reload while nothing uses them,
+       the previous run marked valid while the list pass runs)
+     - as in release 1.2
+   * - 93
+     - the track unit's answer queue puts a new answer in its second slot
+       when the waiting one is taken in the same cycle
+     - unreachable: the association answers 12 or more cycles after a
+       request (14 with 8 lanes), and the track unit takes a waiting answer
+       at most 6 cycles after its next request is accepted, with at most two
+       requests outstanding. A probe of an answer arriving while one waits
+       did not fire in any of the twelve runs. The track unit testbench
+       fails on the fault.
+   * - 98
+     - the list build's wait for its reads in flight
+     - redundant: the same transition waits for the feature unit to be idle,
+       for no answer and for no walk read being issued, and a counted read
+       keeps the feature unit busy until its answer is registered. A probe of
+       those terms true with a read in flight did not fire in the twelve
+       runs.
+   * - 104
+     - the enable of a track-state collar's test gate held at 1
+     - a gate held open changes no value (Tests for the gates' survivors),
+       and no port shows the clock edges that it passes
+   * - 106
+     - one collar of the association banks takes part in every self-test
+       session
+     - the collar runs its March test in all three sessions. Its fail bit is
+       sticky over the whole test and read once at its end, the last session
+       writes the macro as before, an injection matches the macro's number
+       alone, and only the core reset aborts a test, which clears the fail
+       bits. A trial test with injections into eight macros and aborts in
+       each session read the same 56 register values with and without the
+       fault.
+
+make signoff (closing_8)
+------------------------
+
+``make signoff SIGNOFF_CORES=12 THREADS=8`` ran on a clean clone of commit
+02d1073, with ``build`` linked to a new folder, in 70 minutes. The RTL,
+constraints and flow are closing_7's, and the flow rebuilt route_12: the DEF
+and the routed netlist are byte for byte closing_7's, and the 21 figures
+that ``--record`` writes to ``runs/signoff.csv`` came out unchanged. The
+sign-off command passed every check::
+
+   PASS  bench        16 of 16 items passed, 493 s
+           note: the runs took 41 s in all; over 40 s makes gatesim and mutants slow
+   PASS  gatesim      24 of 24 items passed, 2800 s
+   PASS  mutants      2 of 2 items passed, 3521 s
+   PASS  slack        66 of 66 items passed, 1154 s
+   SIGNOFF PASS tinikling_otg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The mutants are those of mutants_8 (27 of 30, 15 of 20 in control), and
+coverage reads 97.0% of lines and 96.3% of branches (96.1% in closing_7).
+Every own check passed, with the same figures as closing_7 where the layout
+gives them: the unit testbenches (14 passed, 600 random labeler frames),
+utilization 64.9%, the SLVT share 11.3%, port-register skew 22.0 ps slow and
+17.9 ps fast, equivalence of the final netlist, the four-state checks, the
+scan shift through all 16 chains (1,668 to 1,669 flops), the flop census,
+and every bad case, among them the three bench cases above. Register and
+clock-tree power by unit adds up to 24.11 mW, as before.
+
+The bench's note is the one open point of this run. With the whole sign-off
+command beside it the twelve runs took 41 s, 1 s over the figure above which
+the command warns that gate-level and mutant runs slow down. closing_7 gave
+44 s for the runs before the additions, and with them bench_1 gave 39.1 s
+and release_5 38.7 s. The existing runs stay as they were, so the time could
+only be shortened in the new checks, which cost about 2 s.
+
+Release run (release_5)
+-----------------------
+
+``signoff run signoff/tinikling_otg.toml --release -j 12`` then ran on
+closing_8's build, in the same clone at commit 02d1073, in 48 minutes, and
+passed every bar::
+
+   PASS  bench        16 of 16 items passed, 428 s
+   PASS  mutants      2 of 2 items passed, 2876 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS tinikling_otg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The mutant draw and its verdicts are those of mutants_8, and the twelve runs
+took 38.7 s together, with no note. Release 1.3 is signed off on route_12
+from commit 02d1073.
+
+Trace comparison on the new bench (lockstep_2)
+----------------------------------------------
+
+``make lockstep`` on commit cb071f0 ran the twelve runs of the new bench on
+release 1.2's RTL (df44666) and on 1.3's, in 9 minutes. Every run traces
+equal outside test mode, the extended review and overflow runs included::
+
+   overflow: trace_compare: EQUAL, 216 signals, 897251 time steps, 0 skipped while otg_tb.test_mode is 1
+   reset_sweep +seed=3: trace_compare: EQUAL, 216 signals, 109824 time steps, 109 skipped while otg_tb.test_mode is 1
+   review: trace_compare: EQUAL, 216 signals, 618432 time steps, 0 skipped while otg_tb.test_mode is 1
+   lockstep: the RTL of df44666 and rtl/ trace equal in 12 runs
+
 Gated registers in the shift mode
 ---------------------------------
 
@@ -549,13 +730,16 @@ paths, and no change followed.
 Not run or not checked
 ----------------------
 
-- A passing run of the release bars: release_4 fails on the mutant item, as
-  it must while the item is open.
 - Equivalence between the two releases, which compares the memories at
   their pins, and a comparison of their internal registers. Only the
-  testbench's signals were compared (lockstep_1).
-- A test that would catch mutants 95 and 104: the testbenches are kept as
+  testbench's signals were compared (lockstep_1 and lockstep_2).
+- A test of a gate's shut condition. The plan states them, but the
+  sign-off bench sees the ports only, and a gate held open changes none
+  (mutant 104). The unit testbenches, which could probe a gate, are kept as
   they were in release 1.2.
+- The sign-off bench's 40 s under the whole sign-off run: closing_8 took 41 s
+  for the twelve runs, against 39.1 s in bench_1 and 38.7 s in release_5.
+- The mutant draw with another seed. Only the default draw was run.
 - DRC reads samples of the die's windows. Besides release_4's draw, two
   more (``--only drc --seed 2`` and ``--seed 3`` on closing_7's build, 20
   minutes each) passed on 131 windows each, with 257,728 and 252,650 markers

@@ -13,33 +13,33 @@ scan.
 
 Release 1.3 is the layout route_12. It gates the clocks of 248 register banks
 that load in few cycles and fixes hold at its causes, with release 1.2's
-function, testbenches, outline and limits. `make signoff` (flow, GDS, views,
-the sign-off command's whole run recorded in `runs/signoff.csv`, and every
-own check) built it from a clean checkout of commit 9324850 (run
-`closing_7`). The sign-off command passed 27 checks and failed one: the
-mutant check caught 13 of its 20 control mutants, one under its bar of 14,
-after two new survivors that the clock gates brought and that the
-testbenches, kept unchanged in this release, do not catch. Every own check
-passed. The item stands in `signoff/pending`, under which the mutant check
-reads OPEN (run `mutants_7` on the same build). Release 1.3 is therefore
-**not signed off**: with that item listed, closing_7's checks give SIGNOFF
-OPEN, not PASS. The release bars, which allow nothing open, ran on the same
-build at commit 8a0f541 (run `release_4`) and failed on that item alone,
-with 28 checks passed and every recorded figure within the record. Every
-recovery target below is met. The sign-off bench's twelve runs and the
-`arches` run, traced on release 1.2's RTL and on 1.3's, give the same port
-values in every time step outside test mode (`make lockstep`, run
-`lockstep_1`). The runs record is `runs/release_1_3.rst`.
+function, outline and limits. Its top-level testbench has two more checks,
+added to existing runs: an object whose first label is two links from its
+root (overflow run), and the list close after nested arches in the frame's
+last row, which may come at most one row tail after that of a frame without
+them (review run). `make signoff` (flow, GDS, views, the sign-off command's
+whole run recorded in `runs/signoff.csv`, and every own check) built route_12
+again, byte for byte, from a clean checkout of commit 02d1073 (run
+`closing_8`, 70 minutes) and ended **SIGNOFF PASS** with 28 checks passed and
+every own check passing. The mutant check caught 27 of 30 and 15 of 20 in
+control. The release bars then passed on the same build (`signoff run
+--release`, run `release_5`, 48 minutes): **SIGNOFF PASS** with 29 checks
+passed and every recorded figure within the record. The twelve runs of the new bench trace equal on
+release 1.2's RTL and on 1.3's outside test mode (`make lockstep`, run
+`lockstep_2`). Nothing is open in `signoff/pending`. Release 1.3 is signed
+off. The bench's twelve runs took 38.7 s together in release_5 and 41 s in
+closing_8, where the sign-off command notes that runs over 40 s slow its
+gate-level and mutant checks. The runs record is `runs/release_1_3.rst`.
 
 Release 1.3's own targets, against route_10 (release 1.2) as measured
 before the change:
 
-| Target | Required | Measured (route_12, run closing_7 on 9324850, unless named) |
+| Target | Required | Measured (route_12, run closing_8 on 02d1073, unless named) |
 |---|---|---|
 | Routed utilization, project's check | at most 66.0% of the frozen core | 64.9% (38,457 um2), against 66.7% |
 | Hold buffers | at most half of route_10's 11,945 | 4,960 (408 um2), against 11,945 (995 um2) |
 | Registers and clock trees, `func`, TT, workload | down by a quarter, to 42.0 mW | 24.1 mW (registers 15.5, clock trees 8.6), against 56.0 mW |
-| `mbist` power | no higher than route_10's 276.3 mW | 244.1 mW (run `power_mbist_4`) |
+| `mbist` power | no higher than route_10's 276.3 mW | 244.1 mW (run `power_mbist_4` on closing_7's identical build) |
 | Static IR drop, both modes | no higher than route_10's, within 3% per rail | `func` 1.41% VDD, 2.15% VSS (route_10 1.44%, 2.21%); `mbist` 1.45%, 2.15% (1.48%, 2.22%) |
 | Setup and hold at sign-off | positive in every mode and corner | setup +15.2 ps, hold +6.0 ps (route_10 +16.0, +8.5); 66 of 66 items |
 | Flow setup slack | at least +5 ps | +13.1 ps (hold +8.0 ps) |
@@ -48,7 +48,7 @@ before the change:
 | SLVT share | at most 25% | 11.3% |
 | Port-register skew | within 5% of the period (37.1 ps) | 22.0 ps (slow), 17.9 ps (fast) |
 | Association, one track, latency, self-test cycles | as in release 1.2 | 17,665, 140, 19,000 and 7,693, as in release 1.2 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, **13 of 20** in control (open, listed in `signoff/pending`; the survivors' reasons are in the runs record) |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 in control (the survivors' reasons are in the runs record) |
 
 ## Release 1.2
 
@@ -194,12 +194,10 @@ the ASAP7 kit in `$FLOW_HOME/platforms/asap7`. `build/` should be a link to a
 folder outside the checkout.
 
 The test command runs its independent steps side by side, with the flow's
-thread count fixed at 8. CI last passed it on a clean checkout of commit
-8a0f541 (release 1.3) in 1,819 s (30 minutes), with the mutants after the
-bench and coverage in one run of 4 jobs. They now run from the start in a
-run of their own with 6 jobs. The CI script then passed all 24 steps in 16
-minutes 33 s on a fresh clone of commit 6de8715, the mutant check reading
-OPEN on the listed item. The labeler's unit testbench takes about 9 minutes
+thread count fixed at 8, and the mutants run from the start in a sign-off
+run of their own with 6 jobs. CI last passed it on a clean checkout of commit
+8bdf544 in 992 s (17 minutes), the mutant check then reading OPEN on the
+item listed at the time. The labeler's unit testbench takes about 9 minutes
 of it, beside the flow, with 16 random frames; `make signoff` gives it 600.
 
 `make gds` builds the layout to GDS, `make views` the hand-off views (GDS, LEF,
