@@ -587,6 +587,14 @@ twelve runs together. closing_7 had given 44 s for the runs before the
 additions, with the whole sign-off command running beside them, so the
 figure depends on the load as much as on the runs.
 
+The catch of mutant 95 depends on the labels that the case gives the nest.
+In trials at ``W = 592`` with 49 arches, 79 small objects ahead of them
+delayed the list by 1,786 cycles under the fault, but 80 only by 10. Without
+the objects no delay showed at 512 reduced pixels, and 1,528 cycles at 768,
+where the nest reaches past label 96. In those trials the fault slowed the
+row end only when labels of the third group were arches met by the bar with
+more than 16 arches outside them.
+
 A collar's test gate held open (mutant 104) changes no value, and no check
 that the specification supports can see it. The plan now states each gated
 bank's shut condition (Clock gating), for example that a collar's test clock
