@@ -197,7 +197,9 @@ The test command runs its independent steps side by side, with the flow's
 thread count fixed at 8, and the mutants run from the start in a sign-off
 run of their own with 6 jobs. CI last passed it on a clean checkout of commit
 8bdf544 in 992 s (17 minutes), the mutant check then reading OPEN on the
-item listed at the time. The labeler's unit testbench takes about 9 minutes
+item listed at the time. With the new bench checks and no open item, the CI
+script passed all 24 steps in 18 minutes 20 s on a fresh clone of commit
+66af5fc. The labeler's unit testbench takes about 9 minutes
 of it, beside the flow, with 16 random frames; `make signoff` gives it 600.
 
 `make gds` builds the layout to GDS, `make views` the hand-off views (GDS, LEF,
