@@ -317,7 +317,9 @@ module otg_vecout
     end
   end
 
-  assign m_axis_vec_tvalid = port_valid_q;
+  // The core reset asserts at once, so the offer is cut at once too, as the
+  // pixel port's ready is, and a record waiting at the reset is never taken.
+  assign m_axis_vec_tvalid = port_valid_q & rst_n;
   assign m_axis_vec_tdata = port_data_q;
   assign m_axis_vec_tuser = port_first_q;
   assign m_axis_vec_tlast = port_last_q;
