@@ -39,6 +39,7 @@ module otg_cdc
   output logic              mbist_start,
   output logic              mbist_inject,
   output logic [5:0]        mbist_inject_macro,
+  input  logic              mbist_idle,
   input  logic              mbist_done,
   input  logic [MACROS-1:0] mbist_fail,
   input  logic [15:0]       mbist_cycles
@@ -296,13 +297,19 @@ module otg_cdc
 
   assign mbist_take = mbist_request_sync ^ mbist_ack;
 
+  // The start is held until the controller takes it, since a test left
+  // running by hresetn alone may still be busy
+  logic mbist_accept;
+
+  assign mbist_accept = mbist_start & mbist_idle;
+
   always_ff @(posedge clk) begin
     if (!core_link_rst_n) begin
       mbist_ack <= 1'b0;
       mbist_start <= 1'b0;
     end else begin
       mbist_ack <= mbist_request_sync;
-      mbist_start <= mbist_take;
+      mbist_start <= mbist_take | (mbist_start & ~mbist_idle);
     end
   end
 
@@ -330,11 +337,10 @@ module otg_cdc
   logic end_launch;
   logic mbist_owned;
 
-  // Only the end of a test taken since this half's reset is sent, because
-  // a test left running by hresetn would otherwise answer a newer request.
-  // Ownership starts at the take, since the controller ignores a start in
-  // its done cycle. A second end never meets one in flight, because a test
-  // lasts thousands of cycles.
+  // Only the end of a test that the controller accepted since this half's
+  // reset is sent, because a test left running by hresetn would otherwise
+  // answer a newer request. A second end never meets one in flight, because
+  // a test lasts thousands of cycles.
   assign end_launch = mbist_done & mbist_owned & ~(end_request ^ end_ack_sync);
 
   always_ff @(posedge clk) begin
@@ -343,7 +349,7 @@ module otg_cdc
       mbist_owned <= 1'b0;
     end else begin
       end_request <= end_request ^ end_launch;
-      if (mbist_take) begin
+      if (mbist_accept) begin
         mbist_owned <= 1'b1;
       end else if (end_launch) begin
         mbist_owned <= 1'b0;

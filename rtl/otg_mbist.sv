@@ -24,6 +24,7 @@ module otg_mbist
   output otg_bist_t         bist,
   input  logic [MACROS-1:0] macro_fail,
 
+  output logic              idle,
   output logic              done,
   output logic [MACROS-1:0] fail,
   output logic [15:0]       cycles
@@ -44,6 +45,9 @@ module otg_mbist
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
 
   state_t state;
+
+  // A start is taken only here
+  assign idle = state == IDLE;
 
   // Clock gate, open while a test is requested or running
   // It stays open for the cycle after the core reset, so that the bus's reset flag falls.
@@ -165,11 +169,13 @@ module otg_mbist
           end
         end
 
+        // A start that waits for this test keeps the holds, so that no pixel
+        // beat is taken between the two tests
         RUN_OFF: begin
           wait_count <= wait_count + 3'd1;
           if (wait_count == 3'(QUIET_CYCLES - 1)) begin
-            vec_hold <= 1'b0;
-            func_hold <= 1'b0;
+            vec_hold <= start;
+            func_hold <= start;
             done <= 1'b1;
             state <= FINISH;
           end

@@ -115,6 +115,7 @@ module tinikling_otg #(
   logic                  mbist_start;
   logic                  mbist_inject;
   logic [5:0]            mbist_inject_macro;
+  logic                  mbist_idle;
   logic                  mbist_done;
   logic [MACROS-1:0]     mbist_fail;
   logic [15:0]           mbist_cycles;
@@ -148,6 +149,7 @@ module tinikling_otg #(
     .mbist_start          (mbist_start),
     .mbist_inject         (mbist_inject),
     .mbist_inject_macro   (mbist_inject_macro),
+    .mbist_idle           (mbist_idle),
     .mbist_done           (mbist_done),
     .mbist_fail           (mbist_fail),
     .mbist_cycles         (mbist_cycles)
@@ -174,6 +176,7 @@ module tinikling_otg #(
     .frame_abort    (frame_abort),
     .bist           (bist),
     .macro_fail     (macro_fail),
+    .idle           (mbist_idle),
     .done           (mbist_done),
     .fail           (mbist_fail),
     .cycles         (mbist_cycles)
