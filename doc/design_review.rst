@@ -123,9 +123,9 @@ Second review
      - The set was copied at each start of frame, too late for that frame, and
        could be taken half written.
      - medium
-     - Copies are made on a commit, and once after each reset before
-       ``s_axis_pix_tready`` rises. Writes to the set wait while a copy is in
-       flight.
+     - Copies are made on a commit and once after each reset, and after a
+       core reset ``s_axis_pix_tready`` rises only once that copy is complete.
+       Writes to the set wait while a copy is in flight.
      - ``config``, ``reset_sweep``
    * - S4
      - A self-test start written while the core was in reset was lost.

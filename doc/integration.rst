@@ -244,8 +244,9 @@ Each reset must be held low with both clocks running for at least:
 These lengths let each reset reach the other domain's half of every crossing.
 The two resets may be released in either order. The AHB slave accepts a
 transfer in the first ``hclk`` cycle after ``hresetn`` rises. Once both
-domains are out of reset the configuration set is copied to the core once,
-and ``s_axis_pix_tready`` stays low until that copy is complete. A reset of
+domains are out of reset the configuration set is copied to the core once.
+After a release of ``rst_n``, ``s_axis_pix_tready`` stays low until that copy
+is complete. A release of ``hresetn`` alone leaves it as it was. A reset of
 one domain alone is legal at any time, and its effect on the other domain is
 given in the interface specification, section Resets. In the shift mode the
 reset synchronizers are bypassed, so ``rst_n`` acts on the core registers
@@ -275,9 +276,9 @@ is held and runs after the release. A power-on sequence is then:
 #. Write 0x40 to ``IRQ_STATUS`` to clear the event, then program the
    configuration set and commit it.
 
-A self-test started in operation waits for the vector port to finish its set,
-drops ``s_axis_pix_tready`` and aborts the frames in flight, which later send
-null records with the drop flag. It ends with the core's tracks and lists
+A self-test started in operation drops ``s_axis_pix_tready``, waits for the
+vector port to finish its set and aborts the frames in flight, which later
+send null records with the drop flag. It ends with the core's tracks and lists
 cleared.
 
 Test

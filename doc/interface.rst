@@ -142,9 +142,9 @@ current frame is in bits ``10*i+9 : 10*i``). A line is ``W`` pixels, where
 beat that has ``tuser`` set. ``W`` is the length of the frame's first line.
 
 ``s_axis_pix_tready`` is high whenever the core is out of reset, has received
-a configuration set since its reset, and no memory self-test is pending or
-running. The input is never stalled for any other reason, so a source may send
-a beat in every cycle.
+a configuration set since its reset, and no memory self-test has been taken by
+the core or is running. The input is never stalled for any other reason, so a
+source may send a beat in every cycle.
 
 Frame acceptance
 ~~~~~~~~~~~~~~~~
@@ -175,7 +175,8 @@ ended:
 
 A cut frame is dropped. The guard then runs from the beat that cut it, with
 the longest line, so the next start of frame is taken only from 31,744 cycles
-after that beat. A start of frame that cuts a frame is itself dropped.
+after that beat. A start of frame that cuts a frame is itself dropped. A core
+reset or a memory self-test ends the guard.
 
 A dropped frame sends one null record with the drop flag set, in its place in
 the frame order, and its beats are discarded. Beats that arrive when no frame
@@ -305,11 +306,16 @@ is dropped once, as a cut, and raises ``INPUT_DROP`` only.
 List hand-over
 ~~~~~~~~~~~~~~
 
-When a list closes while the previous list is still in use (association,
-update or the output of its set are not finished), the new list is dropped.
-It counts in ``LISTS_DROPPED``, raises ``LIST_DROP`` and its frame sends a
-null record with the drop flag set. The tracks are not changed by a dropped
-list, but the dropped frame still counts in the frame interval below.
+Each list that is kept stays in use until the last record of its set has
+entered the vector port's two-record buffer. A list that closes while the
+previous list is in use is dropped. It counts in ``LISTS_DROPPED``, raises
+``LIST_DROP`` and its frame sends a null record with the drop flag set. The
+tracks are not changed by a dropped list, but the dropped frame still counts
+in the frame interval below.
+
+A list that closes while at most the last two records of the previous set
+wait for ``m_axis_vec_tready`` is therefore kept, and its set follows the
+previous one. Its ``VECTOR_LATENCY`` includes that wait.
 
 Tracking
 --------
@@ -521,7 +527,7 @@ given under the configuration set.
      - ``STATUS``
      - RO
      - 
-     - 0 commit in flight, 1 core in reset, 2 core holds a configuration set, 3 memory self-test pending or running
+     - 0 commit in flight, 1 core in reset, 2 core holds a configuration set, 3 ``MBIST_STATUS.busy``
    * - 0x00C
      - ``IRQ_STATUS``
      - W1C
@@ -601,7 +607,7 @@ given under the configuration set.
      - ``FRAMES_DROPPED``
      - RO
      - 0
-     - frames dropped before their list: at the input (early start, cut) or by a labeler overrun
+     - frames dropped before their list: at the input (early start, cut) or by a labeler overrun. A frame aborted by a self-test counts in neither ``FRAMES_DROPPED`` nor ``INPUT_DROP``.
    * - 0x088
      - ``LISTS_DROPPED``
      - RO
@@ -636,7 +642,7 @@ given under the configuration set.
      - ``ASSOC_CYCLES``
      - RO
      - 0
-     - association cycles of the last pass
+     - association cycles of the last pass, 0 after a pass with no live track
    * - 0x0A4
      - ``VECTOR_LATENCY``
      - RO
@@ -646,17 +652,17 @@ given under the configuration set.
      - ``LIVE_TRACKS``
      - RO
      - 0
-     - 7:0 live tracks after the last pass
+     - 7:0 live tracks after the last pass, 0 after a self-test
    * - 0x0AC
      - ``CANDIDATES``
      - RO
      - 0
-     - 8:0 candidates in the last list
+     - 8:0 candidates in the last list that closed, whether dropped at hand-over or not
    * - 0x0B0
      - ``ASSOC_TRACK_CYCLES``
      - RO
      - 0
-     - 9:0 longest track of the last pass, from its state read to its claim
+     - 9:0 longest track of the last pass, from its state read to its claim, 0 after a pass with no live track
    * - 0x100
      - ``MBIST_CTRL``
      - RW
@@ -684,6 +690,8 @@ given under the configuration set.
      - 15:0 core cycles of the last completed self-test, from the cycle the controller takes the start (waits for a set in progress included) to its end, saturating at 65,535
 
 Counters saturate at their largest value and are cleared only by ``rst_n``.
+The null record of a dropped frame leaves ``VECTOR_LATENCY``,
+``ASSOC_CYCLES``, ``ASSOC_TRACK_CYCLES`` and ``LIVE_TRACKS`` as they were.
 
 Interrupt events
 ~~~~~~~~~~~~~~~~
@@ -740,9 +748,10 @@ stays pending and ``CTRL.COMMIT`` reads 1, but writes to the set are not held,
 because the copy after the release takes them.
 
 After each release of either reset, once both domains are out of reset, the
-set is copied once without a commit, and ``s_axis_pix_tready`` stays low until
-that copy is complete. A commit written while the core is in reset stays in
-flight and completes after the core's release.
+set is copied once without a commit. After a release of ``rst_n``,
+``s_axis_pix_tready`` stays low until that copy is complete. A release of
+``hresetn`` alone leaves it as it was. A commit written while the core is in
+reset stays in flight and completes after the core's release.
 
 Each frame uses the pending copy as it stood when its start of frame was
 taken, from its first pixel to its last vector. A commit during a frame
@@ -756,9 +765,10 @@ Status copy
 
 The counters and the ``LIVE_TRACKS`` and ``CANDIDATES`` values are copied
 from the core to the fabric side at the end of every set and at the end of
-every self-test. A read returns the last copy, so a value may be one set old,
+every self-test. The copy taken at a set's end counts that set in
+``SETS_OUT``. A read returns the last copy, so a value may be one set old,
 and the reads stay defined while the core is in reset. After ``hresetn`` the
-copy reads 0 until the next set ends.
+copy reads 0 until the next set or self-test ends.
 
 Memories and power
 ------------------
@@ -799,28 +809,30 @@ Memory self-test
 
 Writing 1 to ``MBIST_CTRL.START`` requests a March C- test of all 39 macros.
 The request is held, and shown as busy, until the core is out of reset and
-takes it. The core then waits until the vector port is not inside a set, drops
-``s_axis_pix_tready``, and aborts all frames in flight. Each aborted frame
-later sends a null record with the drop flag, in its place in the frame order.
-The test runs in three sessions, and the core's functional state (tracks,
-lists, label state) is then cleared before ``s_axis_pix_tready`` rises again.
-The whole test takes at most 16,000 cycles from the request being taken,
-plus the time that the vector port needs to finish a set in progress (7,693
-cycles in all when no set is in progress).
+takes it. When the core takes the request, it drops ``s_axis_pix_tready``,
+waits until the vector port is not inside a set, and aborts all frames in
+flight. Each aborted frame later sends a null record with the drop flag, in
+its place in the frame order. The test runs in three sessions, and the core's
+functional state (tracks, lists, label state) is then cleared before
+``s_axis_pix_tready`` rises again. The whole test takes at most 16,000 cycles
+from the request being taken, plus the time that the vector port needs to
+finish a set in progress (7,693 cycles in all when no set is in progress).
 
 Starting a test clears ``done``, ``pass``, ``aborted`` and the fail bits. At
 the end, ``busy`` falls and ``done`` rises, with ``pass`` set when no macro
 failed. Before the first test ends, ``MBIST_FAIL_LO`` and ``MBIST_FAIL_HI``
 read 0, and ``rst_n`` clears the fail bit that each macro's collar keeps. A
 core reset during a test ends it with ``aborted`` and ``done`` set, and the
-fail bits are then not valid. A write to ``MBIST_CTRL`` while a test is busy
-is ignored as a whole, so the inject fields stay as they were taken.
-``MBIST_DONE`` is raised on the fabric side together with ``done``.
+fail bits are then not valid. An aborted test leaves ``pass`` at 0. A write to
+``MBIST_CTRL`` while a test is busy is ignored as a whole, so the inject
+fields stay as they were taken. ``MBIST_DONE`` is raised on the fabric side
+together with ``done``.
 
 Fail bit ``n`` belongs to macro ``n`` of the self-test map below. With
 ``INJECT`` set when the test starts, every word that the test writes to macro
 ``INJECT_MACRO`` has bit 0 inverted, so that macro (and only it) fails. This
-is how the fail path is tested in the system.
+is how the fail path is tested in the system. ``INJECT_MACRO`` 39 to 63 names
+no macro and injects nothing.
 
 .. list-table::
    :header-rows: 1
@@ -868,17 +880,17 @@ A reset of one domain alone leaves the other domain's registers as they are:
      - Core side
      - Fabric side
    * - ``rst_n`` alone
-     - tracks, lists, frames in flight, counters and the pending set cleared. ``s_axis_pix_tready`` and ``m_axis_vec_tvalid`` low. A set being sent is cut off and never completed.
+     - tracks, lists, frames in flight, counters and the pending set cleared. ``s_axis_pix_tready`` and ``m_axis_vec_tvalid`` are low while ``rst_n`` is low, from its fall or from power-up, so a record waiting at the port is never taken. A set being sent is cut off and never completed.
      - registers, the status copy and ``IRQ_STATUS`` kept. A self-test in progress ends as aborted. A commit in flight completes after the release.
    * - ``hresetn`` alone
-     - keeps running frames with the set it holds. Events during the reset are lost.
+     - keeps running frames with the set it holds. Events during the reset are lost. A self-test in progress runs to its end with ``s_axis_pix_tready`` low, and is not reported. A ``START`` written after the release runs a test of its own once that one has ended, with ``s_axis_pix_tready`` low from the one test through the other.
      - every register to its reset value. After the release the set is copied to the core once.
 
 While either reset is asserted, every crossing holds both of its halves in
 reset, so no event crosses. Events that happen in the core in that time are
 lost, and the counters still count them. The AHB slave accepts a transfer in
-the first ``hclk`` cycle after ``hresetn`` rises. The pixel input accepts a
-beat from the first cycle after the automatic copy completes.
+the first ``hclk`` cycle after ``hresetn`` rises. After ``rst_n`` the pixel
+input accepts a beat from the first cycle after the automatic copy completes.
 
 Test mode
 ---------
@@ -920,11 +932,13 @@ Where requests meet
      - the set is finished first, then the test starts
    * - self-test start during a frame's input
      - the frame is aborted and sends a null record with the drop flag
-   * - self-test start while a test is busy
+   * - self-test start while ``MBIST_STATUS.busy`` is set
      - ignored
+   * - self-test start after a release of ``hresetn`` alone, while the test from before it still runs
+     - held in the core until that test ends, then a test of its own with its own inject fields
    * - self-test start while the core is in reset
      - held as busy, runs after the core's release
-   * - list closes while the previous list is in use
+   * - list closes before the last record of the previous set has entered the vector port's buffer
      - new list dropped, null record with the drop flag in its place
    * - start of frame inside the gap
      - dropped, null record with the drop flag

@@ -472,20 +472,25 @@ At the frame's end
 The row queue cannot be seen at the ports, but the end of a frame can, since
 the list closes only after the last reduced row and its row end. When that
 row closes nested arches by one bar, its tail ``T_tail = 4K + F + 14`` from the
-worked cases comes on top of the time at which the list of a frame of the
-same width closes when its last row is empty. The rows of the nest before it
-give cycles back, so nothing else adds to it, and since the closing row cannot
-start its tail before ``R/2`` the sum is the looser side.
+worked cases comes on top of the time at which the list of the same frame
+with its last row empty closes. That is the frame for which the sum holds. The
+rows of the nest before the last give cycles back, so nothing else adds to
+the tail, and since the closing row cannot start its tail before ``R/2`` the
+sum is the looser side.
 
 The top-level testbench checks this in its review run at ``W = 496`` (``R =
-248``, ``K = 41``, ``F = 17``), where ``T_tail`` is 195 cycles. A short frame of
-the same width goes first. The arches frame starts with a row of 79 small
-objects, so that the arches take labels 79 to 119 and the closing bar meets
-labels of two flag groups. Its list must close at most 195 cycles after the
-short frame's, each counted from the frame's last beat (the time of the set's
-last record less ``VECTOR_LATENCY``). The two close 751 and 823 cycles after
-their last beats, so the arches add 72 cycles. The plan states no margin
-beyond that of the sums.
+248``, ``K = 41``, ``F = 17``), where ``T_tail`` is 195 cycles. The arches frame
+is 128 reduced rows high. It starts with a row of 79 small objects, so that
+the arches take labels 79 to 119 and the closing bar meets labels of two flag
+groups, and the nest closes in its last row. The run does not compare it with
+the frame of the sum. It sends first a short frame of the same width, five
+reduced rows that hold the same row of 79 small objects and then three empty
+rows, so that frame gives labels 0 to 78 only. The arches frame's list must
+close at most 195 cycles after the short frame's, each counted from the
+frame's last beat (the time of the set's last record less
+``VECTOR_LATENCY``). The two close 751 and 823 cycles after their last beats,
+so the arches add 72 cycles. The plan states no margin beyond that of the
+sums.
 
 Earlier attempts
 ^^^^^^^^^^^^^^^^
@@ -508,10 +513,13 @@ reduced pair.
 Association and output
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A track costs its state read, the broadcast, ``256 / LANES`` candidates
-streamed one a cycle in each lane, five cost stages, ``log2 LANES`` tree
-levels and the claim. The bound is ``256 / LANES + 14`` cycles from the state
-read to the claim, both cycles counted, so 128 tracks take at most 5,888
+A track costs its state read, the broadcast, the candidate stream, five cost
+stages, ``log2 LANES`` tree levels and the claim. The stream is as long as the
+list. Each lane takes one candidate a cycle, so a list of ``n`` candidates
+takes ``max(1, ceil(n / LANES))`` rounds, and an empty list still runs one
+round so that the track gets its answer. The cycle figures in this section are
+for a full list of 256. The bound is ``256 / LANES + 14`` cycles from the
+state read to the claim, both cycles counted, so 128 tracks take at most 5,888
 cycles at eight lanes, 8,960 at four and 18,176 at two.
 
 The track unit reads a track's state in the cycle in which association takes

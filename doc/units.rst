@@ -138,12 +138,12 @@ only during a pass.
 Track unit to vector output
 ---------------------------
 
-The track unit streams each pass's records on ``trk_*`` with a valid and
-ready handshake, ``trk_first`` on the first and ``trk_last`` on the last. A
-pass with no live track sends one null record (``dropped = 0``). After the
-last record is taken it pulses ``list_release``. It also gives
-``assoc_cycles`` with ``assoc_done`` at the end of association,
-``live_tracks`` and ``track_overflow``.
+The track unit streams each pass's records on ``trk_*`` with a valid and ready
+handshake, ``trk_first`` on the first and ``trk_last`` on the last. A pass
+with no live track sends one null record (``dropped = 0``). After the last
+record is taken on ``trk_*``, into ``otg_vecout``'s two-record buffer, it
+pulses ``list_release``. It also gives ``assoc_cycles`` with ``assoc_done`` at
+the end of association, ``live_tracks`` and ``track_overflow``.
 
 ``otg_vecout`` keeps the frame order. Each ``sof_taken`` adds a frame that
 waits for its outcome. Outcomes come in frame order: ``frame_cut``,

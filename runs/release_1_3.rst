@@ -547,8 +547,9 @@ were all in use, so neither is a run of its own.
 shows 93 added lines and 0 removed, all in ``tb/otg_tb_tests.svh``.
 
 - The review run ends with the list close after nested arches (plan, Labeler
-  worst case, At the frame's end). A short frame of width 496 and then the
-  legal nested arches behind a row of 79 small objects are sent, and the
+  worst case, At the frame's end). A short frame of width 496 (five reduced
+  rows, a row of 79 small objects and three empty rows) and then the legal
+  nested arches behind the same row of 79 small objects are sent, and the
   arches may delay the list close by at most the closing row's tail of 195
   cycles. Measured, the two lists close 751 and 823 cycles after their last
   beats, so the arches add 72.
