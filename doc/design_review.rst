@@ -748,8 +748,11 @@ differs. The runs named are in the runs record of release 1.3.
        unsynchronized capture.
      - low
      - No fault: each crossing gate's enable comes from its own domain,
-       after the synchronizer where the request crosses.
-     - sign-off crossings check
+       after the synchronizer where the request crosses. The other domain's
+       reset enters each enable, and each half's reset, only as a copy
+       registered in the receiving domain.
+     - sign-off crossings check, and the own reset-cone check on the final
+       netlist
    * - G18
      - Size and the reason for the change unproved.
      - low

@@ -63,18 +63,28 @@ module otg_cdc
     .rst_out_n (core_reset_in_fabric_n)
   );
 
+  // Other domain's reset, registered once
+  // The synchronizers assert at once, so their outputs may change at any
+  // moment. The halves reset on, and qualify with, these registered copies
+  // only, so that every flop of a half sees a reset at the same edge.
+  // core_in_reset also serves the register file, and hresetn leaves it
+  // alone, so it is right in the first cycle after the fabric's release.
+  logic fabric_in_reset;
+
+  always_ff @(posedge clk) begin
+    fabric_in_reset <= ~fabric_reset_in_core_n;
+  end
+
+  always_ff @(posedge hclk) begin
+    core_in_reset <= ~core_reset_in_fabric_n;
+  end
+
   // Handshake resets, one per half
   logic core_link_rst_n;
   logic fabric_link_rst_n;
 
-  assign core_link_rst_n = core_rst_n & fabric_reset_in_core_n;
-  assign fabric_link_rst_n = hresetn & core_reset_in_fabric_n;
-
-  // Core reset for the register file. hresetn leaves it alone, so it is
-  // right in the first cycle after the fabric's release.
-  always_ff @(posedge hclk) begin
-    core_in_reset <= ~core_reset_in_fabric_n;
-  end
+  assign core_link_rst_n = core_rst_n & ~fabric_in_reset;
+  assign fabric_link_rst_n = hresetn & ~core_in_reset;
 
   //--------------------------------------------------------------------------
   // Configuration set, fabric to core

@@ -126,7 +126,8 @@ modes = ["func", "mbist"]
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset.u_second"]
-reason = "the synchronized core reset enters the fabric domain through u_cdc.u_core_reset_sync"
+to = ["u_cdc.u_core_reset_sync.u_first", "u_cdc.u_core_reset_sync.u_second"]
+reason = "the synchronized core reset enters the fabric domain through u_cdc.u_core_reset_sync, and nowhere else"
 modes = ["func", "mbist"]
 
 [[crossing]]
