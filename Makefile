@@ -221,6 +221,10 @@ check_final: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py $(FINAL_DEF) --final --settings $(SETTINGS)
 	python3 scripts/vt_mix.py build/finish/$(DESIGN).v
 	python3 scripts/routed_slack.py build/finish/timing.csv build/eco/drc.rpt
+	python3 scripts/reset_cone.py build/finish/$(DESIGN).v
+	! python3 scripts/reset_cone.py tests/cases/reset_cone_sampled.v > build/finish/reset_cone_bad.txt
+	grep -q '^error: u_cdc.u_core_reset_sync reaches 3 pins' build/finish/reset_cone_bad.txt
+	@echo "the netlist that samples the synchronized reset fails as it must"
 
 # Every level from the sources to GDS and views, the sign-off command, and the own checks
 # The own checks run beside the sign-off command, which takes most of the time.

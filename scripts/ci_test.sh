@@ -109,6 +109,7 @@ background_step "scan shift through every chain of the final netlist" make scan_
 background_step "four-state reset on the final netlist" make xcheck_final CHECK_THREADS=2
 step "floorplan and scan targets on the routed layout" bash -c 'python3 scripts/check_floorplan.py build/finish/tinikling_otg.def --final && ! python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def > build/finish/check_bad.txt'
 step "SLVT share of the final netlist" bash -c 'python3 scripts/vt_mix.py build/finish/tinikling_otg.v && ! python3 scripts/vt_mix.py tests/cases/vt_mix_slvt_heavy.v > build/finish/vt_mix_bad.txt'
+step "reset synchronizers of the crossing reach only their registered copies" bash -c 'python3 scripts/reset_cone.py build/finish/tinikling_otg.v && ! python3 scripts/reset_cone.py tests/cases/reset_cone_sampled.v > build/finish/reset_cone_bad.txt'
 step "own checks fail on their bad inputs" make check_cases CHECK_THREADS=2
 
 collect
