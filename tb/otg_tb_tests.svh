@@ -12,7 +12,7 @@
       worst = int'(track_cycles);
   endtask
 
-  // 256 objects against 128 tracks, frames at exactly the gap, then a pass with one live track
+  // 256 objects against 128 tracks at five phases, frames at exactly the gap, then a pass with one live track
   task automatic test_workload();
     otg_config_t cfg;
     otg_scene    scene;
@@ -24,9 +24,12 @@
     int          assoc_worst;
     int          latency_worst;
     int          track_worst;
+    int          set_records;
     int          bound;
 
-    cfg = small_config(256);
+    // The latency limit holds at the heaviest legal set, 640 records, so the whole run sends five phases
+    cfg             = small_config(256);
+    cfg.phase_count = 5;
     configure(cfg);
     $display("FIGURE lanes %0d", lanes);
     scene         = new(256, 256, 16, 6, 256);
@@ -34,12 +37,13 @@
     latency_worst = 0;
     track_worst   = 0;
 
-    // Tracks start on the lower half, so candidates 128 and above are the ones claimed
-    for (int n = 0; n < 128; n++)
+    // Tracks start on the upper half and claim candidates 0 to 127. The birth scan then steps over all 128 claims
+    // before it finds no free slot, which is the slowest order for the vector latency.
+    for (int n = 128; n < 256; n++)
       scene.hidden[n] = 1;
     send_frame(scene.render(), -1);
     scene.step();
-    for (int n = 0; n < 128; n++)
+    for (int n = 128; n < 256; n++)
       scene.hidden[n] = 0;
 
     fork
@@ -50,15 +54,17 @@
       for (int s = 0; s < 4; s++) begin
         while (sets_seen <= s + 1)
           @(posedge clk);
+        set_records = set_index;
         wait_hclk(30);
         ahb_read(REG_LIVE_TRACKS, live);
         ahb_read(REG_CANDIDATES, candidates);
         ahb_read(REG_ASSOC_CYCLES, assoc);
         ahb_read(REG_VECTOR_LATENCY, latency);
-        $display("workload pass %0d: %0d live tracks, %0d candidates, %0d association cycles, latency %0d", s,
-                 live, candidates, assoc, latency);
+        $display("workload pass %0d: %0d live tracks, %0d candidates, %0d records, %0d association cycles, latency %0d",
+                 s, live, candidates, set_records, assoc, latency);
         expect_equal($sformatf("pass %0d LIVE_TRACKS", s), live, 128);
         expect_equal($sformatf("pass %0d CANDIDATES", s), candidates, 256);
+        expect_equal($sformatf("pass %0d records in the set", s), set_records, 128 * 5);
         check_track_cycles($sformatf("pass %0d with 128 tracks", s), track_worst);
         if (s > 0 && int'(assoc) > assoc_worst)
           assoc_worst = int'(assoc);
