@@ -294,6 +294,69 @@
     scene.step();
     wait_sets(30000, "frame after the core reset");
     check_counters("after the core reset");
+
+    core_reset_at_waiting_record(scene);
+  endtask
+
+  // rst_n falls between two clk edges while the last record of a set waits, and the sink turns ready before
+  // the next edge. The record must be withdrawn as rst_n falls, since a sink that took it at that edge would
+  // see the cut set complete. The stream checker looks only from the reset's second edge.
+  task automatic core_reset_at_waiting_record(otg_scene scene);
+    bit [95:0] waiting;
+    bit        offered[2];
+    bit        taken;
+    int        waited;
+
+    // Records go out one at a time until the set's last one waits
+    vector_stall = 1;
+    send_frame(scene.render(), later_start(128));
+    scene.step();
+    waited = 0;
+    forever begin
+      @(posedge clk);
+      #SKEW;
+      if (in_set && m_axis_vec_tvalid && m_axis_vec_tlast)
+        break;
+      if (++waited > 30000) begin
+        fail("vector record offered in reset: no set's last record waited at the port");
+        vector_stall = 0;
+        return;
+      end
+      m_axis_vec_tready = m_axis_vec_tvalid;
+    end
+    waiting = m_axis_vec_tdata;
+
+    @(negedge clk);
+    #SKEW;
+    fork
+      core_reset(16, 4);
+      begin
+        #1ps;
+        offered[0] = m_axis_vec_tvalid;
+        #100ps;
+        offered[1] = m_axis_vec_tvalid;
+        #100ps;
+        vector_stall      = 0;
+        m_axis_vec_tready = 1;
+        @(posedge clk);
+        taken = m_axis_vec_tvalid && m_axis_vec_tready;
+      end
+    join
+    $display("core reset at a waiting record: tvalid %0d 1 ps and %0d 101 ps after rst_n fell, %0d at the next edge",
+             offered[0], offered[1], taken);
+    if (offered[0] || offered[1])
+      fail($sformatf("vector record offered in reset: m_axis_vec_tvalid %0d 1 ps and %0d 101 ps after rst_n fell, with the set's last record %s waiting",
+                     offered[0], offered[1], record_text(waiting)));
+    if (taken)
+      fail($sformatf("vector record offered in reset: the sink took the set's last record %s at the first clk edge after rst_n fell, so a cut set looked complete",
+                     record_text(waiting)));
+
+    // The port starts clean with the next frame
+    wait_pixel_ready(2000, "the core reset at a waiting record");
+    send_frame(scene.render(), -1);
+    scene.step();
+    wait_sets(30000, "frame after the core reset at a waiting record");
+    check_counters("after the core reset at a waiting record");
   endtask
 
   // hresetn alone in mid-traffic, with a write in the first hclk cycle after it
@@ -402,6 +465,69 @@
     send_frame(scene.render(), later_start(128));
     wait_sets(30000, "frame after hresetn");
     check_counters("after hresetn");
+
+    mbist_start_after_fabric_reset();
+  endtask
+
+  // A test with INJECT on macro 5 meets hresetn alone, and a plain START follows the release. The second
+  // request runs a test of its own once the first has ended, with the pixel input held low from the one test
+  // through the other, and only its own result is reported. Neither test waits for a set, so each lasts
+  // 7,693 cycles and nothing can end before two tests' time from the first START.
+  task automatic mbist_start_after_fabric_reset();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] fail_low;
+    logic [31:0] fail_high;
+    longint      first_start;
+    longint      two_tests;
+    longint      ready_cycle;
+    longint      done_cycle;
+
+    clear_tracks_next = 1;
+    start_mbist(32'h0001_0501);
+    first_start = cycle;
+    two_tests   = first_start + 2 * 7693;
+    wait_clk(1000 + otg_random::range(2000));
+    fabric_reset(4, 16);
+    wait_hclk(3);
+    start_mbist(32'h1);
+
+    ready_cycle = -1;
+    fork
+      begin
+        while (cycle < two_tests && !s_axis_pix_tready)
+          @(posedge clk);
+        if (s_axis_pix_tready)
+          ready_cycle = cycle;
+      end
+      begin
+        wait_until_cycle(first_start + 7693 + 600);
+        ahb_read(REG_MBIST_STATUS, status);
+        expect_equal("self-test after hresetn: MBIST_STATUS once the first test has ended", status[3:0], 4'b0001);
+        check_irq_bits(0, 32'h1 << EVENT_MBIST_DONE, "self-test after hresetn: once the first test has ended,");
+      end
+    join
+    if (ready_cycle >= 0)
+      fail($sformatf("self-test after hresetn: pixel input ready %0d cycles after the first START, before two tests' time of %0d",
+                     ready_cycle - first_start, two_tests - first_start));
+
+    wait_mbist_done(status);
+    done_cycle = cycle;
+    ahb_read(REG_MBIST_FAIL_LO, fail_low);
+    ahb_read(REG_MBIST_FAIL_HI, fail_high);
+    ahb_read(REG_MBIST_CYCLES, data);
+    $display("self-test after hresetn: done %0d cycles after the first START, MBIST_STATUS 0x%0h, MBIST_FAIL_LO 0x%0h, MBIST_CYCLES %0d",
+             done_cycle - first_start, status, fail_low, data);
+    expect_equal("self-test after hresetn: MBIST_STATUS of the second test", status[3:0], 4'b0110);
+    expect_equal("self-test after hresetn: MBIST_FAIL_LO of the second test", fail_low, 0);
+    expect_equal("self-test after hresetn: MBIST_FAIL_HI of the second test", fail_high, 0);
+    expect_equal("self-test after hresetn: MBIST_CYCLES of the second test", data, 7693);
+    if (done_cycle < two_tests)
+      fail($sformatf("self-test after hresetn: done %0d cycles after the first START, before two tests' time of %0d",
+                     done_cycle - first_start, two_tests - first_start));
+    check_irq_bits(32'h1 << EVENT_MBIST_DONE, 32'h1 << EVENT_MBIST_DONE, "self-test after hresetn: after the second test,");
+    input_rules.clear();
+    wait_pixel_ready(2000, "the self-test after hresetn");
   endtask
 
   // Resets at their minimum length, alone and together, at random points of the traffic
