@@ -67,6 +67,7 @@ module otg_cdc_tb;
   logic              mbist_start;
   logic              mbist_inject;
   logic [5:0]        mbist_inject_macro;
+  logic              mbist_idle;
   logic              mbist_done;
   logic [MACROS-1:0] mbist_fail;
   logic [15:0]       mbist_cycles;
@@ -107,6 +108,7 @@ module otg_cdc_tb;
     .mbist_start          (mbist_start),
     .mbist_inject         (mbist_inject),
     .mbist_inject_macro   (mbist_inject_macro),
+    .mbist_idle           (mbist_idle),
     .mbist_done           (mbist_done),
     .mbist_fail           (mbist_fail),
     .mbist_cycles         (mbist_cycles)
@@ -294,8 +296,14 @@ module otg_cdc_tb;
     stamp <= stamp + 1;
   end
 
+  // The controller takes a start only when idle
+  bit start_held;
+
+  assign mbist_idle = !core_running;
+
   always @(posedge clk) begin
     if (!core_rst_n) begin
+      start_held = 1'b0;
       status_capture <= 1'b0;
       core_events <= '0;
       core_running <= 1'b0;
@@ -326,24 +334,24 @@ module otg_cdc_tb;
         taken_macro = mb_macro;
       end
       if (mbist_start) begin
-        starts++;
-        check(starts <= launches, "self-test started more often than requested");
         check(mbist_inject == taken_inject && mbist_inject_macro == taken_macro,
               "self-test started with other injection fields");
       end
+      check(!start_held || mbist_start || !dut.core_link_rst_n,
+            "self-test start dropped before the controller took it");
+      start_held = mbist_start && !mbist_idle;
       // As in the controller, a start is taken only when idle, and the cycle
-      // in which done is high is not idle. A start that meets a running test
-      // is ignored, and that test's end answers it.
-      if (mbist_start && !core_running) begin
+      // in which done is high is not idle. The crossing holds its start until
+      // then, and the end it reports is that of the test taken here.
+      if (mbist_start && mbist_idle) begin
+        starts++;
+        check(starts <= launches, "self-test started more often than requested");
         test_id++;
         take_test = test_id;
         core_running <= 1'b1;
         core_remaining <= (mbist_length_fixed != 0) ? mbist_length_fixed
                                                     : int'($urandom_range(1, mbist_length_max));
       end else if (core_running) begin
-        if (mbist_start) begin
-          take_test = test_id;
-        end
         if (core_remaining < 0) begin
           core_running <= 1'b0;
         end else if (core_remaining == 0) begin
@@ -383,12 +391,28 @@ module otg_cdc_tb;
     end
   end
 
+  // The core half sees hresetn one clk edge late, so a copy may still be taken
+  // at that edge, after the fabric's registers have gone to their reset values
+  // when clk is the slower clock
+  bit take_in_fabric_reset;
+  int takes_in_fabric_reset;
+  int reset_sets_taken;
+
   always @(posedge clk) begin
     take_seen = core_rst_n && dut.core_link_rst_n && dut.cfg_take;
+    take_in_fabric_reset = !hresetn;
   end
 
   always @(negedge clk) begin
-    if (take_seen) begin
+    if (take_seen && take_in_fabric_reset) begin
+      takes_in_fabric_reset++;
+      if (core_cfg != launched_cfg) begin
+        reset_sets_taken++;
+      end
+      check(core_cfg == launched_cfg || core_cfg == CFG_RESET,
+            "core took a set during hresetn that is neither the one launched nor the reset values");
+      check(cfg_loaded, "cfg_loaded low after a copy");
+    end else if (take_seen) begin
       check(core_cfg == launched_cfg, "core took a set other than the one launched");
       check(cfg_loaded, "cfg_loaded low after a copy");
     end
@@ -425,8 +449,12 @@ module otg_cdc_tb;
     for (int i = 0; i < EVENTS; i++) begin
       if (i != EV_MBIST_DONE && core_events[i] && dut.core_link_rst_n) begin
         credit[i]++;
-        accepted_since_assert[i]++;
-        last_accept[i] = $time;
+        // An event taken at the edge where the core half learns of hresetn
+        // is lost with the reset, as every event during it is
+        if (hresetn) begin
+          accepted_since_assert[i]++;
+          last_accept[i] = $time;
+        end
       end
     end
   end
@@ -454,7 +482,7 @@ module otg_cdc_tb;
   // only hresetn clears them
 
   always @(posedge clk) begin
-    if (status_capture && dut.core_link_rst_n) begin
+    if (status_capture && dut.core_link_rst_n && hresetn) begin
       last_capture_stamp = stamp;
       capture_since_assert = 1'b1;
     end
@@ -649,10 +677,13 @@ module otg_cdc_tb;
 
   // hresetn alone while the core runs a test, then a new start at once. The
   // old test ends at a different moment each time, some of them while the
-  // new start waits for its acknowledge; its result must never answer it.
+  // new start waits for its acknowledge; its result must never answer it,
+  // and the new start runs a test of its own.
   task automatic old_test_after_fabric_reset();
+    int starts_before;
     for (int length = 10; length < 90; length += 2) begin
       settle("before old test");
+      starts_before = starts;
       mbist_length_fixed = length;
       kick_fabric = 1'b1;
       repeat (2) @(posedge hclk);
@@ -662,6 +693,8 @@ module otg_cdc_tb;
       fabric_reset(fabric_reset_cycles());
       kick_fabric = 1'b1;
       settle($sformatf("old test of %0d cycles", length));
+      check(starts == starts_before + 2,
+            $sformatf("start after hresetn with an old test of %0d cycles ran no test of its own", length));
     end
     mbist_length_fixed = 0;
   endtask
@@ -761,6 +794,8 @@ module otg_cdc_tb;
     take_test = -1;
     pulses_total = 0;
     commit_wait_max = 0;
+    takes_in_fabric_reset = 0;
+    reset_sets_taken = 0;
     for (int i = 0; i < EVENTS; i++) begin
       credit[i] = 0;
       accepted_since_assert[i] = 0;
@@ -788,8 +823,8 @@ module otg_cdc_tb;
     run_ratio(5300, 700, 12);
     run_ratio(1700, 1700, 12);
 
-    $display("events delivered %0d, self-tests %0d normal and %0d aborted",
-             pulses_total, fabric_ends_normal, fabric_ends_aborted);
+    $display("events delivered %0d, self-tests %0d normal and %0d aborted, %0d set copies taken during hresetn (%0d of them the reset values)",
+             pulses_total, fabric_ends_normal, fabric_ends_aborted, takes_in_fabric_reset, reset_sets_taken);
     $display("otg_cdc_tb: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "otg_cdc_tb failed");
