@@ -565,6 +565,18 @@ domain, and each crossing is held in reset while either side is. All
 registers but the reset synchronizer's reset synchronously, because the kit's
 scan flops have no asynchronous reset.
 
+The synchronizer that carries a reset into the other domain asserts at once,
+so its output can change anywhere in that domain's cycle. Each half of the
+crossing therefore resets on, and qualifies its enables with, a copy of it
+registered once in its own domain (``core_in_reset`` in ``hclk``,
+``fabric_in_reset`` in ``clk``), and every flop of the half sees the reset at
+the same edge. The core half learns of ``hresetn`` at the first ``clk`` edge
+after it falls, at most 0.741 ns later. A set copy taken at that edge still
+gets the held set, because the fabric's registers reset only at the next
+``hclk`` edge, at least 1.5 ns after the fall. This holds for the specified
+clocks, and would not for a ``clk`` slower than about half of ``hclk``'s
+period.
+
 Clock gates: one per lane, one for the association tree, one for the track
 unit and one for the self-test controller, and from release 1.3 one for each
 register bank that loads in few cycles (clock gating, below). All are open in
