@@ -536,9 +536,9 @@ so its stream starts right after the claim, and a pass serves a track every
 After association the track unit updates 128 tracks (about 4 cycles each),
 scans 256 candidates for births and sends 640 records at five phases, about
 7,300 cycles from list close to the last vector at eight lanes and about
-19,600 at two, against the 20,000 required. The testbench's workload measures
-17,665 cycles of association and 19,000 cycles to the last vector at two
-lanes.
+19,600 at two, against the 20,000 required. The testbench's workload, at
+five phases, measures 17,665 cycles of association and 19,639 cycles to the
+last vector at two lanes (sign-off run ``closing_10``).
 
 Self-test
 ~~~~~~~~~
