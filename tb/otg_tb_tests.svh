@@ -941,6 +941,33 @@
       send_frame(frame, later_start(128));
       wait_sets(40000, "an object two links from its root after a comb");
     end
+
+    claim_of_last_candidate();
+  endtask
+
+  // Two tracks on one object, which then sits behind 129 dots in a wide strip and is candidate 129. The
+  // track of the hidden neighbour finds it in its gate after the first track claimed it, and the dots are
+  // out of reach, so a lost claim leaves both tracks on it. No misses are allowed, so the first frame
+  // retires every earlier track.
+  task automatic claim_of_last_candidate();
+    otg_config_t cfg;
+    otg_frame    pair;
+    otg_frame    strip;
+
+    cfg = small_config(16);
+    cfg.miss_limit = 0;
+    configure(cfg);
+    pair = new(1024, 16);
+    fill_box(pair, 940, 4, 945, 9);
+    fill_box(pair, 970, 4, 975, 9);
+    send_frame(pair, later_start(128));
+    strip = dot_field(1024, 16, 129);
+    fill_box(strip, 940, 4, 945, 9);
+    send_frame(strip, next_start(1024));
+    wait_sets(40000, "pass with two tracks on candidate 129");
+    wait_hclk(30);
+    check_register(REG_CANDIDATES, 130, "list with the shared object last");
+    check_counters("claim of candidate 129");
   endtask
 
   // Early starts, the start at exactly G, cut frames and extra beats
