@@ -1,6 +1,128 @@
 tinikling-otg release notes
 ===========================
 
+Release 1.4
+-----------
+
+Release 1.4 mends three faults of release 1.3's RTL against the interface
+specification and keeps its ports, registers, outline and limits. The
+release layout is route_13, built by ``make signoff`` from a clean checkout
+of commit 7e5d5d6 (run ``closing_10``), which ended SIGNOFF PASS with every
+own check passing. The release bars then passed on that build (run
+``release_6``, SIGNOFF PASS), so release 1.4 is signed off.
+
+Changes since 1.3:
+
+- ``m_axis_vec_tvalid`` is low from the moment ``rst_n`` falls, and from
+  power-up while ``rst_n`` is low. In 1.3 a record waiting at the port stayed
+  offered until the next ``clk`` edge, where a ready sink took it.
+- A ``START`` written after ``hresetn`` alone, while the test from before it
+  still runs, gets a test of its own once that one has ended, with
+  ``s_axis_pix_tready`` low throughout. In 1.3 the old test's end answered
+  it, with the old test's inject result.
+- Each half of the clock crossing resets on, and qualifies its enables with,
+  the other domain's reset registered once in its own domain. In 1.3 a core
+  reset at the fabric's acknowledge of a self-test request could lock the
+  self-test out until ``hresetn``, and the configuration and status copies
+  could load part of a word at a reset.
+- The reset entry of the crossing check names the synchronizer that carries
+  the core reset, and an own check (``scripts/reset_cone.py``) shows that each
+  of the crossing's reset synchronizers reaches one register alone.
+- The workload run sends five phases, so the vector latency goal is fed at
+  the requirement's load: 19,639 cycles against 20,000, where one phase gave
+  19,000.
+- The top-level testbench checks both faults, each with a bad case in
+  ``tests/cases/``, and the crossing's unit testbench models the repaired
+  controller hand-over.
+- The overflow run ends with two tracks that compete for candidate 129, so
+  that a claim lost above candidate 127 is caught (mutant 22 of
+  ``closing_10``, which the five-phase workload no longer caught). It came
+  after closing_10 (commit faf5f84), and the sign-off command's bench,
+  coverage and mutant checks ran again on it (run ``tb_1``).
+- The interface specification states the list hand-over as the design does
+  it: a list is in use until the last record of its set has entered the
+  vector port's two-record buffer. Readings that the documents left open are
+  settled there and in the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 (route_12)
+     - 1.4 (route_13)
+   * - Setup / hold slack at sign-off
+     - +15.2 / +6.0 ps
+     - +12.2 / +1.6 ps
+   * - Power in ``func`` (workload)
+     - 241.1 mW at one phase
+     - 241.9 mW at five phases
+   * - Vector latency, workload
+     - 19,000 cycles at one phase
+     - 19,639 cycles at five phases
+   * - Hold buffers
+     - 4,960
+     - 5,909
+   * - Synthesized cells
+     - 104,632
+     - 104,326
+
+What was run
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Run
+     - Outcome
+   * - The new bench checks on release 1.3's RTL and on 1.4's
+     - working copies before commit c07763a
+     - both fail on 1.3 and pass on 1.4; every unit testbench passes
+   * - Crossing check with the narrowed reset entry on release 1.3's RTL
+     - floorplan netlist of commit 2759983
+     - passes, so it cannot show the third fault; the own reset-cone check
+       fails there with 113 and 57 pins reached
+   * - Whole sign-off run with ``--record``, by ``make signoff``
+     - ``closing_9``, commit 04b96ca
+     - stopped by the machine's memory limit after 19 checks had passed,
+       with a second sign-off run beside it; its flow gave route_13's
+       figures
+   * - Whole sign-off run with ``--record``, by ``make signoff``
+     - ``closing_10``, route_13, commit 7e5d5d6
+     - SIGNOFF PASS, 28 checks passed; every own check passes; mutants 26
+       of 30 and 15 of 20 in control; 110 minutes
+   * - Release bars, ``--release``
+     - ``release_6``, on closing_10's build
+     - SIGNOFF PASS, 29 checks passed, the record 23 of 23 and the goals 5 of
+       5; 78 minutes
+   * - Bench, coverage and mutants with the check of candidate 129
+     - ``tb_1``, on closing_10's layout, commit faf5f84
+     - SIGNOFF PARTIAL with the four checks passed: mutants 27 of 30 and
+       15 of 20 in control, mutant 22 caught; coverage 97.0% and 96.3%
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- The self-test's power run (``mbist`` mode) on route_13.
+- ``make lockstep`` against release 1.2's RTL. The new checks differ there
+  by design.
+- A zero-delay simulation cannot show the third fault, and the sign-off
+  crossing check does not follow a reset through a synchronizer. The own
+  reset-cone check reads the netlist's structure only.
+- As in 1.3: DRC reads a sample of the die's windows, the memories are
+  black boxes in the GDS and LVS, and equivalence holds ``scan_en`` and
+  ``test_mode`` at 0.
+
+Known limits
+~~~~~~~~~~~~
+
+Release 1.3's known limits stand. The core half of the crossing learns of
+``hresetn`` one ``clk`` edge after it falls. At the specified clocks a set
+copy taken at that edge is whole, but with ``clk`` slower than about half of
+``hclk``'s period it could take the fabric's reset values (plan, Clocks and
+resets). Sign-off hold slack is +1.6 ps at the fast corner, against +8.1 ps
+in the flow.
+
 Release 1.3
 -----------
 

@@ -37,3 +37,4 @@ gating_2,finish,2,working copy after a1cbadd,18.8,0.0,5.1,18.8,0.0,0,0,38317,64.
 gating_3,finish,2,72d4027,13.1,0.0,8.0,13.1,0.0,0,0,38457,64.9,,26758,16,"pixel port registers on the free clock, last hold margin 8 ps; 4,960 hold buffers; sign-off slack +15.2 / +6.0 ps; 241.1 mW, registers and clock trees 24.1 mW"
 route_12,finish,2,9324850,13.1,0.0,8.0,13.1,0.0,0,0,38457,64.9,122656,26758,16,"release 1.3 closing build from a clean checkout by make signoff (run closing_7, 69 min): 27 checks passed, mutants failed at 13 of 20 in control (listed in signoff/pending, OPEN in run mutants_7), own checks pass; sign-off slack +15.2 / +6.0 ps; 241.1 mW in func, 244.1 mW in mbist (power_mbist_4); 4,960 hold buffers; DEF and netlist byte for byte those of gating_3"
 route_12,finish,2,02d1073,13.1,0.0,8.0,13.1,0.0,0,0,38457,64.9,122656,26758,16,"release 1.3 rebuilt from a clean checkout by make signoff with the new bench checks (run closing_8, 70 min): SIGNOFF PASS, 28 passed, mutants 27 of 30 and 15 of 20 in control, own checks pass; DEF, netlist and recorded figures byte for byte those of closing_7"
+route_13,finish,2,7e5d5d6,2.5,0.0,8.1,2.5,0.0,0,0,38451,64.9,122591,26759,16,"release 1.4 built from a clean checkout by make signoff (run closing_10, 110 min): SIGNOFF PASS, 28 passed, mutants 26 of 30 and 15 of 20 in control, own checks pass; sign-off slack +12.2 / +1.6 ps; 241.9 mW in func at five phases; 5,909 hold buffers; closing_9 on 04b96ca gave the same flow figures; release bars passed (release_6)"

@@ -7,7 +7,49 @@ motion vector per object and output phase into the converter's vector field.
 It is one flat ASAP7 block at 1.35 GHz with 39 SRAM macros, memory BIST and
 scan.
 
-<img src="doc/layout.png" alt="routed layout of route_12" width="360">
+<img src="doc/layout.png" alt="routed layout of route_13" width="360">
+
+## Release 1.4
+
+Release 1.4 is the layout route_13. It mends three faults of release 1.3's
+RTL against the interface specification, with 1.3's ports, registers,
+outline and limits: `m_axis_vec_tvalid` now falls the moment `rst_n` falls, a
+self-test requested after `hresetn` alone runs a test of its own, and each
+half of the clock crossing resets on the other domain's reset registered
+once in its own domain. The workload run now sends five phases, the
+requirement's heaviest load. `make signoff` built route_13 from a clean
+checkout of commit 7e5d5d6 (run `closing_10`, 110 minutes) and ended
+**SIGNOFF PASS** with 28 checks passed and every own check passing.
+The release bars then passed on the same build (`signoff run --release`,
+run `release_6`, 78 minutes): **SIGNOFF PASS** with 29 checks passed and
+every recorded figure within the record. Nothing is open in
+`signoff/pending`. Release 1.4 is signed off. After these runs the overflow
+run gained a check that two tracks cannot both claim candidate 129 (commit
+faf5f84), which the sign-off command's bench, coverage and mutant checks
+ran again (run `tb_1`): they passed, and the mutant check then caught 27 of
+30 and 15 of 20 in control. Route_13 is a new run of the whole flow,
+whose repairs are the flow's own repair stage, so no ECO script or patch of
+route_12 is left over. The runs record is `runs/release_1_4.rst`.
+
+| Target | Required | Measured (route_13, run closing_10 on 7e5d5d6) |
+|---|---|---|
+| `m_axis_vec_tvalid` in reset | low from the fall of `rst_n` | core reset run: low 1 ps and 101 ps after the fall and at the next edge (1 at all three on 1.3's RTL) |
+| `START` after `hresetn` alone | a test of its own | fabric reset run: pass, no fail bit, 7,693 cycles, done 15,530 cycles after the first `START` (1.3's RTL: the first test's result, `MBIST_FAIL_LO` 0x20) |
+| Other domain's reset in each half | through one register only | own reset-cone check: one register each (113 and 57 pins on 1.3's netlist) |
+| List close to last vector | at most 20,000 cycles at five phases | 19,639 cycles, 640 records a set (19,000 at one phase in 1.3) |
+| Setup and hold at sign-off | positive in every mode and corner | setup +12.2 ps, hold +1.6 ps; 66 of 66 items |
+| Flow slack | positive | setup +2.5 ps, hold +8.1 ps |
+| Router violations | none | none |
+| Power in `func`, TT, workload | from the workload | 241.9 mW (registers 15.5, clock trees 9.3) |
+| Static IR drop | at most 3% per rail | 2.15% |
+| Utilization, project's check | 66% of the core | 64.9% (38,451 um2) |
+| Scan chains | 16 within 10% | 1,668 to 1,669 flops |
+| SLVT share | at most 25% | 11.0% |
+| Port-register skew | within 5% of the period (37.1 ps) | 12.9 ps (slow), 14.2 ps (fast) |
+| Association, one track, self-test cycles | as in release 1.3 | 17,665, 140 and 7,693 |
+| Coverage | 90% of lines and branches | 97.0% and 96.3% |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 in control; 27 of 30 with the check of candidate 129 (run `tb_1` on faf5f84) |
+| Cells | about 85,000 | 104,326 synthesized, 122,591 placed; 5,909 hold buffers |
 
 ## Release 1.3
 
@@ -169,7 +211,7 @@ change.
 | `doc/design_review.rst` | review findings and what covers each |
 | `doc/mbist_map.rst` | self-test instance map, generated from the map view |
 | `doc/integration.rst` | outline, pins, grid, clocks, resets, test, power and port budgets for the chip |
-| `doc/release_notes.rst` | what releases 1.3, 1.2, 1.1 and 1.0 hold, what was run and their known limits |
+| `doc/release_notes.rst` | what releases 1.4, 1.3, 1.2, 1.1 and 1.0 hold, what was run and their known limits |
 | `runs/` | the runs table and records |
 | `tools/README.rst` | the tools, their versions and which runs each step |
 
@@ -195,11 +237,8 @@ folder outside the checkout.
 
 The test command runs its independent steps side by side, with the flow's
 thread count fixed at 8, and the mutants run from the start in a sign-off
-run of their own with 6 jobs. CI last passed it on a clean checkout of commit
-8bdf544 in 992 s (17 minutes), the mutant check then reading OPEN on the
-item listed at the time. With the new bench checks and no open item, the CI
-script passed all 24 steps in 18 minutes 20 s on a fresh clone of commit
-66af5fc. The labeler's unit testbench takes about 9 minutes
+run of their own with 6 jobs. CI last passed it on the landing of commit
+2759983 (release 1.3), in 943 s. The labeler's unit testbench takes about 9 minutes
 of it, beside the flow, with 16 random frames; `make signoff` gives it 600.
 
 `make gds` builds the layout to GDS, `make views` the hand-off views (GDS, LEF,
