@@ -238,7 +238,10 @@ folder outside the checkout.
 The test command runs its independent steps side by side, with the flow's
 thread count fixed at 8, and the mutants run from the start in a sign-off
 run of their own with 6 jobs. CI last passed it on the landing of commit
-2759983 (release 1.3), in 943 s. The labeler's unit testbench takes about 9 minutes
+2759983 (release 1.3), in 943 s. With release 1.4's checks (one more step,
+the reset-cone check), the CI script passed all 25 steps in 31 minutes 47 s
+on a fresh clone of commit faf5f84 with an empty `HOME`, beside a gate-level
+sign-off run. The labeler's unit testbench takes about 9 minutes
 of it, beside the flow, with 16 random frames; `make signoff` gives it 600.
 
 `make gds` builds the layout to GDS, `make views` the hand-off views (GDS, LEF,
