@@ -104,6 +104,9 @@ What was not run
 ~~~~~~~~~~~~~~~~
 
 - The self-test's power run (``mbist`` mode) on route_13.
+- The whole gate-level check of commit faf5f84's bench. Its run
+  (``gatesim_1``) was stopped for time, with 95 of its 96 runs passed and
+  none failed (runs record).
 - ``make lockstep`` against release 1.2's RTL. The new checks differ there
   by design.
 - A zero-delay simulation cannot show the third fault, and the sign-off

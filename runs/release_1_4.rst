@@ -334,9 +334,13 @@ over all modules, and 93, 97, 98, 104 and 106 in control. Coverage reads
 Not run or not checked
 ----------------------
 
-- The sign-off gate-level runs (``gatesim``) of commit faf5f84's bench. The
-  new check of the overflow run ran on the RTL only, and the final netlist is
-  proved equal to the RTL.
+- The whole gate-level check of commit faf5f84's bench. ``signoff run
+  --only gatesim -j 3`` (run ``gatesim_1``, on route_13's build) was stopped
+  for time after 75 minutes, before its verdict. By then all 48 runs on the
+  synthesized netlist (the twelve runs in four start states each) and 47 of
+  48 on the final netlist had ended BENCH PASS, the overflow run with its
+  new check among them (12 sets, 362,068 cycles). The review run in its
+  all-ones start state on the final netlist had not ended.
 - The self-test's power run (``mbist`` mode) on route_13.
 - ``make lockstep`` against release 1.2's RTL. The two new checks of the
   core and fabric reset runs differ there by design.
