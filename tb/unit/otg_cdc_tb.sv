@@ -392,15 +392,16 @@ module otg_cdc_tb;
   end
 
   // The core half sees hresetn one clk edge late, so a copy may still be taken
-  // at that edge, after the fabric's registers have gone to their reset values
-  // when clk is the slower clock
+  // at that edge, after the fabric's registers have gone to their reset values,
+  // once clk is slower than about half of hclk's period. At the specified
+  // clocks the copy taken there must be the one launched.
   bit take_in_fabric_reset;
   int takes_in_fabric_reset;
   int reset_sets_taken;
 
   always @(posedge clk) begin
     take_seen = core_rst_n && dut.core_link_rst_n && dut.cfg_take;
-    take_in_fabric_reset = !hresetn;
+    take_in_fabric_reset = !hresetn && 2 * clk_period > hclk_period;
   end
 
   always @(negedge clk) begin
