@@ -17,9 +17,10 @@ Changes since 1.3:
   power-up while ``rst_n`` is low. In 1.3 a record waiting at the port stayed
   offered until the next ``clk`` edge, where a ready sink took it.
 - A ``START`` written after ``hresetn`` alone, while the test from before it
-  still runs, gets a test of its own once that one has ended, with
-  ``s_axis_pix_tready`` low throughout. In 1.3 the old test's end answered
-  it, with the old test's inject result.
+  still runs, gets a test of its own once that one has ended. In 1.3 the
+  old test's end answered it, with the old test's inject result. The
+  interface specification (Resets) gives the few cycles at the old test's
+  end in which ``s_axis_pix_tready`` can be high between the two tests.
 - Each half of the clock crossing resets on, and qualifies its enables with,
   the other domain's reset registered once in its own domain. In 1.3 a core
   reset at the fabric's acknowledge of a self-test request could lock the
