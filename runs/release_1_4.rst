@@ -331,6 +331,68 @@ Mutant 22 is caught now, and the survivors are release 1.3's: 0, 8 and 23
 over all modules, and 93, 97, 98, 104 and 106 in control. Coverage reads
 97.0% of lines and 96.3% of branches, and the figures are closing_10's.
 
+A START at the old test's end
+-----------------------------
+
+A ``START`` written after ``hresetn`` alone is held in the core until the old
+test ends, but only once it has crossed. The write sets the request at the
+``hclk`` edge that ends its data phase, the toggle flips one ``hclk`` period
+later, two ``clk`` flops synchronize it, ``otg_cdc`` registers the start and
+the controller samples it at the next edge. That is 7.4 ``clk`` cycles at
+most at the specified clocks, and 8.4 when the first synchronizer flop
+resolves one edge late. The last ``RUN_OFF`` edge comes one cycle before
+``s_axis_pix_tready`` rises, so a write up to 9.4 cycles before the rise can
+miss it. When ``RUN_OFF`` ends first, the controller finds no start
+waiting, clears ``vec_hold`` and ``func_hold``, and takes the start in
+``IDLE`` two or more cycles later. ``s_axis_pix_tready`` then rises at the
+old test's end and falls again after that edge, at most 9 cycles later for a
+write that ended before the rise. No design can hold the input for a
+request that has not crossed, and the new test is still a test of its own
+with the right result. The interface specification now states the window
+in the reset table and under Where requests meet, and the RTL is unchanged.
+
+The window was checked against the RTL with the probe in
+``tests/cases/probe_start_at_test_end.patch``, at the specified clocks and
+``LANES`` = 2. It writes the second ``START`` at 175 points, 25 cycles at
+seven start offsets, around the old test's end, which raises
+``s_axis_pix_tready`` 7,701 cycles after the first write. The bench counts
+below put the write between d - 1 and d cycles before that edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write before the end (d)
+     - ``s_axis_pix_tready`` high between the tests
+     - ``MBIST_STATUS``
+   * - 8, 9, 12, 15 and 16
+     - never
+     - 0x6
+   * - 6
+     - 3 cycles
+     - 0x6
+   * - 3
+     - 6 cycles
+     - 0x6
+   * - 2
+     - 7 cycles
+     - 0x6
+   * - 0 and earlier (after the end)
+     - 9 cycles and more, as for any start in idle
+     - 0x6
+
+Every probe run ended BENCH PASS, with the bench's own protocol checkers
+and no check of the probe's. The simulation has no metastability, so
+the late synchronizer case was not seen, and the specification's figures
+(10 cycles and 9 cycles) include it from the RTL's latency. ``LANES`` = 8 was
+not run. Neither the crossing nor the controller depends on ``LANES``.
+
+The crossing's unit testbench is now the locked file. A set copy taken while
+``hresetn`` is low may carry the fabric's reset values only when
+``2 * clk_period > hclk_period``, the ratios outside the plan's limit. On
+release 1.4's RTL it passed 3,114,523 checks with none failed. At those
+ratios 16 copies were taken during ``hresetn``, 3 of them with the reset
+values. Every other copy was the set launched.
+
 Not run or not checked
 ----------------------
 

@@ -31,6 +31,15 @@ ran again (run `tb_1`): they passed, and the mutant check then caught 27 of
 whose repairs are the flow's own repair stage, so no ECO script or patch of
 route_12 is left over. The runs record is `runs/release_1_4.rst`.
 
+After release 1.4 the interface specification states a window at the end
+of a self-test left running by `hresetn` alone (Resets, and Where requests
+meet). A `START` written less than 10 `clk` cycles before that test's end
+can reach the core after it, and `s_axis_pix_tready` can then be high for
+up to 9 cycles before the new test. The RTL is unchanged, and the figures
+come from its crossing latency and from the probe in the runs record. The
+crossing's unit testbench is now the locked file, which passed 3,114,523
+checks on release 1.4's RTL.
+
 | Target | Required | Measured (route_13, run closing_10 on 7e5d5d6) |
 |---|---|---|
 | `m_axis_vec_tvalid` in reset | low from the fall of `rst_n` | core reset run: low 1 ps and 101 ps after the fall and at the next edge (1 at all three on 1.3's RTL) |
