@@ -883,7 +883,7 @@ A reset of one domain alone leaves the other domain's registers as they are:
      - tracks, lists, frames in flight, counters and the pending set cleared. ``s_axis_pix_tready`` and ``m_axis_vec_tvalid`` are low while ``rst_n`` is low, from its fall or from power-up, so a record waiting at the port is never taken. A set being sent is cut off and never completed.
      - registers, the status copy and ``IRQ_STATUS`` kept. A self-test in progress ends as aborted. A commit in flight completes after the release.
    * - ``hresetn`` alone
-     - keeps running frames with the set it holds. Events during the reset are lost. A self-test in progress runs to its end with ``s_axis_pix_tready`` low, and is not reported. A ``START`` written after the release runs a test of its own once that one has ended. ``s_axis_pix_tready`` stays low from the one test through the other when the write's data phase completes 10 or more ``clk`` cycles before the edge at which the old test raises it. A write that completes fewer cycles before that edge can reach the core after the old test has ended, and ``s_axis_pix_tready`` is then high for up to 9 cycles between the two tests (at the specified clocks).
+     - keeps running frames with the set it holds. Events during the reset are lost. A self-test in progress runs to its end with ``s_axis_pix_tready`` low, and is not reported. A ``START`` written after the release runs a test of its own once that one has ended. ``s_axis_pix_tready`` stays low from the one test through the other when the write's data phase completes 10 or more ``clk`` cycles before the edge at which the old test raises it. When the write completes fewer cycles before that edge, the start can reach the core after the old test has ended, and ``s_axis_pix_tready`` is then high for up to 9 cycles between the two tests (at the specified clocks).
      - every register to its reset value. After the release the set is copied to the core once.
 
 While either reset is asserted, every crossing holds both of its halves in
